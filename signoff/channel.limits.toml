@@ -1,0 +1,28 @@
+# Whirligig-ECC channel partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 42000                      # ceiling: twice a channel's estimate of 21,000
+
+[limits]
+ir_drop_pct = 1.0                  # 3% per rail shared out: 1% here, 2% at the top
+
+[routing]
+top_layer = "M6"
+
+# CLOCKS
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 0.941                  # core_clk, rx_strb_N and tx_fclk_N at 1.0625 GHz
+uncertainty_ns = [0.008, 0.028]
+
+# GOALS
+[[goal]]
+figure = "bench_link_gbps"         # lowest sustained throughput of either direction
+min = 136.0
