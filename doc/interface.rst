@@ -21,15 +21,15 @@ port                         dir   clock     use
 ``tsv_tx_fclk[7:0]``         out   core_clk  forwarded clock, core_clk inverted
 ``tsv_rx_data[591:0]``       in    rx_strb_N 74 receive lanes per lane group
 ``tsv_rx_strb[7:0]``         in              receive strobe, one per lane group
-``ahb_hsel`` ... ``ahb_hrdata``    hclk      AHB-Lite slave, 16-bit address, 32-bit data
+``ahb_*``                    both  hclk      AHB-Lite slave, 16-bit address, 32-bit data
 ``irq``                      out   hclk      repair-queue interrupt
 ``core_clk``                 in              1.0625 GHz core clock
 ``core_rst_n``               in              core reset, active low, asynchronous assertion
 ``hclk``                     in              250 MHz AHB clock
 ``ahb_hresetn``              in              AHB reset, active low, asynchronous assertion
 ``scan_en``                  in              scan shift enable, 0 in functional mode
-``scan_in[27:0]``            in    each own  chains 0 to 2 core_clk, 3 hclk, 4 + 6C + k channel C chain k
-``scan_out[27:0]``           out   each own  chain outputs
+``scan_in[31:0]``            in    each own  chains 0 to 6 core_clk, 7 hclk, 8 + 6C + k channel C chain k
+``scan_out[31:0]``           out   each own  chain outputs
 ============================ ===== ========= =========================================================
 
 Host write port
@@ -64,7 +64,7 @@ The stream starts when all of these hold: the channel's receive is enabled, neit
 
 Read latency, from a strobe edge at the pins to the edge that puts the beat on ``host_rd_data``, is at most 5.4 cycles for a group with offset 0 and at most 6.4 with offset 1, and at most 7 in all cases.
 
-FIFO fill. For each group, fill is the synchronized write pointer less the read pointer, modulo 16, where the read pointer names the entry read at the next edge. At the start it is 1. A fill outside 0 to 5 is a slip: the channel raises a slip event for that group and stops the stream.
+FIFO fill. For each group, fill is the synchronized write pointer less the read pointer, modulo 16, where the read pointer names the entry read at the next edge. At the start it is 1. A fill outside 0 to 4 is a slip: the channel raises a slip event for that group and stops the stream. The write pointer can be up to three entries ahead of its synchronized copy, so a fill of 4 keeps the entry being read at least one write away from being overwritten.
 
 Receive training. While ``RX_TRAIN`` is set and the stream runs, each group compares its corrected 64-bit data with the training pattern ``64'hC3A5_5A3C_0FF0_96E1``. Offsets are cleared at each start. The first match in either group starts a window. If the other group matches in the same cycle, the groups are aligned and nothing changes. If it matches in the next cycle, the group that matched first gets offset 1 and from then on reads one entry later, which repeats one of its beats once. Either outcome sets ``TRAINED``. If the other group does not match in the next cycle, or a group that already has offset 1 would need another, a training-error event is raised and the stream stops. After ``TRAINED`` is set, further matches are ignored until ``RX_TRAIN`` is cleared and set again.
 
@@ -201,7 +201,7 @@ bits   field
 
 An 18-bit event field is [17] valid, [16:15] type, [14:7] syndrome, [6:0] lane. A group with no event in that cycle has an all-zero field.
 
-The log writer keeps a queue of 4 entries. An entry that finds the queue full is dropped and ``LOG_DROPS`` is incremented. An AHB read of the log window takes one RAM cycle from the writer.
+The log writer keeps a queue of 4 entries. An entry that finds the queue full is dropped and ``LOG_DROPS`` is incremented once, whether the entry held one event or two. An AHB read of the log window takes one RAM cycle from the writer.
 
 Lane counters
 -------------
@@ -218,11 +218,11 @@ bits   field
 
 The epoch E is a 12-bit counter that advances every 16 x (``LEAK_INTERVAL`` + 1) cycles and restarts at 0 on a core reset. Every corrected event on lane i of group g updates counter {g, i}: the stored count, less the epochs elapsed since its write ((E - epoch) mod 4096) and not below 0, plus 1. The word is written back with the new count and the current epoch, so each elapsed epoch removes one count. An AHB read of a counter returns the leaked count, the current epoch and the marked bit, without changing the word. An AHB write stores the written count and marked bit with the current epoch.
 
-The counter engine does one read-modify-write every two cycles. Every eighth slot is a refresh, which rewrites the next counter in address order with its leaked count, the current epoch and the marked bit unchanged, so that every counter is rewritten at least once every 4,096 cycles, long before its epoch can wrap. AHB accesses to the counter window take the next slot ahead of a refresh, and a refresh goes ahead of events. Corrected events wait for a slot in a queue of 8 entries. An event that finds the queue full is dropped and ``COUNT_DROPS`` is incremented. An AHB access and an event update of the same counter take effect in slot order, each on the other's result.
+The counter engine does one read-modify-write every two cycles. Every eighth slot is a refresh, which rewrites the next counter in address order with its leaked count, the current epoch and the marked bit unchanged, so that every counter is rewritten about every 4,096 cycles (an AHB access can delay a refresh by one slot), long before its epoch can wrap. AHB accesses to the counter window take the next slot ahead of a refresh, and a refresh goes ahead of events. Corrected events wait for a slot in a queue of 8 entries. Each corrected event that finds the queue full is dropped and counted in ``COUNT_DROPS``, so it can grow by 2 in one cycle. An AHB access and an event update of the same counter take effect in slot order, each on the other's result.
 
 An update whose new count is at least ``THRESHOLD`` (non-zero), on a counter whose marked bit is 0, files a repair request with the group, lane and codeword position of that event. Each event unit holds one pending request. The counter is marked only when the queue accepts the request. While a request is pending, another crossing in the same event unit files nothing and leaves its counter unmarked, so that lane asks again at its next update.
 
-After each core reset, the event unit clears both RAMs in 256 cycles (counters and log entries all 0). Meanwhile ``STATUS`` bit 16 is set, corrected events are dropped and counted in both drop counters, and AHB accesses to the RAM windows are held in wait states until the clear ends.
+After each core reset, the event unit clears both RAMs in 256 cycles (counters and log entries all 0). Meanwhile ``STATUS`` bit 16 is set, every log entry is dropped and counted in ``LOG_DROPS``, every corrected event is dropped and counted in ``COUNT_DROPS``, and AHB accesses to the RAM windows are held in wait states until the clear ends.
 
 Repair queue
 ------------
@@ -243,12 +243,14 @@ Resets
 
 Both resets are active low, asserted asynchronously and released synchronously inside the block.
 
-============= ==================== =========================================================================
-reset         minimum length       effect of this reset alone
-============= ==================== =========================================================================
-``core_rst_n`` 32 core_clk cycles  Every core_clk and strobe register is reset, with the registers, RAM clear, queue and timestamp. ``host_wr_ready`` and ``host_rd_valid`` are 0, idle beats go out, and every AHB transfer gets ERROR. An AHB access in flight ends with ERROR and is not repeated.
-``ahb_hresetn`` 4 hclk cycles      The AHB slave and the hclk side of the bridge are reset. ``HREADYOUT`` is 1. An access in flight is abandoned. If the core side had already carried it out it stays done, and no access is created. The first access after the reset waits until the core side has finished with the old one.
-============= ==================== =========================================================================
+================= ==================== =====================================================================
+reset             minimum length       effect of this reset alone
+================= ==================== =====================================================================
+``core_rst_n``    32 core_clk cycles   Every core_clk and strobe register is reset, with the registers, RAM clear, queue and timestamp. ``host_wr_ready`` and ``host_rd_valid`` are 0, idle beats go out, and every AHB transfer gets ERROR. An AHB access whose response has not been returned yet ends with ERROR and is not repeated. One already answered keeps its response.
+``ahb_hresetn``   4 hclk cycles        The AHB slave and the hclk side of the bridge are reset. ``HREADYOUT`` is 1. An access in flight is abandoned. If the core side had already carried it out it stays done, and no access is created. The first access after the reset waits until the core side has finished with the old one.
+================= ==================== =====================================================================
+
+A reset ends when its domain's synchronizer releases, at the second rising edge of the domain's clock after the pin rises. An AHB transfer must not start before the third hclk rising edge after ``ahb_hresetn`` rises, which holds for a master on the same reset. One offered earlier is ignored and gets a zero-wait OKAY with read data 0, because ``HREADYOUT`` stays 1 in reset.
 
 A strobe that is stopped during ``core_rst_n`` or starts after it leaves its domain in reset until it has run for two edges after the reset ends, and the stream does not start until then. An access in the first cycle after either reset ends is served normally, after the wait states of the crossing.
 

@@ -38,4 +38,163 @@ module channel #(
   input  logic [5:0]   scan_in,
   output logic [5:0]   scan_out
 );
+
+  import secded_pkg::*;
+  import lane_repair_pkg::*;
+
+  logic                       core_reset_n;
+  logic                       tx_enable;
+  logic                       rx_enable;
+  logic                       rx_train;
+  logic [27:0]                tx_map;
+  logic [27:0]                rx_map;
+  logic [1:0][CODE_BITS-1:0]  tx_codeword;
+  logic [1:0]                 strobe_reset_n;
+  logic [1:0][7:0][LANES-1:0] fifo_entries;
+  logic [1:0][3:0]            write_gray;
+  logic [1:0]                 released;
+  logic [1:0]                 has_entry;
+  logic [1:0][3:0]            fill;
+  logic [1:0][CODE_BITS-1:0]  rx_codeword;
+  logic [1:0][CODE_BITS-1:0][1:0] rx_shift;
+  logic [1:0][7:0]            syndrome;
+  logic                       start;
+  logic                       read_enable;
+  logic [1:0]                 hold;
+  logic [1:0]                 slip;
+  logic [1:0]                 training_error;
+
+  // RESET AND CONFIGURATION
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      tx_enable <= 1'b0;
+      rx_enable <= 1'b0;
+      rx_train <= 1'b0;
+      tx_map <= '1;
+      rx_map <= '1;
+    end else begin
+      tx_enable <= cfg_tx_enable;
+      rx_enable <= cfg_rx_enable;
+      rx_train <= cfg_rx_train;
+      tx_map <= cfg_tx_map;
+      rx_map <= cfg_rx_map;
+    end
+  end
+
+  // TRANSMIT
+  write_buffer #(
+    .DEPTH(WRITE_BUFFER_DEPTH)
+  ) u_write_buffer (
+    .clk          (core_clk),
+    .reset_n      (core_reset_n),
+    .scan_en      (scan_en),
+    .tx_enable    (tx_enable),
+    .host_wr_valid(host_wr_valid),
+    .host_wr_ready(host_wr_ready),
+    .host_wr_data (host_wr_data),
+    .codeword     (tx_codeword),
+    .tx_stopped   (event_tx_stopped)
+  );
+
+  for (genvar g = 0; g < 2; g++) begin : g_transmit
+    transmit_lanes u_transmit_lanes (
+      .clk            (core_clk),
+      .reset_n        (core_reset_n),
+      .map            (tx_map[14*g +: 14]),
+      .codeword       (tx_codeword[g]),
+      .lanes          (tsv_tx_data[74*g +: 74]),
+      .forwarded_clock(tsv_tx_fclk[g])
+    );
+  end
+
+  // RECEIVE LANE GROUPS
+  for (genvar g = 0; g < 2; g++) begin : g_receive
+    reset_synchronizer u_strobe_reset (
+      .clk       (tsv_rx_strb[g]),
+      .rst_n     (core_reset_n),
+      .rst_n_sync(strobe_reset_n[g])
+    );
+
+    receive_fifo u_receive_fifo (
+      .strobe    (tsv_rx_strb[g]),
+      .reset_n   (strobe_reset_n[g]),
+      .scan_en   (scan_en),
+      .lanes     (tsv_rx_data[74*g +: 74]),
+      .entries   (fifo_entries[g]),
+      .write_gray(write_gray[g])
+    );
+
+    receive_reader u_receive_reader (
+      .clk           (core_clk),
+      .reset_n       (core_reset_n),
+      .entries       (fifo_entries[g]),
+      .write_gray    (write_gray[g]),
+      .strobe_reset_n(strobe_reset_n[g]),
+      .map           (rx_map[14*g +: 14]),
+      .start         (start),
+      .read_enable   (read_enable),
+      .hold          (hold[g]),
+      .released      (released[g]),
+      .has_entry     (has_entry[g]),
+      .fill          (fill[g]),
+      .codeword      (rx_codeword[g]),
+      .shift         (rx_shift[g])
+    );
+
+    receive_decode u_receive_decode (
+      .clk          (core_clk),
+      .codeword     (rx_codeword[g]),
+      .data         (host_rd_data[64*g +: 64]),
+      .uncorrectable(host_rd_error[g]),
+      .syndrome     (syndrome[g])
+    );
+
+    receive_event u_receive_event (
+      .clk           (core_clk),
+      .reset_n       (core_reset_n),
+      .syndrome      (syndrome[g]),
+      .uncorrectable (host_rd_error[g]),
+      .slip          (slip[g]),
+      .fill          (fill[g]),
+      .training_error(training_error[g]),
+      .shift         (rx_shift[g]),
+      .event_valid   (event_valid[g]),
+      .event_type    (event_type[2*g +: 2]),
+      .event_syndrome(event_syndrome[8*g +: 8]),
+      .event_position(event_position[7*g +: 7]),
+      .event_lane    (event_lane[7*g +: 7])
+    );
+  end
+
+  assign event_rx_fill = {fill[1], fill[0]};
+
+  // RECEIVE STREAM
+  receive_control u_receive_control (
+    .clk           (core_clk),
+    .reset_n       (core_reset_n),
+    .rx_enable     (rx_enable),
+    .rx_train      (rx_train),
+    .released      (released),
+    .has_entry     (has_entry),
+    .fill          (fill),
+    .host_rd_data  (host_rd_data),
+    .host_rd_valid (host_rd_valid),
+    .start         (start),
+    .read_enable   (read_enable),
+    .hold          (hold),
+    .slip          (slip),
+    .training_error(training_error),
+    .running       (event_rx_running),
+    .trained       (event_rx_trained),
+    .offset        (event_rx_offset)
+  );
+
+  // SCAN
+  // Chains are stitched after placement.
+  assign scan_out = '0;
+
 endmodule

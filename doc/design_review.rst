@@ -1,0 +1,106 @@
+Whirligig-ECC design review
+===========================
+
+The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The two lane groups of a channel start on their own synchronizers and reset releases, so ``host_rd_data[63:0]`` can carry beat k while ``[127:64]`` carries beat k - 1, with valid check bits and no error.
+     - high
+     - One start decision per channel. Receive training aligns the groups with a read offset of 0 or 1 per group, readable in ``STATUS``. Read latency budget 6.4 cycles. The start itself was corrected in S2.
+     - ``+test=strobes``, ``+test=training``
+   * - R2
+     - The bridge's toggles are cleared by reset. After a core reset alone the held write is performed again. After an AHB reset alone an access to address 0 appears. A transfer started during a core reset completes OKAY with stale data.
+     - high
+     - While core_clk is in reset the core side answers ERROR. The toggles were replaced by a four-phase handshake in S1.
+     - ``+test=resets``
+   * - R3
+     - A strobe that starts after the core reset, or stops during it, leaves its domain unreset. The read side sees a random write pointer and sends junk beats and events.
+     - high
+     - The strobe domain's reset state is synchronized into core_clk, and the read side, ``host_rd_valid`` and the events stay idle until it shows the domain released.
+     - ``+test=strobes``, ``+test=resets``
+   * - R4
+     - After transmit is disabled and enabled again under full-rate traffic, the buffer stays full and each beat launches at depth + 2 cycles (10 at depth 8) against 6.
+     - high
+     - Superseded by S6. Transmit no longer stops with beats queued.
+     - ``+test=txpause``
+   * - R5
+     - The outline was sized with DFFHQNx1 flops. The swap to SDFHx1 adds about 230 um2 per channel, which puts a channel at 55% and the top at 58%.
+     - high
+     - Flops are counted at the scan flop's size when the outline is sized.
+     - utilization check of the floorplan in CI and on the final layout, per level
+   * - R6
+     - The counter RAM is busy in every slot under a stuck-lane storm, so a leak sweep in idle slots never runs and a healthy lane climbs to a false repair request.
+     - medium
+     - The leak is applied inside each update and AHB read from an epoch stored with the count. The refresh that keeps epochs from wrapping was moved to a reserved slot in S3.
+     - ``+test=leak``
+   * - R7
+     - Two events per cycle against one log write per cycle keep only one event in two.
+     - medium
+     - One log entry holds both groups' events of one cycle and a 28-bit timestamp.
+     - ``+test=storm``
+   * - R8
+     - A repair request refused by a full queue still marks its counter, so a lane that keeps failing never asks again.
+     - medium
+     - The counter is marked only when the queue accepts the request. Each event unit holds one pending request for its round-robin turn.
+     - ``+test=queue``
+   * - R9
+     - The kit's SRAM models OR a write into the old word, and the RAMs start unknown, so the first update reads X and an unknown request reaches the queue and ``irq``.
+     - medium
+     - Replace-on-write models in the wrappers. After a core reset the event unit clears both RAMs in 256 cycles, with AHB held in wait states.
+     - ``+test=errors``, ``+test=ahb``, four-state reset simulation
+   * - R10
+     - Host ports were worked with the clock edge at the port, so 550 ps of insertion leaves -200 ps on outputs and fails input hold.
+     - high, not a fault of the limits
+     - Host budgets count from the mean core_clk arrival at the registers, because the host controller is on the same balanced clock. The top's registers are balanced to the channels' flops.
+     - flat timing of the host ports from the top's pins
+   * - R11
+     - A channel's east budgets were read as relative to the pin, which no placement can meet, and the west budgets left out the clock latency on the other side.
+     - medium
+     - Channel budgets also count from the mean clock arrival. East ports get half the period each way.
+     - channel sign-off timing, flat timing of channel-to-top paths
+   * - R12
+     - The top's supply mesh on M8 and M9 was held to break the top's M7 routing limit.
+     - medium, not adopted
+     - The M7 limit binds signal and clock routing. The mesh reaches M9 because the bumps land there, and a drop fed from every M7 strap would show nothing.
+     - sign-off routing check, static IR fed from the bump positions
+   * - S1
+     - An AHB reset alone can create register accesses, and a reset of both sides may leave the toggles unsettled.
+     - high
+     - Four-phase request and acknowledge. The AHB reset drives the request low. While core_clk is in reset the acknowledge follows the synchronized request with an ERROR response. A request starts only while the synchronized acknowledge is low. No reset creates an access, and both resets together end idle.
+     - ``+test=resets``
+   * - S2
+     - If a channel's two strobes start at different times, the read stream cannot start with both halves of a beat together.
+     - high
+     - At the start each group's read pointer loads from its own synchronized write pointer at the newest visible entry. Training removes the remaining offset of at most one entry.
+     - ``+test=strobes``
+   * - S3
+     - A persistent lane fault fills every counter slot and starves the refresh, so epochs wrap, old counts return and false repair requests follow.
+     - medium
+     - Every eighth slot is reserved for a refresh ahead of events. Each counter is rewritten within 4,096 cycles (4,098 when an AHB access takes the slot), while the epoch needs at least 65,536 cycles to wrap.
+     - ``+test=leak``
+   * - S4
+     - A broken transmit lane corrupts one codeword position, which shows up on good receive lanes and uses up their spares.
+     - high
+     - The repair request carries the codeword position as well as the physical receive lane. The *Whirligig-ECC integration notes*, section "Lane repair", give the procedure that finds the failing direction before a spare is used.
+     - ``+test=txfault``
+   * - S5
+     - An AHB reset during a read of the pop register loses a repair request for good.
+     - medium
+     - ``REPAIR_HEAD`` reads without removing. A ``REPAIR_POP`` write removes the head only when the written value equals it.
+     - ``+test=resets``
+   * - S6
+     - Beats accepted around a transmit disable miss the 6-cycle write latency.
+     - high
+     - Clearing ``TX_ENABLE`` lowers ``host_wr_ready`` at once and launches every accepted beat before ``TX_STOPPED`` is set. Ready stays low until transmit is enabled again, so every accepted beat launches within 6 cycles.
+     - ``+test=txpause``
+
+Smaller corrections were made with the first review. The read latency figure now counts the start rule, the gap at mid-height in the SRAM columns is about 18 um so that the core fits, and the mapping from codeword position to physical lane was moved out of the correction cycle.

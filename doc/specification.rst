@@ -1,0 +1,284 @@
+Whirligig-ECC specification
+===========================
+
+Whirligig-ECC protects the TSV link between an HBM-style base die and its DRAM stack for four channels. Each channel sends one 128-bit beat per core_clk cycle to the stack and receives one back, which is 136 Gb/s each way. A beat travels as two (72,64) SEC-DED codewords, one per lane group. A lane group has 74 TSV lanes in each direction, so a lane-repair shifter can steer the 72 codeword bits around up to two broken lanes per group and direction. Single-bit errors are corrected on the way in. The syndrome names the failing receive lane, and the resulting event is logged, counted against its lane by a leaky bucket and turned into a repair request once the lane crosses its threshold.
+
+The kit is ASAP7. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold is also checked at FF (0.77 V, 25 C). What is seen at the ports and registers is fixed by the *Whirligig-ECC interface* note, which this specification does not repeat.
+
+Levels
+------
+
+We harden two levels.
+
+=========== ============= ====== ============================================================ =============
+level       module        copies contents                                                     planned cells
+=========== ============= ====== ============================================================ =============
+channel     ``channel``   4      write buffer, encoders, transmit shifter, receive capture,     21,000 each
+                                 FIFOs, unshifter, decoders, event output
+whirligig   ``whirligig`` 1      AHB-Lite slave, register bridge, control registers, four      14,000 own
+                                 event units with their SRAMs, repair queue, interrupt
+=========== ============= ====== ============================================================ =============
+
+The design has about 98,000 placed cells, 35,000 of them unique. The channel has one sizing parameter, ``WRITE_BUFFER_DEPTH``, planned at 8 and accepted from 4 to 12. It is set once after the first synthesis, so that a channel comes nearest 21,000 cells, and is not overridden where the channel is instantiated. The channel is signed off first.
+
+Clocks and modes
+----------------
+
+============= ========================================== =========== ============ ==============================================
+clock         source                                     func period shift period notes
+============= ========================================== =========== ============ ==============================================
+``core_clk``  port ``core_clk``                          0.941 ns    10 ns        base-die PLL
+``rx_strb_N`` port ``tsv_rx_strb[N]``                    0.941 ns    10 ns        mesochronous, unknown phase, asynchronous
+``tx_fclk_N`` generated on ``tsv_tx_fclk[N]``, inverted  0.941 ns    10 ns        forwarded with the transmit data
+``hclk``      port ``hclk``                              4.0 ns      10 ns        AHB fabric clock, top level only
+============= ========================================== =========== ============ ==============================================
+
+N is the lane group, 2C + g at the top (0 to 7) and g in a channel (0 to 1). The modes are ``func`` and ``shift``. In ``shift`` each clock pin carries a separate 100 MHz clock and ``scan_en`` is 1 by case analysis. In ``func`` it is 0.
+
+Resets
+------
+
+Both reset ports are active low with asynchronous assertion. ``core_rst_n`` covers core_clk and the strobe domains, and ``ahb_hresetn`` covers hclk. Each is synchronized once per domain. Functional flops use a synchronous reset from their domain's synchronizer, because ASAP7 has no scan flop with an asynchronous reset. The synchronizers themselves use the kit's asynchronous-reset flop and stay out of the scan chains.
+
+Core reset. The top's synchronizer asserts at once and resets the top's core_clk flops at the next edge. Its output is registered twice on the way to each channel, where it arrives as a synchronous ``core_rst_n``. The channel synchronizes it into each strobe domain with asynchronous assertion, so a strobe domain resets at its next strobe edge, and releases it after two strobe edges. The state of each strobe domain's reset is synchronized back into core_clk. The read side treats a strobe domain as in reset until that copy shows it released, because a stopped strobe leaves its domain's synchronous resets without effect. While core_clk is in reset, ``host_wr_ready`` and ``host_rd_valid`` are held low, the transmit flops hold the all-zero idle codeword, and the register bridge answers AHB with ERROR. After the release, the event units clear their RAMs as described under Top level.
+
+AHB reset. Only the AHB slave and the hclk side of the bridge are reset. The bridge's acknowledge synchronizer on the hclk side is left out of the reset, so it keeps following the core side. ``irq`` restarts from 0 and follows the core state again through its synchronizer.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+The bridge carries one access at a time from hclk to core_clk and back by a four-phase request and acknowledge, each through a two-flop synchronizer. The hclk side holds the address, write data and direction, then raises the request. The core side captures them when it sees the request rise, which is within three core_clk cycles (2.8 ns). That is less than one hclk cycle, so an hclk reset cannot clear them before they are captured, and an access performed by the core side is always one that the master issued. The core side performs the access, loads its response register (read data and ERROR flag) and raises the acknowledge. The hclk side ends the transfer when the synchronized acknowledge rises and then drops the request. The core side drops the acknowledge when the request falls. A request starts only while the synchronized acknowledge is low.
+
+The resets act on this handshake as follows:
+
+* The hclk reset drives the request low. If the core side has not seen the request rise, no access happens. If it has, the access is completed and stays done. The core side raises the acknowledge only if the request is still high when the access ends, so a new request that follows the reset cannot receive the old response.
+* While core_clk is in reset, the acknowledge follows the synchronized request and the response register holds ERROR when the acknowledge rises. A request that rises during the reset therefore ends with ERROR, and a request still high at the release finds the acknowledge already high, so nothing is performed again.
+* The response register changes only while the acknowledge is low. A response that the hclk side may be sampling is not changed by a reset.
+* With both resets together, the request falls and the acknowledge follows it, so the bridge ends idle.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The minimum lengths are in the *Whirligig-ECC interface* note, section "Resets". They are derived here.
+
+* ``core_rst_n``, 32 core_clk cycles. The longest chain that it must clear is the bridge with both resets asserted together. The hclk request register falls at the first hclk edge (up to 4.25 core cycles), the core side's synchronizer shows it after up to 3 cycles, and the acknowledge follows one cycle later, about 9 cycles in all. The path into a strobe domain takes 4 cycles (one top edge, two registers into the channel and one strobe edge). The 32 cycles cover the longest chain more than three times over.
+* ``ahb_hresetn``, 4 hclk cycles. The request falls at the first hclk edge. The core side sees it within 3 core cycles, which is less than one hclk cycle, and drops the acknowledge, which the hclk side's synchronizer shows 2 hclk cycles later. After 4 hclk cycles the handshake is idle, unless the core side is still finishing an access, in which case the first new request waits for the acknowledge to fall.
+
+Clocks must run during both resets. A strobe may start late or stop, as described above for the core reset.
+
+Channel pipeline
+----------------
+
+Write path
+~~~~~~~~~~
+
+The write path runs on core_clk. Edges are counted from the edge at which the host port accepts a beat.
+
+==== ===============================================================================
+edge stage
+==== ===============================================================================
+0    host input register, ``host_wr_ready`` driven from a register
+1    write buffer entry written
+2    oldest entry read, both halves encoded, registered
+3    transmit shifter output launched from the transmit flops at the pins
+==== ===============================================================================
+
+A beat with n beats queued ahead of it launches at edge 3 + n. The buffer drains one beat per cycle while transmit is enabled. ``host_wr_ready`` is computed from the occupancy including the beat in the input register, so that no beat is accepted with more than three ahead of it. An idle beat (all data bits 0, a valid codeword) goes out in every cycle with nothing to send.
+
+Clearing ``TX_ENABLE`` lowers ``host_wr_ready`` at the next edge after ``cfg_tx_enable`` reaches the channel. The buffer keeps draining, and ``TX_STOPPED`` is set once the last accepted beat has launched. ``host_wr_ready`` stays low until transmit is enabled again. The drain therefore never pauses with beats queued, and each accepted beat launches within 6 cycles without exception. Note that the write buffer then never holds more than four beats.
+
+The transmit shifter and the receive unshifter take their maps from the registered ``cfg_tx_map`` and ``cfg_rx_map`` inputs, so a map change applies to whole beats.
+
+Read path
+~~~~~~~~~
+
+A lane group's 74 lanes are captured on the rising edge of its strobe into a capture register placed at the pins. The next strobe edge writes them into an 8-entry FIFO with a 4-bit Gray write pointer. The pointer crosses into core_clk through a two-flop synchronizer.
+
+====== ========= ===============================================================================
+step   clock     stage
+====== ========= ===============================================================================
+R0     rx_strb   capture register
+R1     rx_strb   FIFO write, Gray write pointer advances
+S1, S2 core_clk  write pointer synchronizer
+C1     core_clk  FIFO read and lane unshift, registered
+C2     core_clk  syndrome, decode and correction, registered into ``host_rd_data``, ``host_rd_error``
+C3     core_clk  event register, codeword position mapped to the physical receive lane
+====== ========= ===============================================================================
+
+Start rule. The channel starts its stream in the first core_clk cycle in which the conditions listed in the *Whirligig-ECC interface* note, section "Host read port", hold for both groups. At the start each group's read pointer is loaded from its own synchronized write pointer, at the newest entry that pointer shows. The stream thus starts correctly whichever strobe began first or whichever domain was released first. The two halves of a beat can still sit one entry apart, because the two strobes reach the synchronizers at different phases. Receive training removes that offset. Once started, both groups read one entry every cycle, so the latency stays fixed while the link runs.
+
+FIFO fill. The strobes are mesochronous, so the fill does not drift. It rests at 1 after the start (2 for a group with offset 1) and moves by one where a pointer change falls near a core_clk sampling edge. A slip is therefore a real fault, such as a stopped or glitched strobe. It is detected while the writer is still at least one cycle away from overwriting the entry being read.
+
+C2 holds the whole syndrome tree, the 8-bit decode for 72 positions and the correction XOR in one cycle, because the host schedules around the read latency and no stage may be added. Each syndrome bit fans out to 72 decoders, so the decode is written as a balanced tree with both polarities of the syndrome built once. The mapping from codeword position to physical lane is done in C3, outside the correction cycle. The receive map is carried with the beat from C1 to C3, so an event names the lane that its beat actually used.
+
+Receive training
+~~~~~~~~~~~~~~~~
+
+The host writes the training pattern to the stack and reads it back while ``RX_TRAIN`` is set. Each group compares its corrected data with the pattern in C3, and a small per-channel state machine applies the rules of the *Whirligig-ECC interface* note, section "Host read port". An offset of 1 is applied by holding the group's read pointer for one cycle, which repeats one beat once and adds one cycle to that group's latency. The offset is at most one entry, because the start rule leaves the groups at most one entry apart.
+
+Top level
+---------
+
+* ``ahb_slave`` (hclk) decodes AHB-Lite transfers, checks size and alignment, inserts wait states and passes each access to the bridge.
+* ``register_bridge`` is the four-phase crossing described under Resets. The core side answers ERROR for an unmapped address and for any access while core_clk is in reset.
+* ``control_registers`` (core_clk) hold the global and per-channel registers, the 32-bit timestamp and the leak epoch. Their outputs drive the channels' ``cfg_*`` inputs through a register.
+* ``event_unit`` (one per channel, core_clk) takes the channel's ``event_*`` outputs through a register. Its log writer stores one entry per cycle in the channel's 256x64, holding both groups' events of that cycle. Its counter engine updates the channel's 256x32. After a core reset it clears both RAMs in 256 cycles, one address per cycle in each.
+* ``repair_queue`` (core_clk) holds 16 requests of channel, group, physical receive lane and codeword position. The event units offer their pending requests round robin. ``REPAIR_HEAD`` reads the oldest request without removing it, and a ``REPAIR_POP`` write removes it only when the written value equals the head, so a repeated or interrupted pop removes nothing extra.
+* The interrupt is computed in core_clk and reaches ``irq`` through a two-flop synchronizer and a register on hclk.
+
+Counter engine
+~~~~~~~~~~~~~~
+
+The engine does one read-modify-write every two cycles. A slot reads the counter word at its first edge and writes the updated word at its second, so the path from the RAM's read data through the leak subtraction, the increment and the saturation to the RAM's write data fits in one cycle. The threshold compare works on the word being written, and its result is registered as the event unit's pending request. Consecutive slots on one counter need no bypass, because each write completes before the next read.
+
+Slots are assigned in this order of priority:
+
+#. an AHB access to the counter window
+#. a refresh, in every eighth slot
+#. marking a counter whose repair request the queue has accepted
+#. the oldest corrected event in the 8-entry queue
+
+A refresh rewrites the next counter in address order with its leaked count and the current epoch. At one refresh per 16 cycles, the 256 counters are all rewritten within 4,096 cycles. An AHB access can push a refresh back by one slot, because AHB accesses arrive far apart (each needs a full round trip through the bridge). The gap between two rewrites of a counter is therefore at most 4,098 cycles. The 12-bit epoch advances every 16 x (L + 1) cycles, so it needs at least 65,536 cycles to wrap, and the elapsed-epoch arithmetic stays exact. Because the refresh slot is reserved, a lane fault that fills every event slot cannot starve the refresh.
+
+Under a storm of two corrected events per cycle, the counters take at most seven events every 16 cycles and count the rest as dropped. The log keeps all of them, because one entry holds a whole cycle, unless AHB log reads fill the writer's queue.
+
+Memories
+--------
+
+================================== ===================== ============ ======= =======================================
+instance                           macro                 size (um)    per     use
+                                                                      channel
+================================== ===================== ============ ======= =======================================
+``u_event_unit_C/u_counter_ram``   ``fakeram7_256x32``   8.36 x 42.0  1       leaky-bucket counters per receive lane
+``u_event_unit_C/u_log_ram``       ``fakeram_256x64``    16.72 x 42.0 1       log of the last 256 events
+================================== ===================== ============ ======= =======================================
+
+Both are single-port, with read data 218 ps after the clock edge in their only (typical) Liberty view. They sit behind the wrappers ``counter_ram`` and ``log_ram``, as do clock gates (``clock_gate``, on ICGx1) and synchronizers (``synchronizer``, ``reset_synchronizer``). The kit's simulation models OR a write into the old word and start unknown, so the wrappers carry a replace-on-write model. Timing through the SRAMs carries a 10% derate for the typical-only view, and figures that rest on them are marked as estimates. IR analysis takes each 256x64 at 3 mW and each 256x32 at 2 mW.
+
+Floorplan
+---------
+
+Channel
+~~~~~~~
+
+A channel's height is set by its west-edge pins. Each lane group has 74 transmit lanes, a forwarded clock, 74 receive lanes, a strobe, 64 bits of host write data, 64 bits of host read data and one error flag, which is 279 pins. With the channel's three handshake pins that makes 2 x 279 + 3 = 561. Pins alternate between M4 and M6 at 12.5 pins per um (one pin per 160 nm on each layer), so they need 44.9 um. Rounded up to whole rows of 0.27 um, a channel is 167 rows or 45.1 um tall.
+
+The width follows from the cell area at 50% utilization, with all flops counted at the scan flop's size (SDFHx1, 0.3645 um2), not at the DFFHQNx1 (0.2916 um2) that synthesis maps to.
+
+============================================= ============
+item                                          area (um2)
+============================================= ============
+3,200 flops at 0.3645 um2                     1,166
+17,800 other cells at about 0.084 um2         1,495
+cell area                                     2,662
+channel at 50% utilization                    5,323
+============================================= ============
+
+Divided by 45.1 um, this gives a width of about 118 um. The 0.084 um2 average is a planning figure, and the outline is fixed at RTL freeze from the synthesized areas.
+
+Lane group 0 occupies the southern half of the channel and lane group 1 the northern half, each level with its 279 pins. A group's capture flops, strobe tree, transmit flops and forwarding cell are placed right behind their pins, its FIFO and write-buffer slice just east of them, and the control common to both groups toward the east edge. The channel's east-edge pins (``cfg_*``, ``event_*``, clock, reset and scan) face the top's event unit.
+
+Top
+~~~
+
+The four channels form a column along the west edge, channel 0 at the south, each flush with the core's west edge so that its pins face the top's pins across the die margin. The channels are placed 2 um apart with a placement blockage between them, because rows under 14 um beside a macro get no tap cells. The column is 4 x 45.1 + 3 x 2 = 186.4 um tall, which sets the core height.
+
+The top's logic and the SRAMs fill a strip east of the column. Its utilization is counted over that strip, as the top's cell area plus the SRAM area over the strip's area. The SRAM area is 4 x (8.36 + 16.72) x 42.0 = 4,213 um2. The top's 14,000 cells, taken at the channel's average of 0.127 um2 per cell, come to about 1,775 um2. At 54% the strip needs (1,775 + 4,213) / 0.54 = 11,090 um2, which over 186.4 um is a width of 59.5 um. We use 60 um.
+
+Each channel's 256x64 and 256x32 stand side by side, the 256x32 flush with the east core edge, both with pins facing west and separated by a 4 um routing channel without cells. A pair is 16.72 + 4 + 8.36 = 29.1 um wide, which leaves a band 30.9 um wide between the channel column and the SRAMs. The channel's event unit sits in that band, level with its channel. The four pairs take 4 x 42.0 = 168 um of the 186.4 um core height. The pairs of channels 0 and 1 are pushed to the south and those of channels 2 and 3 to the north, which leaves an 18.4 um gap at mid-height. No pair moves more than 5 um from its channel. The AHB slave, the hclk side of the bridge, the control registers and the repair queue sit in that gap, beside the east-edge AHB, interrupt, clock and reset pins (95 pins, 7.6 um of edge).
+
+The core is therefore 178 x 186.4 um. The first outline is about 183 x 189 um, which leaves about 2.5 um on the west and east edges for the pin connections and 1.3 um on the north and south. It is a little taller than wide, as required, and it is fixed at RTL freeze from the synthesized cell areas.
+
+Clock trees
+-----------
+
+* core_clk enters at mid-height on the east edge. The top's tree reaches each channel's ``core_clk`` pin at the middle of the channel's east edge, the top's registers and the SRAMs' clock pins. The SRAMs hang on the register tree rather than on a separate macro tree.
+* Inside a channel, insertion is at most 250 ps at SS. From the top's pin to a channel pin it is at most 300 ps. The sum of 550 ps leaves 45 ps against the required 595 ps.
+* Skew is at most 100 ps over the core_clk registers of the four channels and the top together, measured by flat timing. The top balances its registers and SRAMs to the channels' latency of about 550 ps. This matters beyond skew, because port budgets count from the mean clock arrival at the registers, and at the top that mean covers only the top's registers.
+* Each rx_strb tree is local to its lane group. The strobe pin lies amid its 74 receive pins, which span 6.0 um of edge (75 pins at 12.5 per um), so no capture flop is more than about 3 um along the edge from the strobe pin. Insertion from the top's pin is at most 200 ps, and the strobe-to-data arrival spread over the 74 capture flops is at most 50 ps.
+* Each tx_fclk comes from a forwarding cell on the same leaf clock net as its group's 74 transmit flops. A flop's clock-to-Q is tens of ps slower than an inverter, so the forwarding path carries a matched delay. The data-to-clock skew at the pins is at most 45 ps, checked at SS and FF.
+* hclk drives only the AHB side of the top.
+
+Power grid
+----------
+
+A channel has M1 rails, M5 and M6 straps, and its supply pins on the M6 straps. The top adds M1 rails and M5 and M6 straps over its rows and SRAMs, and an M7, M8 and M9 mesh over the whole core that drops onto the channels' M6 pins. Sign-off feeds the top at M9 points on the bump grid. The M6 and M7 routing limits bind signal and clock routing only. The mesh goes on to M9 because the bumps land there, and a drop fed from every M7 strap would show nothing.
+
+The static IR limit is 3% per rail for the whole block. The drops of the two levels add, because a channel's current passes through the top's mesh before it reaches the channel's pins. We give 1% to the channel, measured from its M6 pins, and 2% to the top, measured from the bumps to every top cell, SRAM and channel pin. The top takes the larger share because its mesh carries the current of all four channels and the SRAMs.
+
+Scan
+----
+
+Synthesis maps flops to DFFHQNx1. A script swaps them to SDFHx1 after the floorplan and stitches the chains by location after global placement. A chain stays in one clock domain, so no lockup latches are needed, and holds at most 700 flops. Reset synchronizers are left out, and no chain ends on the first stage of a synchronizer. ``scan_en`` gets a buffer tree at each level, and the test enable of each clock gate is tied to ``scan_en``. The chain numbering at the ports is in the *Whirligig-ECC interface* note, section "Top-level ports".
+
+============== ========= ====== ==========================================================================
+level          domain    chains flops, estimated
+============== ========= ====== ==========================================================================
+channel        rx_strb_N 1 each 74 capture, 8 x 74 FIFO, pointer, about 672 each
+channel        core_clk  4      about 1,860 in all, about 465 per chain
+whirligig      core_clk  3      at most 2,100 (see below)
+whirligig      hclk      1      AHB slave and bridge, about 110
+============== ========= ====== ==========================================================================
+
+The strobe chains are near the limit with 28 flops to spare, so the FIFO cannot grow without a second chain per strobe. At the top, our count from the register lists (log and counter queues, registered channel interfaces, control registers, repair queue, bridge) comes to about 2,900 core_clk flops, more than three chains can hold. This is an open point. The count is checked at first synthesis, and if it is over, a fourth core_clk chain is added at the top together with its ports.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+Write latency is 3 + n cycles with n beats queued ahead. The ready rule keeps n at 3 or less, so the worst case is 6 cycles against the required 6.
+
+Read latency is counted from a strobe edge at the pins. R1 launches the write pointer one cycle after the capture edge, delayed by the strobe insertion and the pointer flop's clock-to-Q. At an unknown phase, S1 comes up to one cycle after that, then S2, C1 and C2 each take one more cycle.
+
+=================================================== ==============
+step                                                cycles
+=================================================== ==============
+strobe edge at the pins to R1                       1
+R1 to S1, worst phase                               1
+strobe insertion, pointer clock-to-Q, S1 setup      0.4 (376 ps)
+S1 to S2, S2 to C1, C1 to C2                        3
+group with offset 0                                 5.4
+training offset                                     1
+group with offset 1                                 6.4
+required                                            7
+=================================================== ==============
+
+The 0.6 cycles left for the later group (565 ps) are the margin against strobe phase noise at the synchronizer.
+
+Timing
+~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, at the top and in a channel. The host controller sits on the same balanced core_clk, which is why the host budgets are not counted from the clock pin.
+
+================================= ================================================ ==========================================
+item                              budget                                           checked by
+================================= ================================================ ==========================================
+uncertainty                       setup 28 ps, hold 8 ps, every clock and mode     sign-off
+host ports, top                   input and output delay 420 ps                    sign-off
+host ports, channel               430 ps (top's 420 ps and 10 ps for the wire       channel sign-off
+                                  across the west margin)
+channel east ports                470 ps each way (half the period)                channel sign-off, flat timing
+AHB and ``irq``                   1.8 ns each way against hclk                     sign-off
+TSV receive                       input delay min 230 ps, max 712 ps (941 - 230,   sign-off
+                                  rounded up) against the strobe pin
+TSV transmit                      output delay min 45 ps, max -45 ps against the   sign-off
+                                  forwarded clock, on one edge
+scan shift ports                  4 ns each way at 10 ns                           sign-off
+clock crossings                   max delay 941 ps without clock latency, hold     sign-off
+                                  false
+strobe insertion, receive spread  200 ps and 50 ps per lane group, SS and FF       project script on extracted timing
+transmit skew                     45 ps per lane group, SS and FF                  project script on extracted timing
+core_clk insertion, skew          550 ps of 595 ps, skew 100 ps, all levels        project script, flat timing
+SRAM read-modify-write            218 ps read, 10% derate, one cycle to write data sign-off (estimate)
+latency                           read 7, write 6 cycles                           testbench assertions
+utilization                       50% in a channel, 54% in the top's strip         project script
+channel spacing                   2 um, limit 12 um                                project script
+SLVT share                        35% of cells at most                             project script
+static IR                         1% in a channel, 2% at the top                   sign-off
+routing                           M6 in a channel, M7 at the top                   sign-off
+throughput                        136 Gb/s per channel each way, sustained         testbench figure ``link_gbps``
+================================= ================================================ ==========================================
+
+Clock-domain crossings carry a maximum delay of one core_clk period without clock latency and no hold check. They are the Gray write pointers, the strobe reset states, the bridge's request and acknowledge with the address, data and response that they qualify, and the interrupt. The held bridge registers stay stable for at least two cycles of the receiving clock before they are sampled, so one period bounds their skew with margin. Every other exception has a written reason beside it in the constraints.

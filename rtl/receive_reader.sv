@@ -1,0 +1,123 @@
+// Read side of one lane group's FIFO: pointer crossing, read pointer, fill and the C1 stage.
+module receive_reader
+  import secded_pkg::*;
+  import lane_repair_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  logic [7:0][LANES-1:0]     entries,
+  input  logic [3:0]                write_gray,
+  input  logic                      strobe_reset_n,
+  input  logic [13:0]               map,
+  input  logic                      start,
+  input  logic                      read_enable,
+  input  logic                      hold,
+  output logic                      released,
+  output logic                      has_entry,
+  output logic [3:0]                fill,
+  output logic [CODE_BITS-1:0]      codeword,
+  output logic [CODE_BITS-1:0][1:0] shift
+);
+
+  logic [3:0]           write_gray_sync;
+  logic [3:0]           write_pointer;
+  logic                 written;
+  logic [3:0]           read_pointer;
+  logic [3:0]           newest;
+  logic [7:0]           read_select;
+  logic [LANES-1:0]     fifo_word;
+  logic [CODE_BITS-1:0] unshifted;
+
+  // CROSSINGS
+  synchronizer #(
+    .WIDTH(4)
+  ) u_pointer_sync (
+    .clk(clk),
+    .d  (write_gray),
+    .q  (write_gray_sync)
+  );
+
+  synchronizer u_reset_sync (
+    .clk(clk),
+    .d  (strobe_reset_n),
+    .q  (released)
+  );
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      write_pointer[b] = ^(write_gray_sync >> b);
+    end
+  end
+
+  // FIRST ENTRY
+  assign has_entry = written | (write_gray_sync != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      written <= 1'b0;
+    end else begin
+      written <= released & has_entry;
+    end
+  end
+
+  // READ POINTER
+  // At the start the pointer names the newest entry that the synchronized pointer shows.
+  assign newest = write_pointer - 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_pointer <= 4'd0;
+      read_select <= 8'd1;
+      fill <= 4'd0;
+    end else begin
+      if (start) begin
+        read_pointer <= newest;
+        read_select <= 8'd1 << newest[2:0];
+      end else if (read_enable & !hold) begin
+        read_pointer <= read_pointer + 4'd1;
+        read_select <= {read_select[6:0], read_select[7]};
+      end
+      fill <= read_enable ? write_pointer - read_pointer : 4'd0;
+    end
+  end
+
+  // RECEIVE MAP
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      shift <= '0;
+    end else begin
+      for (int c = 0; c < CODE_BITS; c++) begin
+        shift[c] <= receive_shift(map, c);
+      end
+    end
+  end
+
+  // C1 FIFO READ AND UNSHIFT
+  // The entry is selected by the core-side pointer alone. It was written at least two core edges before its pointer became visible, so it is stable here.
+  always_comb begin
+    fifo_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      fifo_word = fifo_word | (entries[i] & {LANES{read_select[i]}});
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CODE_BITS; c++) begin
+      case (shift[c])
+        2'd0:    unshifted[c] = fifo_word[c];
+        2'd1:    unshifted[c] = fifo_word[c+1];
+        default: unshifted[c] = fifo_word[c+2];
+      endcase
+    end
+  end
+
+  // Cycles without a beat load zeros, so C2 delivers zero data and no event.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      codeword <= '0;
+    end else begin
+      codeword <= read_enable ? unshifted : '0;
+    end
+  end
+
+endmodule
