@@ -1,0 +1,17 @@
+# MODE
+set core_period 10000
+set lane_groups 2
+set scan_enable 1
+set own_chain_clocks {}
+source [file join [file dirname [info script]] common.sdc]
+
+# WEST PORTS
+# The top's 4 ns grows by the same 55 ps as in func.
+port_delays core_clk 4055 {host_wr_valid host_wr_data*} {host_wr_ready host_rd_* tsv_tx_data*}
+receive_lane_delays 0 4055 mean
+
+# EAST PORTS
+port_delays core_clk 5000 {core_rst_n cfg_*} event_*
+scan_port_delays 5000
+
+source [file join [file dirname [info script]] channel.sdc]

@@ -1,0 +1,16 @@
+# SRAM DERATES
+# The SRAMs come with a typical view alone, so their delays are derated by 10% each way in place of 5%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+
+# REGISTER BRIDGE
+# Bound both directions between hclk and core_clk to one core_clk period and drop their hold checks. The bridge's request and acknowledge toggles and the interrupt cross through two-flop synchronizers, and the address, write data and read data that they qualify are held stable across the crossing.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# RESETS
+# Bound each reset port to its reset synchronizer by one core_clk period and drop the hold check, because both resets assert asynchronously and are released through the synchronizer.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ahb_hresetn}]
+set_false_path -hold -from [get_ports {core_rst_n ahb_hresetn}]

@@ -1,0 +1,72 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $build/6_stitched.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# Cells set behind their pins before global placement are freed, so that repair can size them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $build/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $build/place_hold.rpt
+report_worst_slack -max > $build/place_summary.rpt
+report_checks -path_delay max -format end -group_path_count 1 >> $build/place_summary.rpt
+report_tns >> $build/place_summary.rpt
+report_design_area >> $build/place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/place_summary.rpt
+
+# UTILIZATION AND THRESHOLD VOLTAGES
+# At the top the channels' column, gaps included, is left out of the core, so the figure covers
+# the strip that holds the top's cells and SRAMs.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set cell_area 0.0
+set column_width 0
+set vt_counts {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getName] eq "channel"} {
+    set column_width [expr {max($column_width, [[$inst getBBox] xMax] - [$core xMin])}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt] && [$master getType] ne "CORE_WELLTAP"} {
+    dict incr vt_counts $vt
+  }
+}
+set strip_area [expr {double([$core dx] - $column_width) * [$core dy] / $dbu / $dbu}]
+set cells [tcl::mathop::+ {*}[dict values $vt_counts]]
+set summary [open $build/place_summary.rpt a]
+puts $summary [format "utilization %.1f%% (%.0f um2 of cells, taps and SRAMs over %.0f um2)" \
+  [expr {100 * $cell_area / $strip_area}] $cell_area $strip_area]
+dict for {vt count} $vt_counts {
+  puts $summary [format "%s cells %d (%.1f%%)" $vt $count [expr {100.0 * $count / $cells}]]
+}
+close $summary
+
+write_db $build/7_placed.odb
+write_def $build/7_placed.def
+write_verilog $build/7_placed.v
