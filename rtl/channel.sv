@@ -1,6 +1,6 @@
 // One TSV-link channel: write buffer, SEC-DED encode and decode, lane repair and receive FIFOs.
 module channel #(
-  parameter int WRITE_BUFFER_DEPTH = 8
+  parameter int WRITE_BUFFER_DEPTH = 4
 ) (
   // WEST EDGE
   input  logic [1:0]   tsv_rx_strb,
