@@ -44,7 +44,20 @@
     ],
     "inc": [],
     "instance": "dut.u_channel_0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=errors +seed=1",
+      "+test=training +seed=1",
+      "+test=strobes +seed=1",
+      "+test=strobes +seed=2",
+      "+test=txpause +seed=1",
+      "+test=resets +seed=1",
+      "+test=storm +seed=1",
+      "+test=queue +seed=1",
+      "+test=leak +seed=1",
+      "+test=txfault +seed=1",
+      "+test=ahb +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/whirligig_model_pkg.sv",

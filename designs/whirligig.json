@@ -48,7 +48,20 @@
     "top": "whirligig_tb",
     "files": ["model/whirligig_model_pkg.sv", "tb/whirligig_tb.sv"],
     "inc": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=errors +seed=1",
+      "+test=training +seed=1",
+      "+test=strobes +seed=1",
+      "+test=strobes +seed=2",
+      "+test=txpause +seed=1",
+      "+test=resets +seed=1",
+      "+test=storm +seed=1",
+      "+test=queue +seed=1",
+      "+test=leak +seed=1",
+      "+test=txfault +seed=1",
+      "+test=ahb +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/whirligig_model_pkg.sv",

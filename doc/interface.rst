@@ -60,7 +60,7 @@ Host read port
 
 ``host_rd_valid[C]`` is 1 in every cycle in which the channel's read stream runs. Each such cycle delivers one beat on ``host_rd_data``, corrected, with ``host_rd_error[N]`` set when that half was uncorrectable. A half that was uncorrectable carries the received data bits unchanged. While ``host_rd_valid[C]`` is 0, ``host_rd_data`` and ``host_rd_error`` of the channel are 0.
 
-The stream starts when all of these hold: the channel's receive is enabled, neither strobe domain is in reset, and each group has written at least one entry into its FIFO since its domain was released. At the start each group reads the newest entry that its synchronized write pointer shows. Once started, both groups read one entry every cycle. The stream stops, with ``host_rd_valid`` 0 from the next cycle, when receive is disabled, on a FIFO slip, on a training error or on a core reset. After a slip or a training error it starts again only after receive is disabled and enabled again.
+The stream starts when all of these hold: the channel's receive is enabled, neither strobe domain is in reset, and each group's synchronized write pointer has been seen to advance twice since its domain was released. At the start each group reads the newest entry that its synchronized write pointer shows. Once started, both groups read one entry every cycle. The stream stops, with ``host_rd_valid`` 0 from the next cycle, when receive is disabled, on a FIFO slip, on a training error or on a core reset. After a slip or a training error it starts again only after receive is disabled and enabled again.
 
 Read latency, from a strobe edge at the pins to the edge that puts the beat on ``host_rd_data``, is at most 5.4 cycles for a group with offset 0 and at most 6.4 with offset 1, and at most 7 in all cases.
 

@@ -47,7 +47,7 @@ AHB reset. Only the AHB slave and the hclk side of the bridge are reset. The bri
 Register bridge
 ~~~~~~~~~~~~~~~
 
-The bridge carries one access at a time from hclk to core_clk and back by a four-phase request and acknowledge, each through a two-flop synchronizer. The hclk side holds the address, write data and direction, then raises the request. The core side captures them when it sees the request rise, which is within three core_clk cycles (2.8 ns). That is less than one hclk cycle, so an hclk reset cannot clear them before they are captured, and an access performed by the core side is always one that the master issued. The core side performs the access, loads its response register (read data and ERROR flag) and raises the acknowledge. The hclk side ends the transfer when the synchronized acknowledge rises and then drops the request. The core side drops the acknowledge when the request falls. A request starts only while the synchronized acknowledge is low.
+The bridge carries one access at a time from hclk to core_clk and back by a four-phase request and acknowledge, each through a two-flop synchronizer. The hclk side holds the address, write data and direction, then raises the request. The core side captures them when it sees the request rise, normally within three core_clk cycles (2.8 ns), which is less than one hclk cycle. An hclk reset therefore cannot clear them before they are captured, and an access performed by the core side is one that the master issued. The exception is a second hclk reset that lands while the core side is still finishing an access abandoned by an earlier one. The core side can then capture the reset values of the held registers and perform a read of ``ID``, which has no side effect and is not acknowledged. The core side performs the access, loads its response register (read data and ERROR flag) and raises the acknowledge. The hclk side ends the transfer when the synchronized acknowledge rises and then drops the request. The core side drops the acknowledge when the request falls. A request starts only while the synchronized acknowledge is low.
 
 The resets act on this handshake as follows:
 
@@ -120,7 +120,7 @@ Top level
 ---------
 
 * ``ahb_slave`` (hclk) decodes AHB-Lite transfers, checks size and alignment, inserts wait states and passes each access to the bridge.
-* ``register_bridge`` is the four-phase crossing described under Resets. The core side answers ERROR for an unmapped address and for any access while core_clk is in reset.
+* ``register_bridge`` is the four-phase crossing described under Resets. The AHB slave answers ERROR for an unmapped address, a wrong size or a misaligned address without a crossing, and the core side answers ERROR for any access while core_clk is in reset.
 * ``control_registers`` (core_clk) hold the global and per-channel registers, the 32-bit timestamp and the leak epoch. Their outputs drive the channels' ``cfg_*`` inputs through a register.
 * ``event_unit`` (one per channel, core_clk) takes the channel's ``event_*`` outputs through a register. Its log writer stores one entry per cycle in the channel's 256x64, holding both groups' events of that cycle. Its counter engine updates the channel's 256x32. After a core reset it clears both RAMs in 256 cycles, one address per cycle in each.
 * ``repair_queue`` (core_clk) holds 16 requests of channel, group, physical receive lane and codeword position. The event units offer their pending requests round robin. ``REPAIR_HEAD`` reads the oldest request without removing it, and a ``REPAIR_POP`` write removes it only when the written value equals the head, so a repeated or interrupted pop removes nothing extra.
@@ -129,7 +129,7 @@ Top level
 Counter engine
 ~~~~~~~~~~~~~~
 
-The engine does one read-modify-write every two cycles. A slot reads the counter word at its first edge and writes the updated word at its second, so the path from the RAM's read data through the leak subtraction, the increment and the saturation to the RAM's write data fits in one cycle. The threshold compare works on the word being written, and its result is registered as the event unit's pending request. Consecutive slots on one counter need no bypass, because each write completes before the next read.
+The engine does one read-modify-write every two cycles, with reads and writes alternating on the RAM. The read data is registered before the leak subtraction, the increment and the saturation, because the RAM's read data arrives about 240 ps into the cycle at SS with its derate. The next slot's read is issued before the previous slot's write, so a slot that reads the counter just updated takes the updated word from a forwarding path at that register. The threshold compare works on the word being written, and its result is registered as the event unit's pending request. When the queue accepts the request, a separate mark slot writes the marked bit, after AHB and refresh slots and ahead of events. The pending request stays occupied until that write is done, so an update already in flight cannot file a second request.
 
 Slots are assigned in this order of priority:
 

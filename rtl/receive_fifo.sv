@@ -48,12 +48,14 @@ module receive_fifo
 
   assign next_binary = write_binary + 4'd1;
 
+  // The entry select is decoded from the pointer, so the entry written always matches the
+  // pointer that the read side sees, even in a domain that missed its reset.
+  assign write_select = 8'd1 << write_binary[2:0];
+
   always_ff @(posedge strobe) begin
     if (!reset_n) begin
-      write_select <= 8'd1;
       write_gray <= 4'd0;
     end else begin
-      write_select <= {write_select[6:0], write_select[7]};
       write_gray <= next_binary ^ (next_binary >> 1);
     end
   end

@@ -21,7 +21,8 @@ module receive_reader
 
   logic [3:0]           write_gray_sync;
   logic [3:0]           write_pointer;
-  logic                 written;
+  logic [3:0]           write_gray_last;
+  logic [1:0]           advances;
   logic [3:0]           read_pointer;
   logic [3:0]           newest;
   logic [7:0]           read_select;
@@ -49,16 +50,25 @@ module receive_reader
     end
   end
 
-  // FIRST ENTRY
-  assign has_entry = written | (write_gray_sync != 4'd0);
-
+  // RUNNING STROBE
+  // The group counts as writing only once its pointer has been seen to advance twice since
+  // release. A strobe that was stopped through the reset leaves its domain's flops as they
+  // were, and this keeps their old pointer and entries away from the read side.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      written <= 1'b0;
+      write_gray_last <= 4'd0;
+      advances <= 2'd0;
     end else begin
-      written <= released & has_entry;
+      write_gray_last <= write_gray_sync;
+      if (!released) begin
+        advances <= 2'd0;
+      end else if ((write_gray_sync != write_gray_last) && !advances[1]) begin
+        advances <= advances + 2'd1;
+      end
     end
   end
+
+  assign has_entry = advances[1];
 
   // READ POINTER
   // At the start the pointer names the newest entry that the synchronized pointer shows.

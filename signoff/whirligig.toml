@@ -41,12 +41,12 @@ model = ["model/fakeram_256x64.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_bridge.request*"]
-reason = "request toggle of the register bridge, from hclk"
+reason = "four-phase request of the register bridge, from hclk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_bridge.acknowledge*"]
-reason = "acknowledge toggle of the register bridge, from core_clk"
+reason = "four-phase acknowledge of the register bridge, from core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
