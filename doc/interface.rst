@@ -266,7 +266,7 @@ AHB log read and a log write, same cycle     AHB first, the log entry waits in t
 repair push and pop, same cycle              both take effect
 push to a full queue and a pop, same cycle   the push is refused
 two events on one lane in one cycle          impossible, one event per group per cycle
-events of both groups, same cycle            one log entry, two counter updates queued group 0 first
+events of both groups, same cycle            one log entry, two updates queued group 0 first, or in turn if one place is left
 TX_MAP write while transmit runs             takes effect at a beat boundary, beats around it may be corrupted
 RX_MAP write while the stream runs           takes effect within 4 cycles, errors around it are reported
 ============================================ ========================================================================

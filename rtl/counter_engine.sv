@@ -61,6 +61,8 @@ module counter_engine (
   logic [1:0]       offered;
   logic [1:0]       accepted;
   logic [14:0]      first_event;
+  logic             first_group;
+  logic             favor_group1;
   logic             pop;
 
   // SLOTS
@@ -111,7 +113,10 @@ module counter_engine (
     end
   end
 
-  assign first_event = event_valid[0] ? {1'b0, event_lane[6:0], event_position[6:0]} : {1'b1, event_lane[13:7], event_position[13:7]};
+  // With one place left and both groups offering, the groups take it in turn, so a storm in
+  // one group cannot keep the other group's lanes from being counted.
+  assign first_group = event_valid[1] & (!event_valid[0] | (favor_group1 & (accepted == 2'd1)));
+  assign first_event = first_group ? {1'b1, event_lane[13:7], event_position[13:7]} : {1'b0, event_lane[6:0], event_position[6:0]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -119,7 +124,10 @@ module counter_engine (
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      favor_group1 <= 1'b0;
     end else begin
+      favor_group1 <= favor_group1 ^ (&event_valid & (accepted == 2'd1));
+
       if (accepted != 2'd0) begin
         queue[write_pointer] <= first_event;
       end

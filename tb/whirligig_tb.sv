@@ -1931,8 +1931,8 @@ module whirligig_tb;
       fail($sformatf("an idle counter reads %0d after %0d epochs from 5000", word[15:0], epochs));
     end
 
-    // Requests name stuck lanes only, once each. Group 0 wins every free event slot in
-    // this storm, so the group 0 lanes must be among them.
+    // Requests name stuck lanes only, once each. The two groups share free event slots in
+    // turn, so every stuck lane must be among them.
     reg_read(16'h001C, word);
     entries = word[4:0];
     $display("%0d repair requests after the leak run", entries);
@@ -1950,7 +1950,7 @@ module whirligig_tb;
       seen[n] = 1;
       reg_write(16'h0018, word);
     end
-    for (int n = 0; n < 8; n += 2) begin
+    for (int n = 0; n < 8; n++) begin
       if (!seen[n]) begin
         fail($sformatf("stuck lane %0d of group %0d filed no request", stuck[n], n));
       end
