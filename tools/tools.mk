@@ -7,3 +7,6 @@ synthesize = env TOP=$(1) OUT=$(2) RTL_FILES="$(3)" SDC=$(4) BLACKBOXES="$(5)" \
 # LAYOUT
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 layout = laypnr -exit -no_splash -threads $(THREADS) -log $(1) $(2) > /dev/null
+
+include tools/equivalence.mk
+include tools/simulation.mk
