@@ -1,0 +1,52 @@
+.PHONY: ci ci-equivalence ci-early-channel ci-early-whirligig ci-floorplan check-floorplan-selftest
+
+# CONTINUOUS INTEGRATION
+# Every step runs, even after a failure, and the last line counts them.
+CI = $(BUILD)/ci
+CI_FUNCTION_CHECKS = lock,design,bench
+CI_STEPS = function-channel function-whirligig flow equivalence early-channel early-whirligig floorplan
+
+ci:
+	@mkdir -p $(CI); \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); verdict=passed; \
+		else \
+			failed=$$((failed + 1)); verdict=FAILED; \
+			tail -n 25 $(CI)/$$step.log | sed 's/^/    /'; \
+		fi; \
+		echo "$$step: $$verdict in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# FUNCTION
+ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/$*_function
+
+# EQUIVALENCE
+design_clocks = $(shell python3 -c 'import json, sys; print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' designs/$(1).json)
+
+ci-equivalence: channel-stitch
+	$(call prove_equivalent,channel,$(C)/6_stitched.v,$(CI)/equivalence,$(call design_clocks,channel))
+
+# EARLY SIGN-OFF
+ci-early-channel: channel-stitch
+	signoff run signoff/channel.toml --early $(C)/6_stitched.def -j $(THREADS) --out $(CI)/channel_early
+
+ci-early-whirligig: whirligig-synth
+	signoff run signoff/whirligig.toml --early $(W)/synth.v -j $(THREADS) --out $(CI)/whirligig_early
+
+# FLOORPLAN AND SCAN
+cell_lefs = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+check_floorplan = python3 scripts/check_floorplan.py $(1) $(2) $(foreach lef,$(cell_lefs) $(3),--lef $(lef))
+
+ci-floorplan: channel-stitch
+	$(call check_floorplan,channel,$(C)/6_stitched.def) --cases tests/cases
+	$(call check_floorplan,channel,$(C)/6_stitched.def)
+
+check-floorplan-selftest: channel-stitch whirligig-place
+	$(call check_floorplan,channel,$(C)/6_stitched.def) --cases tests/cases
+	$(call check_floorplan,whirligig,$(W)/7_placed.def,$(RAM_LEFS) $(C)/channel.lef) --cases tests/cases

@@ -1,0 +1,31 @@
+set corner $::env(CORNER)
+set mode $::env(MODE)
+
+# LIBRARIES
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# NETLISTS
+# The channel is read as its own netlist, never as its timing view, so the top links through it.
+read_verilog $::env(CHANNEL_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design whirligig
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+foreach instance [get_cells u_channel_*] {
+  read_spef -path [get_full_name $instance] $::env(CHANNEL_SPEF)
+}
+
+# CONSTRAINTS
+# The top's own constraints, then the channel's strobe crossings, which a flat view needs
+# because the strobe domains now reach inside the channels.
+set ::clock_tree_built 1
+source constraints/whirligig_$mode.sdc
+source constraints/channel.sdc
+
+# A bad input for the checks' own tests adds its lines here.
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  source $::env(EXTRA_SDC)
+}

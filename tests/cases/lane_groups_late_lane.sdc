@@ -1,0 +1,2 @@
+# One receive lane of group 5 arriving 90 ps after its neighbours
+set_input_delay -clock rx_strb_5 -max 802 [get_ports {tsv_rx_data[400]}]
