@@ -524,6 +524,8 @@ module whirligig_tb;
   bit     train_done [4];
   bit     train_failed [4];
   bit     aligned [4];
+  int     lag [4];               // read_index of group 1 less that of group 0, once aligned
+  logic [1:0] group_offset [4];
   int     repeat_group [4];
   longint repeat_deadline [4];
   int     expected_offset [4];
@@ -594,17 +596,19 @@ module whirligig_tb;
       end
       running[c] = 1;
       aligned[c] = 0;
+      lag[c] = 0;
+      group_offset[c] = 2'b00;
       repeat_group[c] = -1;
       train_match[c][0] = -1;
       train_match[c][1] = -1;
       train_done[c] = 0;
       for (int g = 0; g < 2; g++) begin
         read_index[c][g] = find_beat(2 * c + g, data[64 * g +: 64]);
-        if (read_index[c][g] < 0) begin
+        if (read_index[c][g] < 0 && !suspend_data[c]) begin
           fail($sformatf("channel %0d group %0d first beat %h is no beat the stack sent", c, g, data[64 * g +: 64]));
         end
       end
-      if (read_index[c][0] - read_index[c][1] > 1 || read_index[c][1] - read_index[c][0] > 1) begin
+      if ((read_index[c][0] - read_index[c][1] > 1 || read_index[c][1] - read_index[c][0] > 1) && !suspend_data[c]) begin
         fail($sformatf("channel %0d starts with halves of beats %0d and %0d", c, read_index[c][0], read_index[c][1]));
       end
     end else begin
@@ -615,7 +619,12 @@ module whirligig_tb;
         slot = read_index[c][g] & 63;
         if (repeat_group[c] == g && ring_data[n][slot] == data[64 * g +: 64] && ring_beat[n][slot] == read_index[c][g]) begin
           repeat_group[c] = -1;
-          aligned[c] = 1;
+          if (!aligned[c]) begin
+            aligned[c] = 1;
+            lag[c] = 0;
+          end else begin
+            lag[c] += g == 0 ? 1 : -1;
+          end
         end else begin
           read_index[c][g]++;
         end
@@ -654,8 +663,8 @@ module whirligig_tb;
       end
     end
 
-    if (aligned[c] && read_index[c][0] != read_index[c][1]) begin
-      fail($sformatf("channel %0d delivers halves of beats %0d and %0d after training", c, read_index[c][0], read_index[c][1]));
+    if (aligned[c] && read_index[c][1] - read_index[c][0] != lag[c]) begin
+      fail($sformatf("channel %0d delivers halves of beats %0d and %0d after training, expected %0d apart", c, read_index[c][0], read_index[c][1], lag[c]));
     end
     if (repeat_group[c] >= 0 && cycle > repeat_deadline[c]) begin
       fail($sformatf("channel %0d group %0d never repeated a beat after training", c, repeat_group[c]));
@@ -683,6 +692,7 @@ module whirligig_tb;
   task automatic training_step(int c);
     longint first;
     longint second;
+    int     leader;
     if (!train_armed[c] || train_done[c]) begin
       return;
     end
@@ -695,12 +705,17 @@ module whirligig_tb;
       return;
     end
     train_done[c] = 1;
+    leader = first < second ? 0 : 1;
     if (first >= 0 && second >= 0 && first == second) begin
-      aligned[c] = 1;
-      expected_offset[c] = 0;
-    end else if (first >= 0 && second >= 0 && (first - second == 1 || second - first == 1)) begin
-      repeat_group[c] = first < second ? 0 : 1;
-      expected_offset[c] = first < second ? 1 : 2;
+      if (!aligned[c]) begin
+        aligned[c] = 1;
+        lag[c] = 0;
+      end
+      expected_offset[c] = group_offset[c];
+    end else if (first >= 0 && second >= 0 && (first - second == 1 || second - first == 1) && !group_offset[c][leader]) begin
+      repeat_group[c] = leader;
+      group_offset[c][leader] = 1'b1;
+      expected_offset[c] = group_offset[c];
       repeat_deadline[c] = cycle + 8;
     end else begin
       train_failed[c] = 1;
@@ -1064,8 +1079,8 @@ module whirligig_tb;
     entry = {high, low};
   endtask
 
-  // Compares the newest `count` entries of a channel's log with the model.
-  task automatic check_log(int c, int count);
+  // Compares `count` entries of a channel's log with the model, after skipping the newest `skip`.
+  task automatic check_log(int c, int count, int skip = 0);
     logic [31:0] pointer;
     logic [63:0] entry;
     longint      offset;
@@ -1078,18 +1093,18 @@ module whirligig_tb;
     if (pointer[7:0] != 8'(expect_total[c])) begin
       fail($sformatf("channel %0d LOG_POINTER %0d, expected %0d", c, pointer[7:0], expect_total[c] % 256));
     end
-    if (count > total) begin
-      count = total;
+    if (count > total - skip) begin
+      count = total - skip;
     end
-    if (count > LOG_ENTRIES) begin
-      count = LOG_ENTRIES;
+    if (count > LOG_ENTRIES - skip) begin
+      count = LOG_ENTRIES - skip;
     end
     have_offset = 0;
     offset = 0;
-    first = total - count;
+    first = total - skip - count;
     for (int j = 0; j < count; j++) begin
       int index;
-      index = (expect_total[c] - count + j) & 255;
+      index = (expect_total[c] - skip - count + j) & 255;
       read_log_entry(c, index, entry);
       if (entry[35:0] !== expect_entry[c][first + j] &&
           !(expect_either[c][first + j] && entry[35:0] === {expect_entry[c][first + j][17:0], expect_entry[c][first + j][35:18]})) begin
@@ -1247,8 +1262,8 @@ module whirligig_tb;
     end
     settle_after_reset();
     set_leak_interval(12'hFFF);
-    transmit[0] = MAP_UNUSED;
-    receive[0] = MAP_UNUSED;
+    transmit[0] = make_map(10, 20, 41, 127);
+    receive[0] = make_map(10, 20, 5, 60);
     transmit[1] = make_map(0, 127, 71, 127);
     receive[1] = make_map(5, 127, 127, 73);
     transmit[2] = make_map(72, 73, 36, 36);
@@ -1299,7 +1314,39 @@ module whirligig_tb;
     inject_single(0, 30);
     wait_cycles(30);
     check_counter(0, counter_index(0, 30));
+
+    // Every channel through a set of maps
+    for (int round = 0; round < 6; round++) begin
+      for (int c = 0; c < 4; c++) begin
+        set_maps(c, sweep_map((round + c) % 6, 0), sweep_map((round + c) % 6, 1));
+      end
+      for (int c = 0; c < 4; c++) begin
+        wait_running(c);
+      end
+      for (int n = 0; n < 8; n++) begin
+        beat[n] = current_beat(n) + 8;
+        for (int s = 0; s < 4; s++) begin
+          plan_error(n, beat[n] + 5 * s, lane_mask((round + 17 * s + 5 * n) % 74));
+        end
+      end
+      wait_cycles(5 * 4 + 30);
+      for (int c = 0; c < 4; c++) begin
+        check_log(c, 4);
+      end
+    end
   endtask
+
+  // Maps with slots at the ends, side by side, repeated and in either order
+  function automatic logic [27:0] sweep_map(int index, bit receive);
+    case (index)
+      0: return receive ? make_map(1, 0, 60, 5) : make_map(127, 30, 3, 30);
+      1: return receive ? make_map(0, 0, 127, 73) : make_map(73, 72, 0, 1);
+      2: return receive ? make_map(71, 1, 1, 0) : make_map(1, 0, 73, 0);
+      3: return receive ? make_map(127, 40, 12, 13) : make_map(0, 127, 20, 127);
+      4: return receive ? make_map(73, 72, 36, 36) : make_map(3, 50, 100, 1);
+      default: return receive ? make_map(13, 12, 72, 5) : make_map(36, 37, 20, 5);
+    endcase
+  endfunction
 
   task automatic test_training();
     logic [31:0]  status;
@@ -1369,9 +1416,89 @@ module whirligig_tb;
     end
     set_control(0, 3'b011);
     wait_cycles(60);
+
+    // Matches count only while RX_TRAIN is set
+    restart_stream(0);
+    send_pattern(0, 0, -1);
+    wait_cycles(40);
+    if (!running[0]) begin
+      fail("a pattern with RX_TRAIN clear stopped the stream");
+    end
+    reg_expect(channel_register(0, 'h04), 32'h02, 32'h1E);
+
+    // Setting RX_TRAIN again clears TRAINED and keeps the offsets
+    set_control(0, 3'b111);
+    send_pattern(0, 0, 0);
+    wait_cycles(40);
+    reg_expect(channel_register(0, 'h04), 32'h06, 32'h1E);
+    retrain(0);
+    reg_expect(channel_register(0, 'h04), 32'h02, 32'h1E);
+    send_pattern(0, 0, 1);
+    wait_cycles(40);
+    reg_expect(channel_register(0, 'h04), 32'h0E, 32'h1E);
+    retrain(0);
+    send_pattern(0, 0, 0);
+    wait_cycles(40);
+    reg_expect(channel_register(0, 'h04), 32'h1E, 32'h1E);
+    if (!train_done[0] || train_failed[0] || lag[0] != 0) begin
+      fail($sformatf("channel 0 training with both offsets set ended %0d beats apart", lag[0]));
+    end
+
+    // Group 0 would need a second offset
+    retrain(0);
+    send_pattern(0, 0, 1);
+    wait_cycles(40);
+    expect_training_error(0);
+    restart_stream(0);
+
+    // Patterns two beats apart
+    set_control(0, 3'b111);
+    send_pattern(0, 2, 0);
+    wait_cycles(40);
+    expect_training_error(0);
+    restart_stream(0);
+    set_control(0, 3'b011);
+    wait_cycles(20);
     for (int c = 0; c < 4; c++) begin
       check_log(c, 4);
     end
+  endtask
+
+  // Training pattern in the low half of the beat numbered low and the high half of the beat numbered high
+  task automatic send_pattern(int c, int low, int high);
+    for (int beat = 0; beat <= low || beat <= high; beat++) begin
+      logic [127:0] value;
+      value = host_beat(c);
+      if (beat == low) begin
+        value[63:0] = TRAINING_PATTERN;
+      end
+      if (beat == high) begin
+        value[127:64] = TRAINING_PATTERN;
+      end
+      host_script[c].push_back(value);
+    end
+  endtask
+
+  task automatic retrain(int c);
+    set_control(c, 3'b011);
+    set_control(c, 3'b111);
+  endtask
+
+  task automatic restart_stream(int c);
+    set_control(c, 3'b001);
+    set_control(c, 3'b011);
+    wait_running(c);
+    stop_ok[c] = 0;
+  endtask
+
+  task automatic expect_training_error(int c);
+    if (!train_failed[c] || running[c]) begin
+      fail($sformatf("channel %0d training did not stop the stream with a training error", c));
+    end
+    expect_entry[c].push_back({18'd0, event_field(training_event())});
+    expect_cycle[c].push_back(-1);
+    expect_either[c].push_back(1);
+    expect_total[c]++;
   endtask
 
   task automatic test_strobes();
@@ -1388,9 +1515,9 @@ module whirligig_tb;
       end
       begin
         wait_cycles(20);
-        strobe_run[6] = 1;
+        strobe_run[seed % 2 ? 6 : 7] = 1;
         wait_cycles(10);
-        strobe_run[7] = 1;
+        strobe_run[seed % 2 ? 7 : 6] = 1;
       end
       begin
         wait_cycles(60);
@@ -1424,6 +1551,36 @@ module whirligig_tb;
     wait_running(0);
     stop_ok[0] = 0;
     check_log(0, 1);
+
+    // A strobe that stopped while receive was off has still been seen writing, so the stream starts and slips.
+    // The two stops are two strobe edges apart, so the pointer has moved an even and an odd number of pairs.
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      longint delivered_before;
+      set_control(0, 3'b001);
+      stop_ok[0] = 1;
+      suspend_data[0] = 1;
+      while (edges_since_release[0] % 4 != 2 * attempt) begin
+        @(posedge tsv_rx_strb[0]);
+      end
+      strobe_run[0] = 0;
+      delivered_before = delivered[0];
+      set_control(0, 3'b011);
+      wait_cycles(30);
+      if (delivered[0] == delivered_before || running[0]) begin
+        fail($sformatf("channel 0 delivered %0d beats with strobe 0 stopped, expected a start and a slip", delivered[0] - delivered_before));
+      end
+      expect_entry[0].push_back({18'd0, event_field(slip_event(15))});
+      expect_cycle[0].push_back(-1);
+      expect_either[0].push_back(0);
+      expect_total[0]++;
+      strobe_run[0] = 1;
+      set_control(0, 3'b001);
+      suspend_data[0] = 0;
+      set_control(0, 3'b011);
+      wait_running(0);
+      stop_ok[0] = 0;
+    end
+    check_log(0, 2);
 
     // Strobes that stop during a reset and start late after it
     core_reset_assert();
@@ -1718,6 +1875,10 @@ module whirligig_tb;
 
     for (int c = 0; c < 4; c++) begin
       check_log(c, c == 0 ? 256 : 16);
+      if (c != 0) begin
+        check_log(c, 2, 127);
+        check_log(c, 2, 254);
+      end
       reg_expect(channel_register(c, 'h14), 32'h0);
       reg_read(channel_register(c, 'h18), drops);
       sum = drops[15:0];
@@ -1752,6 +1913,27 @@ module whirligig_tb;
     reg_write(channel_register(1, 'h18), 32'h0);
     reg_expect(channel_register(0, 'h14), 32'h0);
     reg_expect(channel_register(1, 'h18), 32'h0);
+
+    // Core reset in a storm, while the log writers hold entries
+    for (int n = 0; n < 8; n++) begin
+      beat[n] = current_beat(n) + 6;
+      for (int s = 0; s < 60; s++) begin
+        plan_error(n, beat[n] + s, lane_mask((s * 5 + n) % 74));
+      end
+    end
+    wait_cycles(30);
+    core_reset(CORE_RESET_MIN);
+    settle_after_reset();
+    for (int n = 0; n < 8; n++) begin
+      for (int s = 0; s < 3; s++) begin
+        plan_error(n, current_beat(n) + 6 + 4 * s + n % 2, lane_mask(9 * s + n));
+      end
+    end
+    wait_cycles(40);
+    for (int c = 0; c < 4; c++) begin
+      check_log(c, 6);
+      check_drops(c, 0, 0);
+    end
   endtask
 
   // Matches log entries to the model by timestamp, allowing dropped entries.
@@ -2197,6 +2379,24 @@ module whirligig_tb;
     check_counter(0, counter_index(0, 1));
     settle_after_reset();
     wait_cycles(20);
+
+    // An hclk reset abandons a counter read held by the RAM clear, and the next access waits for it
+    core_reset(CORE_RESET_MIN);
+    fork
+      ahb_transfer(0, counter_address(1, 5), '0, 3'd2, data, response);
+      begin
+        wait_cycles(40);
+        hclk_reset(HCLK_RESET_MIN);
+      end
+    join
+    if (response != ABORTED) begin
+      fail($sformatf("a counter read under an hclk reset answered %0d", response));
+    end
+    first_cycle_read(16'h0000, BLOCK_ID);
+    if (cycle - release_cycle < RAM_CLEAR_CYCLES) begin
+      fail($sformatf("the access after an hclk reset ended %0d cycles after the core reset, before the abandoned read", cycle - release_cycle));
+    end
+    settle_after_reset();
   endtask
 
   // TEST SELECTION
@@ -2357,6 +2557,8 @@ module whirligig_tb;
       train_done[c] = 0;
       train_failed[c] = 0;
       aligned[c] = 0;
+      lag[c] = 0;
+      group_offset[c] = 2'b00;
       repeat_group[c] = -1;
       expected_offset[c] = 0;
       expect_total[c] = 0;
