@@ -1,4 +1,6 @@
 include tools/tools.mk
+include ci.mk
+include checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_HOME ?= /opt/signoff
@@ -24,6 +26,7 @@ SYNTH_LIBS = $(call cell_libs,SS,RVT LVT) $(RAM_LIBS)
 
 # Layout may also take SLVT, where repair finds no other way; its share is held to 35%.
 LAYOUT_LIBS = $(call cell_libs,SS,RVT LVT SLVT) $(RAM_LIBS)
+FAST_LIBS = $(call cell_libs,FF,RVT LVT SLVT) $(RAM_LIBS)
 
 # Only DFFHQNx1 is left for flops, the cell that scan swaps for SDFHx1, and
 # DFFASRHQNx1 for the reset synchronizers, which stay out of scan.
@@ -38,20 +41,27 @@ channel_rtl = $(call design_files,channel)
 channel_sdc = $(wildcard constraints/channel*.sdc) constraints/common.sdc $(SIGNOFF_HOME)/sdc.tcl
 channel_boxes =
 channel_blocks =
-channel_global_input = 4_edge.odb
+channel_lefs =
 channel_env = LEVEL=channel BUILD=$(C) SDC=constraints/channel_func.sdc NETLIST=$(C)/synth.v \
-	SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) LIB_FILES="$(LAYOUT_LIBS)" MACRO_LEFS=""
+	SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) LIB_FILES="$(LAYOUT_LIBS)" MACRO_LEFS="$(channel_lefs)"
+channel_detail_input = 10_forward.odb
+channel_gds = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+channel_corners = CORNERS="slow fast" LIB_FILES_SLOW="$(LAYOUT_LIBS)" LIB_FILES_FAST="$(FAST_LIBS)"
 
 whirligig_rtl = $(call design_files,whirligig)
 whirligig_sdc = $(wildcard constraints/whirligig*.sdc) constraints/common.sdc $(SIGNOFF_HOME)/sdc.tcl
 whirligig_boxes = channel
 whirligig_blocks = $(C)/channel.lef $(C)/channel_ss.lib
-whirligig_global_input = 3_scan.odb
+whirligig_lefs = $(RAM_LEFS) $(C)/channel.lef
 whirligig_env = LEVEL=whirligig BUILD=$(W) SDC=constraints/whirligig_func.sdc NETLIST=$(W)/synth.v \
-	SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) LIB_FILES="$(LAYOUT_LIBS) $(C)/channel_ss.lib" \
-	MACRO_LEFS="$(RAM_LEFS) $(C)/channel.lef"
+	SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) LIB_FILES="$(LAYOUT_LIBS) $(C)/channel_ss.lib" MACRO_LEFS="$(whirligig_lefs)"
+whirligig_detail_input = 9_groute.odb
+whirligig_gds = $(channel_gds) $(C)/final.gds
+whirligig_corners = CORNERS="slow fast" LIB_FILES_SLOW="$(LAYOUT_LIBS) $(C)/channel_ss.lib" \
+	LIB_FILES_FAST="$(FAST_LIBS) $(C)/channel_ff.lib"
 
-FLOW_COMMON = flow/setup.tcl flow/floorplan_common.tcl
+FLOW_COMMON = flow/setup.tcl flow/floorplan_common.tcl flow/reports.tcl
 
 # CONTENT HASHES
 # A stage runs only when the sum over its inputs' content and its command has changed.
@@ -67,13 +77,14 @@ define hashed
 	fi
 endef
 
-.PHONY: FORCE synth floorplan place views pictures ci-flow clean
+.PHONY: FORCE synth floorplan place route views pictures ci-flow clean
 .SECONDARY:
 FORCE:
 
 synth: channel-synth whirligig-synth
 floorplan: channel-floorplan whirligig-floorplan
 place: channel-place whirligig-place
+route: channel-gds whirligig-gds
 views: channel-views
 pictures: channel-picture whirligig-picture
 
@@ -85,7 +96,14 @@ pictures: channel-picture whirligig-picture
 %-global: $(BUILD)/%/5_global.odb ;
 %-stitch: $(BUILD)/%/6_stitched.odb ;
 %-place: $(BUILD)/%/7_placed.odb ;
-%-picture: runs/%_placed.png ;
+%-tree: $(BUILD)/%/8_tree.odb ;
+%-groute: $(BUILD)/%/9_groute.odb ;
+channel-forward: $(C)/10_forward.odb ;
+%-route: $(BUILD)/%/11_route.odb ;
+%-eco: $(BUILD)/%/13_eco.odb ;
+%-final: $(BUILD)/%/final.odb ;
+%-gds: $(BUILD)/%/final.gds ;
+%-picture: runs/%_placed.png runs/%_routed.png ;
 channel-views: $(C)/channel.lef $(C)/channel_ss.lib $(C)/channel_tt.lib $(C)/channel_ff.lib
 
 # SYNTHESIS
@@ -94,7 +112,7 @@ $(BUILD)/%/synth.v: FORCE
 	$(call hashed,$($*_rtl) $($*_sdc) tools/synth.tcl,\
 		$(call synthesize,$*,$(@D),$($*_rtl),constraints/$*_func.sdc,$($*_boxes)))
 
-# LAYOUT STAGES
+# FLOORPLAN, GRID AND SCAN FLOPS
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v $$($$*_blocks) FORCE
 	$(call hashed,$(filter-out FORCE,$^) $($*_sdc) $(FLOW_COMMON) flow/$*_settings.tcl flow/$*_floorplan.tcl,\
 		$($*_env) $(call layout,$(@D)/floorplan.log,flow/$*_floorplan.tcl))
@@ -107,14 +125,16 @@ $(BUILD)/%/3_scan.odb: $(BUILD)/%/2_grid.odb FORCE
 	$(call hashed,$< $(FLOW_COMMON) flow/$*_settings.tcl flow/scan_swap.tcl,\
 		$($*_env) $(call layout,$(@D)/scan_swap.log,flow/scan_swap.tcl))
 
-# Capture and transmit flops of the channel are set behind their pins ahead of global placement.
-$(C)/4_edge.odb: $(C)/3_scan.odb FORCE
-	$(call hashed,$< $(FLOW_COMMON) flow/channel_settings.tcl flow/channel_edge_cells.tcl,\
-		$(channel_env) $(call layout,$(C)/edge.log,flow/channel_edge_cells.tcl))
+# PLACEMENT
+# Port buffers, and in the channel the capture and transmit flops, are set at their pins ahead of
+# global placement.
+$(BUILD)/%/4_edge.odb: $(BUILD)/%/3_scan.odb FORCE
+	$(call hashed,$< $($*_sdc) $(FLOW_COMMON) flow/$*_settings.tcl flow/edge_common.tcl flow/$*_edge_cells.tcl,\
+		$($*_env) $(call layout,$(@D)/edge.log,flow/$*_edge_cells.tcl))
 
-$(BUILD)/%/5_global.odb: $(BUILD)/%/$$($$*_global_input) FORCE
+$(BUILD)/%/5_global.odb: $(BUILD)/%/4_edge.odb FORCE
 	$(call hashed,$< $($*_sdc) $(FLOW_COMMON) flow/$*_settings.tcl flow/global_place.tcl,\
-		$($*_env) GLOBAL_INPUT=$($*_global_input) $(call layout,$(@D)/global.log,flow/global_place.tcl))
+		$($*_env) $(call layout,$(@D)/global.log,flow/global_place.tcl))
 
 $(BUILD)/%/6_stitched.odb: $(BUILD)/%/5_global.odb FORCE
 	$(call hashed,$< $(FLOW_COMMON) flow/$*_settings.tcl flow/scan_stitch.tcl,\
@@ -124,14 +144,69 @@ $(BUILD)/%/7_placed.odb: $(BUILD)/%/6_stitched.odb FORCE
 	$(call hashed,$< $($*_sdc) $(FLOW_COMMON) flow/$*_settings.tcl flow/place.tcl,\
 		$($*_env) $(call layout,$(@D)/place.log,flow/place.tcl))
 
+# CLOCK TREE
+# Both corners are loaded from the clock tree on, so that hold is repaired at SS and FF, in func
+# and then in shift.
+$(BUILD)/%/8_tree.odb: $(BUILD)/%/7_placed.odb FORCE
+	$(call hashed,$< $($*_sdc) $(FLOW_COMMON) flow/$*_settings.tcl flow/$*_clock_tree.tcl flow/shift_hold.tcl,\
+		$($*_env) $($*_corners) $(call layout,$(@D)/tree.log,flow/$*_clock_tree.tcl) && \
+		$($*_env) $($*_corners) $(call layout,$(@D)/shift_hold.log,flow/shift_hold.tcl))
+
+# ROUTING
+$(BUILD)/%/9_groute.odb: $(BUILD)/%/8_tree.odb FORCE
+	$(call hashed,$< $($*_sdc) $(FLOW_COMMON) flow/$*_settings.tcl flow/global_route.tcl,\
+		$($*_env) $($*_corners) $(call layout,$(@D)/groute.log,flow/global_route.tcl))
+
+# The matched delay is sized on global routes, in sessions of one corner each, fast first, then
+# slow, which chooses. The same step runs again as an ECO on the routed layout.
+match_delay = rm -f $(C)/$(basename $(2))_*.tsv && \
+	$(channel_env) FORWARD_INPUT=$(1) FORWARD_OUTPUT=$(2) CORNER=fast LIB_FILES="$(FAST_LIBS)" \
+		$(call layout,$(C)/$(basename $(2))_fast.log,flow/channel_forward.tcl) && \
+	$(channel_env) FORWARD_INPUT=$(1) FORWARD_OUTPUT=$(2) CORNER=slow \
+		$(call layout,$(C)/$(basename $(2)).log,flow/channel_forward.tcl)
+
+$(C)/10_forward.odb: $(C)/9_groute.odb FORCE
+	$(call hashed,$< $(channel_sdc) $(FLOW_COMMON) flow/channel_settings.tcl flow/channel_forward.tcl,\
+		$(call match_delay,9_groute.odb,10_forward.odb))
+
+$(BUILD)/%/11_route.odb: $(BUILD)/%/$$($$*_detail_input) FORCE
+	$(call hashed,$< $(FLOW_COMMON) flow/$*_settings.tcl flow/detail_route.tcl,\
+		$($*_env) DETAIL_INPUT=$($*_detail_input) $(call layout,$(@D)/route.log,flow/detail_route.tcl))
+
+# ECO
+# Routing the resized lanes again moves them by a few ps, so the matched-delay ECO runs twice.
+$(C)/12_eco.odb: $(C)/11_route.odb FORCE
+	$(call hashed,$< $(channel_sdc) $(FLOW_COMMON) flow/channel_settings.tcl flow/channel_forward.tcl,\
+		$(call match_delay,11_route.odb,12_eco.odb))
+
+$(C)/13_eco.odb: $(C)/12_eco.odb FORCE
+	$(call hashed,$< $(channel_sdc) $(FLOW_COMMON) flow/channel_settings.tcl flow/channel_forward.tcl,\
+		$(call match_delay,12_eco.odb,13_eco.odb))
+
+$(W)/13_eco.odb: $(W)/11_route.odb FORCE
+	$(call hashed,$< $(whirligig_sdc) $(FLOW_COMMON) flow/whirligig_settings.tcl flow/eco.tcl,\
+		$(whirligig_env) $(whirligig_corners) $(call layout,$(W)/eco.log,flow/eco.tcl))
+
+# FILL, FINAL DATABASE AND GDS
+# KLayout finds LEF files from the DEF's folder, so they are given with full paths.
+$(BUILD)/%/final.odb: $(BUILD)/%/13_eco.odb FORCE
+	$(call hashed,$< $($*_sdc) $(FLOW_COMMON) flow/$*_settings.tcl flow/finish.tcl,\
+		$($*_env) $($*_corners) $(call layout,$(@D)/finish.log,flow/finish.tcl))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $$($$*_gds) FORCE
+	$(call hashed,$(BUILD)/$*/final.def $($*_gds) flow/merge_gds.py,\
+		klayout -zz -rd top=$* -rd def_file=$(BUILD)/$*/final.def \
+		-rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $($*_lefs))" \
+		-rd gds_files="$($*_gds)" -rd allow_empty="fakeram.*" -rd output=$@ -r flow/merge_gds.py > $(BUILD)/$*/gds.log 2>&1)
+
 # CHANNEL VIEWS
-# Each corner's view is written in a session of its own, since a session with several
-# corners gives every view the slow clock-to-output.
-$(C)/channel.lef: $(C)/7_placed.odb FORCE
+# Each corner's view is written in a session of its own, since a session with several corners
+# gives every view the slow clock-to-output.
+$(C)/channel.lef: $(C)/final.odb FORCE
 	$(call hashed,$< $(FLOW_COMMON) flow/channel_abstract.tcl,\
 		$(channel_env) $(call layout,$(C)/abstract.log,flow/channel_abstract.tcl))
 
-$(C)/channel_%.lib: $(C)/7_placed.odb FORCE
+$(C)/channel_%.lib: $(C)/final.odb FORCE
 	$(call hashed,$< $(channel_sdc) $(FLOW_COMMON) flow/channel_timing_view.tcl,\
 		$(channel_env) CORNER=$* LIB_FILES="$(call cell_libs,$(shell echo $* | tr a-z A-Z),RVT LVT SLVT) $(RAM_LIBS)" \
 		$(call layout,$(C)/timing_view_$*.log,flow/channel_timing_view.tcl))
@@ -139,8 +214,15 @@ $(C)/channel_%.lib: $(C)/7_placed.odb FORCE
 # PICTURES
 runs/%_placed.png: $(BUILD)/%/7_placed.odb FORCE
 	$(call hashed,$(BUILD)/$*/7_placed.def $($*_blocks) scripts/picture.tcl,\
-		$($*_env) QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit scripts/picture.tcl \
-		> $(BUILD)/$*/picture.log 2>&1 && cp $(BUILD)/$*/$*_placed.png $@)
+		$($*_env) STAGE=placed DEF=$(BUILD)/$*/7_placed.def QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -threads $(THREADS) -exit scripts/picture.tcl > $(BUILD)/$*/picture_placed.log 2>&1 \
+		&& cp $(BUILD)/$*/$*_placed.png $@)
+
+runs/%_routed.png: $(BUILD)/%/final.odb FORCE
+	$(call hashed,$(BUILD)/$*/final.def $($*_blocks) scripts/picture.tcl,\
+		$($*_env) STAGE=routed DEF=$(BUILD)/$*/final.def QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -threads $(THREADS) -exit scripts/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1 \
+		&& cp $(BUILD)/$*/$*_routed.png $@)
 
 # CI
 # The channel through global placement and scan stitching, stopped by the checks on constraints, macros and supplies.

@@ -1,148 +1,69 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $build/3_scan.odb
+read_sdc $::env(SDC)
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source $::env(FLOW_DIR)/edge_common.tcl
 
-# ROW OCCUPANCY
-# Each row keeps the x at which its next edge cell may start. Endcaps and taps near the west edge are stepped over.
-set core [$block getCoreArea]
-set core_x0 [$core xMin]
-set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]]
-set row_height [[lindex $rows 0] getBBox]
-set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-set site_width [[[lindex $rows 0] getSite] getWidth]
-set next_x {}
-foreach row $rows {
-  dict set next_x [[$row getBBox] yMin] $core_x0
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-    set box [$inst getBBox]
-    if {[$box xMin] - $core_x0 < 10 * $dbu} {
-      set y [$box yMin]
-      dict set next_x $y [expr {max([dict get $next_x $y], [$box xMax])}]
-    }
+# PORT BUFFERS
+# Outputs that already leave through an inverter or buffer, such as the transmit lanes and the
+# forwarded clocks, keep it as their port cell, so that no extra stage comes between flop and pin.
+set kept {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set cell [driver $net]
+  if {$cell ne "" && [is_buffer $cell]} {
+    lappend kept [$net getName]
   }
 }
+set_dont_touch [get_nets $kept]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+unset_dont_touch [get_nets $kept]
+puts "port buffers: [llength $kept] outputs keep their own inverter or buffer"
 
-proc row_of {y} {
-  global rows row_height
-  set first [[[lindex $rows 0] getBBox] yMin]
-  set index [expr {int(round(double($y - $first) / $row_height - 0.5))}]
-  set index [expr {max(0, min([llength $rows] - 1, $index))}]
-  return [lindex $rows $index]
-}
-
-# Puts a cell in the first free place of the row beside y, counted from the west core edge.
-proc place_behind {inst y} {
-  global next_x site_width
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    return
-  }
-  set row [row_of $y]
-  set row_y [[$row getBBox] yMin]
-  set x [dict get $next_x $row_y]
-  set x [expr {int(ceil(double($x) / $site_width)) * $site_width}]
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x $row_y
-  $inst setPlacementStatus LOCKED
-  dict set next_x $row_y [expr {$x + [[$inst getMaster] getWidth]}]
-}
-
-proc pin_y {port} {
-  global block
-  set box [[$block findBTerm $port] getBBox]
-  return [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc port_net {port} {
-  global block
-  return [[$block findBTerm $port] getNet]
-}
-
-proc is_flop {inst} {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-
-proc readers {net} {
-  set cells {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend cells [$iterm getInst]
-    }
-  }
-  return $cells
-}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc driver_of_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [driver [$iterm getNet]]
-    }
-  }
-  return ""
-}
+# PORT CELLS AT THE PINS
+place_port_cells
 
 # LANE GROUPS
-set db [ord::get_db]
-set fastest {SDFH SDFHx4_ASAP7_75t_SL INV INVx3_ASAP7_75t_SL}
+# Transmit and capture flops go right behind their port cells. The transmit flop, its lane
+# inverter and the forwarding cell all take SLVT, so that data and forwarded clock keep step
+# across corners and the flop's clock-to-output stays short.
+set vt SL
 set placed 0
 for {set g 0} {$g < 2} {incr g} {
+  set fclk "tsv_tx_fclk\[$g\]"
+  set delay [driver [port_net $fclk]]
+  set invert [driver [[$delay findITerm A] getNet]]
+  $delay swapMaster [$db findMaster BUFx2_ASAP7_75t_$vt]
+  $invert swapMaster [$db findMaster INVx2_ASAP7_75t_$vt]
+  place_at_edge $invert [pin_y $fclk] west
 
-  # forwarding cell
-  set y [pin_y "tsv_tx_fclk\[$g\]"]
-  set cell [driver [port_net "tsv_tx_fclk\[$g\]"]]
-  if {$cell ne ""} {
-    place_behind $cell $y
-    incr placed
-  }
-
-  # transmit flops
-  # The lanes leave within 45 ps of the forwarded clock, so flop and output inverter start at their
-  # fastest sizes in SLVT. An inverter after a flop's QN is followed back to the flop.
   for {set i 0} {$i < 74} {incr i} {
     set port "tsv_tx_data\[[expr {74 * $g + $i}]\]"
-    set cell [driver [port_net $port]]
-    for {set depth 0} {$cell ne "" && $depth < 3} {incr depth} {
-      if {[regexp {^(SDFH|INV)x} [[$cell getMaster] getName] -> kind]} {
-        $cell swapMaster [$db findMaster [dict get $fastest $kind]]
-      }
-      place_behind $cell [pin_y $port]
-      incr placed
-      if {[is_flop $cell]} {
-        break
-      }
-      set cell [driver_of_input $cell]
+    set inverter [driver [port_net $port]]
+    if {![string match INV* [[$inverter getMaster] getName]]} {
+      error "$port leaves through [[$inverter getMaster] getName], not the lane inverter"
     }
+    $inverter swapMaster [$db findMaster INVx2_ASAP7_75t_$vt]
+    set flop [driver [[$inverter findITerm A] getNet]]
+    $flop swapMaster [$db findMaster SDFHx4_ASAP7_75t_$vt]
+    incr placed [place_at_edge $flop [pin_y $port] west]
   }
 
-  # strobe buffers and capture flops
-  set port "tsv_rx_strb\[$g\]"
-  foreach cell [readers [port_net $port]] {
-    if {![is_flop $cell]} {
-      place_behind $cell [pin_y $port]
-      incr placed
-    }
-  }
   for {set i 0} {$i < 74} {incr i} {
     set port "tsv_rx_data\[[expr {74 * $g + $i}]\]"
-    foreach cell [readers [port_net $port]] {
-      place_behind $cell [pin_y $port]
-      incr placed
+    foreach buffer [readers [port_net $port]] {
+      foreach flop [readers [[$buffer findITerm Y] getNet]] {
+        if {[is_flop $flop]} {
+          incr placed [place_at_edge $flop [pin_y $port] west]
+        }
+      }
     }
   }
 }
-puts "edge cells: $placed placed behind their pins"
+puts "edge flops: $placed placed behind their port cells"
 
 write_db $build/4_edge.odb
 write_def $build/4_edge.def

@@ -1,5 +1,8 @@
 # FLOORPLAN
 set utilization 0.50
+# The placed figure runs up to this much over it, from port buffers, taps, the clock tree and
+# repair, which come after the outline is sized on the synthesized cells at scan size.
+set utilization_margin 0.04
 
 # POWER GRID
 set supply_pin_layer M6
@@ -19,3 +22,42 @@ set scan_chains {
   4 tsv_rx_strb[0]
   5 tsv_rx_strb[1]
 }
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the trunks go, in place of the platform's far higher
+# figure. Trees are built in SLVT, which keeps core_clk insertion well inside its 250 ps.
+set clock_wire_layer M5
+set clock_root_cell BUFx12f_ASAP7_75t_SL
+set clock_buffer_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set transmit_leaf_cell BUFx16f_ASAP7_75t_SL
+set clock_tree_args {}
+
+# TIMING REPAIR
+# Hold keeps 10 ps in hand, because flat timing of the whole block reads hold inside a channel
+# a few ps worse than the channel alone.
+set setup_margin 10
+set hold_margin 10
+
+# MATCHED DELAY
+# Sizes that the forwarding inverter and its matched delay may take, and those of each lane's
+# inverter, which evens out the lanes of a group. Most are SLVT, as the transmit flops are, so
+# that data and forwarded clock scale alike across corners. The LVT and RVT buffers give the
+# matched delay finer and slower steps, which the routed layout needs.
+set forward_inverter_cells {INVx1_ASAP7_75t_SL INVx2_ASAP7_75t_SL INVx3_ASAP7_75t_SL INVx4_ASAP7_75t_SL INVx5_ASAP7_75t_SL}
+set forward_delay_cells {
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+}
+# Sign-off's extraction reads the lanes about 3.5 ps earlier against the forwarded clock than
+# the flow's own does, on every routed layout so far, so the choice aims that much toward hold.
+set window_bias 3.5
+set lane_inverter_cells {INVx1_ASAP7_75t_SL INVx2_ASAP7_75t_SL INVx3_ASAP7_75t_SL INVx4_ASAP7_75t_SL}
+
+# ROUTING
+# Global routing keeps a quarter of each layer's tracks in hand for the detailed router.
+set routing_adjustment 0.25
+
+# FILL
+# Fill goes in after routing, so it takes plain fillers alone, since decap cells can break spacing to wires.
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -1,11 +1,12 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/7_placed.odb
+read_db $build/final.odb
 
 # The view leaves out the ports' driving cell, which would otherwise be counted into every arc.
 set ::writing_views 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+
+read_spef $build/final.spef
 
 set corner $::env(CORNER)
 write_timing_model -library_name channel_$corner $build/channel_$corner.lib

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/$::env(GLOBAL_INPUT)
+read_db $build/4_edge.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 

@@ -7,8 +7,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 # Cells set behind their pins before global placement are freed, so that repair can size them.
+# Taps and endcaps carry the same lock from the floorplan and keep it, or legalization moves
+# them off the ends of short rows beside the macros.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -70,3 +72,19 @@ close $summary
 write_db $build/7_placed.odb
 write_def $build/7_placed.def
 write_verilog $build/7_placed.v
+
+# TRIAL TREE
+# With ideal clocks the forwarded clocks carry no latency, so the transmit window reads short by
+# the forwarding cells' delay. A trial tree, which is not written to the database, gives the
+# placed figures with propagated clocks as well.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
+  {*}$clock_tree_args
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+set summary [open $build/place_summary.rpt a]
+puts $summary "with a trial clock tree: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+close $summary
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build/place_trial_tree.rpt
+

@@ -23,10 +23,11 @@ if {$::env(LEVEL) eq "whirligig"} {
 
   # MESH
   # The M7 to M9 mesh spans the whole die, M9 taking the bumps. Via arrays between M6 and M7 and
-  # between M8 and M9 are spread, since the default pitch breaks the kit's via spacing.
+  # between M8 and M9 are spread, since the default pitch breaks the kit's via spacing. M8 and M9
+  # step 10.8 um, because at 21.6 the SRAMs in the far corners dropped just over 2%.
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -50,26 +50,38 @@ dict for {port flops} $domains {
   puts "scan domain $port: [llength $flops] flops"
 }
 
-# A synchronizer's first stage reads a flop of another domain straight from its QN.
-proc first_stage {inst} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
+# SYNCHRONIZERS
+# A synchronizer's stages are kept off both ends of a chain. The first stage is found by its
+# name in the synchronizer wrapper, the second as the flop that reads it, through an inverter
+# where synthesis kept the polarity so.
+set synchronizer_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || ![string match *.first_stage* [$inst getName]]} {
+    continue
   }
-  set source [driver $net]
-  if {$source eq "" || ![string match SDFH* [[[$source getInst] getMaster] getName]]} {
-    return 0
+  dict set synchronizer_flops $inst 1
+  set readers [lmap iterm [[[$inst findITerm QN] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  foreach reader $readers {
+    if {[string match INV* [[$reader getMaster] getName]]} {
+      foreach iterm [[[$reader findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+          dict set synchronizer_flops [$iterm getInst] 1
+        }
+      }
+    } elseif {[$reader findITerm D] ne "NULL" && [[$reader findITerm D] getNet] eq [[$inst findITerm QN] getNet]} {
+      dict set synchronizer_flops $reader 1
+    }
   }
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
-  return [expr {$clock ne [clock_port [[[$source getInst] findITerm CLK] getNet]]}]
 }
+puts "synchronizer flops kept off chain ends: [dict size $synchronizer_flops]"
 
-proc fit_to_end {inst} {
+proc fit_for_end {inst} {
+  global synchronizer_flops
   set net [[$inst findITerm QN] getNet]
   if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
     return 0
   }
-  return [expr {![first_stage $inst]}]
+  return [expr {![dict exists $synchronizer_flops $inst]}]
 }
 
 proc location {inst} {
@@ -114,33 +126,64 @@ proc output_net {inst} {
   return $net
 }
 
-# A scan output that the RTL tied off is moved onto the chain's last QN net, and its tie cell goes.
+# A scan output that the RTL tied off is moved onto its chain, and the buffers and tie cell
+# that drove it go once nothing else reads them.
+proc has_loads {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc drive_port {name net} {
   global block
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    if {[llength [$old getBTerms]] == 0} {
-      set loads 0
-      foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
+  }
+  while {$old ne "NULL" && ![has_loads $old]} {
+    set source [driver $old]
+    set upstream "NULL"
+    if {$source ne ""} {
+      set inst [$source getInst]
+      if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+        break
       }
-      if {$loads == 0} {
-        foreach iterm [$old getITerms] {
-          set inst [$iterm getInst]
-          $iterm disconnect
-          if {[string match TIE* [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
-          }
-        }
-        odb::dbNet_destroy $old
+      set input [$inst findITerm A]
+      if {$input ne "NULL"} {
+        set upstream [$input getNet]
       }
+      odb::dbInst_destroy $inst
     }
+    odb::dbNet_destroy $old
+    set old $upstream
   }
   $bterm connect $net
+}
+
+# Every scan port meets a buffer of its own, placed beside the pin or the chain's last flop.
+proc buffer_net {net name location} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc inside_core {location} {
+  global block
+  set core [$block getCoreArea]
+  lassign $location x y
+  return [list [expr {max([$core xMin], min([$core xMax] - 1000, $x))}] [expr {max([$core yMin], min([$core yMax] - 1000, $y))}]]
 }
 
 # CHAINS
@@ -164,13 +207,21 @@ foreach {chain port} $scan_chains {
   }
 
   for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
-    if {[fit_to_end [lindex $members $i]]} {
+    if {[fit_for_end [lindex $members $i]]} {
       break
     }
   }
   set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
+  for {set i 0} {$i < [llength $members] - 1} {incr i} {
+    if {[fit_for_end [lindex $members $i]]} {
+      break
+    }
+  }
+  set members [concat [list [lindex $members $i]] [lreplace $members $i $i]]
 
-  set previous [net_of_port "scan_in\[$chain\]"]
+  set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set previous [buffer_net [net_of_port "scan_in\[$chain\]"] scan_in_buffer_$chain \
+    [inside_core [list [$pin xMin] [$pin yMin]]]]
   foreach inst $members {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -180,7 +231,7 @@ foreach {chain port} $scan_chains {
     set previous [output_net $inst]
     puts $report "$chain\t$port\t[$inst getName]"
   }
-  drive_port "scan_out\[$chain\]" $previous
+  drive_port "scan_out\[$chain\]" [buffer_net $previous scan_out_buffer_$chain [location [lindex $members end]]]
   puts "scan chain $chain on $port: [llength $members] flops"
 }
 close $report

@@ -64,9 +64,12 @@ for {set c 0} {$c < 4} {incr c} {
 # Each channel's pair stands level with it, pins facing west, with the 256x32 on the east core edge
 # and a 4 um channel between the two. The pairs of channels 0 and 1 go south and those of 2 and 3
 # north, leaving the gap at mid-height for the AHB logic. Rows are on a 0.048 um step for the pins.
+# The two pairs of each half stand 1 um apart, because wires at the notch where two SRAMs abut
+# broke M4 spacing to their obstructions.
 set ram_height 42.0
-set ram_y [list $core_y0 [expr {$core_y0 + $ram_height}] \
-  [expr {$core_y1 - 2 * $ram_height}] [expr {$core_y1 - $ram_height}]]
+set ram_gap 1.0
+set ram_y [list $core_y0 [expr {$core_y0 + $ram_height + $ram_gap}] \
+  [expr {$core_y1 - 2 * $ram_height - $ram_gap}] [expr {$core_y1 - $ram_height}]]
 for {set c 0} {$c < 4} {incr c} {
   set y [expr {ceil([lindex $ram_y $c] / 0.048) * 0.048}]
   if {$c >= 2} {
@@ -79,8 +82,8 @@ for {set c 0} {$c < 4} {incr c} {
   place_inst -name [$counter getName] -location [list $counter_x $y] -orientation R0 -status FIRM
   place_inst -name [$log getName] -location [list $log_x $y] -orientation R0 -status FIRM
 }
-set gap_y0 [expr {$core_y0 + 2 * $ram_height}]
-set gap_y1 [expr {$core_y1 - 2 * $ram_height}]
+set gap_y0 [expr {$core_y0 + 2 * $ram_height + $ram_gap}]
+set gap_y1 [expr {$core_y1 - 2 * $ram_height - $ram_gap}]
 puts [format "mid-height gap between the SRAM pairs: %.2f um" [expr {$gap_y1 - $gap_y0}]]
 
 # WEST PINS

@@ -1,5 +1,8 @@
 # FLOORPLAN
 set utilization 0.54
+# The placed figure runs up to this much over it, from port buffers, taps, the clock tree and
+# repair, which come after the outline is sized on the synthesized cells at scan size.
+set utilization_margin 0.04
 
 # POWER GRID
 set supply_pin_layer M9
@@ -21,3 +24,25 @@ set scan_chains {
   6 core_clk
   7 hclk
 }
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the trunks go. The tree reaches the channels' core_clk
+# pins, balanced by their models' own insertion, and the top's registers.
+set clock_wire_layer M5
+set clock_root_cell BUFx12f_ASAP7_75t_SL
+set clock_buffer_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# Trees are built on core_clk and hclk alone. The strobes run straight from the west pins to the
+# channels, where their own trees start.
+set clock_tree_args {-clk_nets {core_clk hclk}}
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+set routing_adjustment 0.25
+
+# FILL
+# Fill goes in after routing, so it takes plain fillers alone, since decap cells can break spacing to wires.
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
