@@ -104,3 +104,34 @@ The plan was reviewed against the requirements before design work started (R1 to
      - ``+test=txpause``
 
 Smaller corrections were made with the first review. The read latency figure now counts the start rule, the gap at mid-height in the SRAM columns is about 18 um so that the core fits, and the mapping from codeword position to physical lane was moved out of the correction cycle.
+
+Found in verification
+---------------------
+
+Verification found two more faults in the plan as built. Both changes were checked against the cases above, and neither moves a budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A strobe stopped from power-up leaves its domain as it powered up, so the read side can start on an old write pointer, and the FIFO's one-hot write select can disagree with the Gray pointer.
+     - high
+     - The write select is decoded from the pointer. A group counts as writing only once its synchronized pointer has advanced twice since release.
+     - ``+test=strobes`` from random start states
+   * - V2
+     - In a storm on both groups of a channel, group 0 took every free place in the counter queue, so group 1's stuck lane was never counted and never asked for repair.
+     - medium
+     - The groups take the last free place in turn.
+     - ``+test=leak``, which requires a request from every stuck lane
+
+Weaknesses that remain open, with no fix planned:
+
+* The marked bit is written a few slots after the queue accepts a request. An AHB write that clears that counter inside the window is overwritten by the mark.
+* A second hclk reset that lands while the core side is still finishing an access abandoned by the first can make the core side perform a read of ``ID``, which has no effect and is not acknowledged.
+* A strobe domain releases one strobe edge early if the first stage of its reset synchronizer misses its reset. No test at the ports can see it, and it survives as a mutant.

@@ -66,7 +66,7 @@ Read latency, from a strobe edge at the pins to the edge that puts the beat on `
 
 FIFO fill. For each group, fill is the synchronized write pointer less the read pointer, modulo 16, where the read pointer names the entry read at the next edge. At the start it is 1. A fill outside 0 to 4 is a slip: the channel raises a slip event for that group and stops the stream. The write pointer can be up to three entries ahead of its synchronized copy, so a fill of 4 keeps the entry being read at least one write away from being overwritten.
 
-Receive training. While ``RX_TRAIN`` is set and the stream runs, each group compares its corrected 64-bit data with the training pattern ``64'hC3A5_5A3C_0FF0_96E1``. Offsets are cleared at each start. The first match in either group starts a window. If the other group matches in the same cycle, the groups are aligned and nothing changes. If it matches in the next cycle, the group that matched first gets offset 1 and from then on reads one entry later, which repeats one of its beats once. Either outcome sets ``TRAINED``. If the other group does not match in the next cycle, or a group that already has offset 1 would need another, a training-error event is raised and the stream stops. After ``TRAINED`` is set, further matches are ignored until ``RX_TRAIN`` is cleared and set again.
+Receive training. While ``RX_TRAIN`` is set and the stream runs, each group compares its corrected 64-bit data with the training pattern ``64'hC3A5_5A3C_0FF0_96E1``. Offsets are cleared at each start. The first match in either group starts a window. If the other group matches in the same cycle, the groups are aligned and nothing changes. If it matches in the next cycle, the group that matched first gets offset 1 and from then on reads one entry later, which repeats one of its beats once. Either outcome sets ``TRAINED``. If the other group does not match in the next cycle, or a group that already has offset 1 would need another, a training-error event is raised in the field of the group that matched first and the stream stops. After ``TRAINED`` is set, further matches are ignored until ``RX_TRAIN`` is cleared and set again.
 
 SEC-DED code
 ------------
@@ -150,8 +150,8 @@ offset name              type  reset      fields
 0x00C  ``LEAK_INTERVAL`` RW    0x0FF      [11:0] L, the epoch advances every 16 x (L + 1) cycles
 0x010  ``TIMESTAMP``     RO    0          cycles since core reset ended
 0x014  ``REPAIR_HEAD``   RO    0          [31] valid, [16:15] channel, [14] group, [13:7] lane, [6:0] position
-0x018  ``REPAIR_POP``    WO               write the head's value to remove it
-0x01C  ``REPAIR_STATUS`` RW1C  0          [4:0] entries, [8] overflow flag (write 1 to clear), [31:16] refused pushes
+0x018  ``REPAIR_POP``    WO    0          write the head's value to remove it, reads 0
+0x01C  ``REPAIR_STATUS`` RW1C  0          [4:0] entries, [8] overflow flag (write 1 clears it, not the count), [31:16] refused pushes
 ====== ================= ===== ========== ========================================================
 
 Per-channel registers at 0x100 + 0x100 x C:
@@ -160,7 +160,7 @@ Per-channel registers at 0x100 + 0x100 x C:
 offset name              type  reset      fields
 ====== ================= ===== ========== ========================================================
 0x00   ``CONTROL``       RW    0x3        [0] ``TX_ENABLE``, [1] ``RX_ENABLE``, [2] ``RX_TRAIN``
-0x04   ``STATUS``        RO    0          [0] ``TX_STOPPED``, [1] ``RX_RUNNING``, [2] ``TRAINED``, [4:3] offset, [11:8] fill 0, [15:12] fill 1, [16] RAM clear busy
+0x04   ``STATUS``        RO    0          [0] ``TX_STOPPED``, [1] ``RX_RUNNING``, [2] ``TRAINED``, [3] offset 0, [4] offset 1, [11:8] fill 0, [15:12] fill 1, [16] RAM clear busy
 0x08   ``TX_MAP``        RW    0x0FFFFFFF as ``cfg_tx_map``, every slot 127 (unused)
 0x0C   ``RX_MAP``        RW    0x0FFFFFFF as ``cfg_rx_map``
 0x10   ``THRESHOLD``     RW    100        [15:0] count that files a repair request; 0 files none
@@ -199,7 +199,7 @@ bits   field
 17:0   group 0 event
 ====== ============================================================
 
-An 18-bit event field is [17] valid, [16:15] type, [14:7] syndrome, [6:0] lane. A group with no event in that cycle has an all-zero field.
+An 18-bit event field is [17] valid, [16:15] type, [14:7] syndrome, [6:0] lane. A group with no event in that cycle has an all-zero field. The timestamp of a decode event is a fixed number of cycles, at most 12, after the edge that delivered its beat on ``host_rd_data``. A strobe that stops under a running stream gives a slip event with a fill of 15 in its own group's field.
 
 The log writer keeps a queue of 4 entries. An entry that finds the queue full is dropped and ``LOG_DROPS`` is incremented once, whether the entry held one event or two. An AHB read of the log window takes one RAM cycle from the writer.
 
@@ -246,7 +246,7 @@ Both resets are active low, asserted asynchronously and released synchronously i
 ================= ==================== =====================================================================
 reset             minimum length       effect of this reset alone
 ================= ==================== =====================================================================
-``core_rst_n``    32 core_clk cycles   Every core_clk and strobe register is reset, with the registers, RAM clear, queue and timestamp. ``host_wr_ready`` and ``host_rd_valid`` are 0, idle beats go out, and every AHB transfer gets ERROR. An AHB access whose response has not been returned yet ends with ERROR and is not repeated. One already answered keeps its response.
+``core_rst_n``    32 core_clk cycles   Every core_clk and strobe register is reset, with the registers, RAM clear, queue and timestamp. ``host_wr_ready`` and ``host_rd_valid`` are 0, idle beats go out, and every AHB transfer gets ERROR. Every output reaches its reset value within 16 core_clk cycles of the pin falling. An AHB access whose response has not been returned yet ends with ERROR and is not repeated. One already answered keeps its response.
 ``ahb_hresetn``   4 hclk cycles        The AHB slave and the hclk side of the bridge are reset. ``HREADYOUT`` is 1. An access in flight is abandoned. If the core side had already carried it out it stays done, and no access is created. The first access after the reset waits until the core side has finished with the old one.
 ================= ==================== =====================================================================
 
