@@ -27,6 +27,7 @@ SYNTH_LIBS = $(call cell_libs,SS,RVT LVT) $(RAM_LIBS)
 # Layout may also take SLVT, where repair finds no other way; its share is held to 35%.
 LAYOUT_LIBS = $(call cell_libs,SS,RVT LVT SLVT) $(RAM_LIBS)
 FAST_LIBS = $(call cell_libs,FF,RVT LVT SLVT) $(RAM_LIBS)
+TYPICAL_LIBS = $(call cell_libs,TT,RVT LVT SLVT) $(RAM_LIBS)
 
 # Only DFFHQNx1 is left for flops, the cell that scan swaps for SDFHx1, and
 # DFFASRHQNx1 for the reset synchronizers, which stay out of scan.
@@ -52,7 +53,7 @@ channel_corners = CORNERS="slow fast" LIB_FILES_SLOW="$(LAYOUT_LIBS)" LIB_FILES_
 whirligig_rtl = $(call design_files,whirligig)
 whirligig_sdc = $(wildcard constraints/whirligig*.sdc) constraints/common.sdc $(SIGNOFF_HOME)/sdc.tcl
 whirligig_boxes = channel
-whirligig_blocks = $(C)/channel.lef $(C)/channel_ss.lib
+whirligig_blocks = $(C)/channel.lef $(C)/channel_ss.lib $(C)/channel_ff.lib
 whirligig_lefs = $(RAM_LEFS) $(C)/channel.lef
 whirligig_env = LEVEL=whirligig BUILD=$(W) SDC=constraints/whirligig_func.sdc NETLIST=$(W)/synth.v \
 	SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) LIB_FILES="$(LAYOUT_LIBS) $(C)/channel_ss.lib" MACRO_LEFS="$(whirligig_lefs)"
@@ -64,10 +65,12 @@ whirligig_corners = CORNERS="slow fast" LIB_FILES_SLOW="$(LAYOUT_LIBS) $(C)/chan
 FLOW_COMMON = flow/setup.tcl flow/floorplan_common.tcl flow/reports.tcl
 
 # CONTENT HASHES
-# A stage runs only when the sum over its inputs' content and its command has changed.
+# A stage runs only when the sum over its inputs' content and its command has changed. The thread
+# count is left out of the sum, because the tools give the same layout with any count.
+unthreaded = $(subst -threads $(THREADS),,$(subst THREADS=$(THREADS),,$(1)))
 define hashed
 	@mkdir -p $(@D) $(BUILD)/sums
-	@sum=$$( { sha256sum $(1); echo '$(subst ','\'',$(2))'; } | sha256sum | cut -d' ' -f1 ); \
+	@sum=$$( { sha256sum $(1); echo '$(subst ','\'',$(call unthreaded,$(2)))'; } | sha256sum | cut -d' ' -f1 ); \
 	stamp=$(BUILD)/sums/$(subst /,_,$@); \
 	if [ -f $@ ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$sum" ]; then \
 		echo "$@: inputs unchanged"; \
@@ -77,7 +80,7 @@ define hashed
 	fi
 endef
 
-.PHONY: FORCE synth floorplan place route views pictures ci-flow clean
+.PHONY: FORCE synth floorplan place route views pictures ci-flow signoff clean
 .SECONDARY:
 FORCE:
 
@@ -85,7 +88,6 @@ synth: channel-synth whirligig-synth
 floorplan: channel-floorplan whirligig-floorplan
 place: channel-place whirligig-place
 route: channel-gds whirligig-gds
-views: channel-views
 pictures: channel-picture whirligig-picture
 
 %-synth: $(BUILD)/%/synth.v ;
@@ -157,13 +159,23 @@ $(BUILD)/%/9_groute.odb: $(BUILD)/%/8_tree.odb FORCE
 	$(call hashed,$< $($*_sdc) $(FLOW_COMMON) flow/$*_settings.tcl flow/global_route.tcl,\
 		$($*_env) $($*_corners) $(call layout,$(@D)/groute.log,flow/global_route.tcl))
 
-# The matched delay is sized on global routes, in sessions of one corner each, fast first, then
-# slow, which chooses. The same step runs again as an ECO on the routed layout.
+# EXTRACTION
+# A routed layout is extracted by the open extractor, which sign-off runs too. Arguments: DEF,
+# SPEF, macro LEF files.
+extract = MACRO_LEFS="$(3)" DEF=$(1) SPEF=$(2) \
+	openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(basename $(2))_extract.log 2>&1
+
+# The matched delay is sized on global routes, in sessions of one corner each, fast and typical
+# first, then slow, which chooses. The same step runs again as an ECO on the routed layout, read
+# with extracted parasitics. Arguments: input, output, parasitics of a routed input.
+forward_libs_fast = $(FAST_LIBS)
+forward_libs_typical = $(TYPICAL_LIBS)
+forward_libs_slow = $(LAYOUT_LIBS)
+forward_session = $(channel_env) FORWARD_INPUT=$(1) FORWARD_OUTPUT=$(2) FORWARD_SPEF=$(3) CORNER=$(4) \
+	LIB_FILES="$(forward_libs_$(4))" $(call layout,$(C)/$(basename $(2))_$(4).log,flow/channel_forward.tcl)
 match_delay = rm -f $(C)/$(basename $(2))_*.tsv && \
-	$(channel_env) FORWARD_INPUT=$(1) FORWARD_OUTPUT=$(2) CORNER=fast LIB_FILES="$(FAST_LIBS)" \
-		$(call layout,$(C)/$(basename $(2))_fast.log,flow/channel_forward.tcl) && \
-	$(channel_env) FORWARD_INPUT=$(1) FORWARD_OUTPUT=$(2) CORNER=slow \
-		$(call layout,$(C)/$(basename $(2)).log,flow/channel_forward.tcl)
+	$(if $(3),$(call extract,$(C)/$(basename $(1)).def,$(3)) &&) \
+	$(foreach corner,fast typical slow,$(call forward_session,$(1),$(2),$(3),$(corner)) &&) true
 
 $(C)/10_forward.odb: $(C)/9_groute.odb FORCE
 	$(call hashed,$< $(channel_sdc) $(FLOW_COMMON) flow/channel_settings.tcl flow/channel_forward.tcl,\
@@ -174,37 +186,43 @@ $(BUILD)/%/11_route.odb: $(BUILD)/%/$$($$*_detail_input) FORCE
 		$($*_env) DETAIL_INPUT=$($*_detail_input) $(call layout,$(@D)/route.log,flow/detail_route.tcl))
 
 # ECO
-# Routing the resized lanes again moves them by a few ps, so the matched-delay ECO runs twice.
+# Routing the resized lanes again moves them by a few ps, so the matched-delay ECO runs three times.
 $(C)/12_eco.odb: $(C)/11_route.odb FORCE
-	$(call hashed,$< $(channel_sdc) $(FLOW_COMMON) flow/channel_settings.tcl flow/channel_forward.tcl,\
-		$(call match_delay,11_route.odb,12_eco.odb))
+	$(call hashed,$< $(channel_sdc) $(FLOW_COMMON) flow/channel_settings.tcl flow/channel_forward.tcl flow/extract.tcl,\
+		$(call match_delay,11_route.odb,12_eco.odb,$(C)/11_route.spef))
 
-$(C)/13_eco.odb: $(C)/12_eco.odb FORCE
-	$(call hashed,$< $(channel_sdc) $(FLOW_COMMON) flow/channel_settings.tcl flow/channel_forward.tcl,\
-		$(call match_delay,12_eco.odb,13_eco.odb))
+$(C)/12_match.odb: $(C)/12_eco.odb FORCE
+	$(call hashed,$< $(channel_sdc) $(FLOW_COMMON) flow/channel_settings.tcl flow/channel_forward.tcl flow/extract.tcl,\
+		$(call match_delay,12_eco.odb,12_match.odb,$(C)/12_eco.spef))
+
+$(C)/13_eco.odb: $(C)/12_match.odb FORCE
+	$(call hashed,$< $(channel_sdc) $(FLOW_COMMON) flow/channel_settings.tcl flow/channel_forward.tcl flow/extract.tcl,\
+		$(call match_delay,12_match.odb,13_eco.odb,$(C)/12_match.spef))
 
 $(W)/13_eco.odb: $(W)/11_route.odb FORCE
 	$(call hashed,$< $(whirligig_sdc) $(FLOW_COMMON) flow/whirligig_settings.tcl flow/eco.tcl,\
 		$(whirligig_env) $(whirligig_corners) $(call layout,$(W)/eco.log,flow/eco.tcl))
 
 # FILL, FINAL DATABASE AND GDS
-# KLayout finds LEF files from the DEF's folder, so they are given with full paths.
+# The final parasitics, which the views and the hand-off take, come from the open extractor.
 $(BUILD)/%/final.odb: $(BUILD)/%/13_eco.odb FORCE
-	$(call hashed,$< $($*_sdc) $(FLOW_COMMON) flow/$*_settings.tcl flow/finish.tcl,\
-		$($*_env) $($*_corners) $(call layout,$(@D)/finish.log,flow/finish.tcl))
+	$(call hashed,$< $($*_sdc) $(FLOW_COMMON) flow/$*_settings.tcl flow/finish.tcl flow/extract.tcl,\
+		$($*_env) $($*_corners) $(call layout,$(@D)/finish.log,flow/finish.tcl) && \
+		$(call extract,$(@D)/final.def,$(@D)/final_extracted.spef,$($*_lefs)))
 
+# KLayout finds LEF files from the DEF's folder, so they are given with full paths.
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $$($$*_gds) FORCE
 	$(call hashed,$(BUILD)/$*/final.def $($*_gds) flow/merge_gds.py,\
 		klayout -zz -rd top=$* -rd def_file=$(BUILD)/$*/final.def \
 		-rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $($*_lefs))" \
 		-rd gds_files="$($*_gds)" -rd allow_empty="fakeram.*" -rd output=$@ -r flow/merge_gds.py > $(BUILD)/$*/gds.log 2>&1)
 
-# CHANNEL VIEWS
+# ABSTRACTS AND TIMING VIEWS
 # Each corner's view is written in a session of its own, since a session with several corners
 # gives every view the slow clock-to-output.
-$(C)/channel.lef: $(C)/final.odb FORCE
-	$(call hashed,$< $(FLOW_COMMON) flow/channel_abstract.tcl,\
-		$(channel_env) $(call layout,$(C)/abstract.log,flow/channel_abstract.tcl))
+$(C)/channel.lef $(W)/whirligig.lef: %.lef: $$(@D)/final.odb FORCE
+	$(call hashed,$< $(FLOW_COMMON) flow/abstract.tcl,\
+		$($(notdir $*)_env) $(call layout,$(@D)/abstract.log,flow/abstract.tcl))
 
 $(C)/channel_%.lib: $(C)/final.odb FORCE
 	$(call hashed,$< $(channel_sdc) $(FLOW_COMMON) flow/channel_timing_view.tcl,\
@@ -223,6 +241,37 @@ runs/%_routed.png: $(BUILD)/%/final.odb FORCE
 		$($*_env) STAGE=routed DEF=$(BUILD)/$*/final.def QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -threads $(THREADS) -exit scripts/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1 \
 		&& cp $(BUILD)/$*/$*_routed.png $@)
+
+# HAND-OFF VIEWS
+# Each level's GDS, abstract, netlist and parasitics from its final database, the channel's timing
+# view per corner, and both modes' constraints with the files that they source.
+VIEWS = $(BUILD)/views
+channel_views = $(C)/final.gds $(C)/channel.lef $(C)/channel_ss.lib $(C)/channel_tt.lib $(C)/channel_ff.lib \
+	$(C)/final.v $(C)/final_extracted.spef
+whirligig_views = $(W)/final.gds $(W)/whirligig.lef $(W)/final.v $(W)/final_extracted.spef
+
+views: $(channel_views) $(whirligig_views)
+	rm -rf $(VIEWS)
+	$(foreach level,channel whirligig,mkdir -p $(VIEWS)/$(level) && \
+		cp $(BUILD)/$(level)/final.gds $(VIEWS)/$(level)/$(level).gds && \
+		cp $(BUILD)/$(level)/$(level).lef $(VIEWS)/$(level)/ && \
+		cp $(BUILD)/$(level)/final.v $(VIEWS)/$(level)/$(level).v && \
+		cp $(BUILD)/$(level)/final_extracted.spef $(VIEWS)/$(level)/$(level).spef && \
+		cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc constraints/$(level).sdc \
+			constraints/common.sdc $(VIEWS)/$(level)/ &&) true
+	cp $(C)/channel_ss.lib $(C)/channel_tt.lib $(C)/channel_ff.lib $(VIEWS)/channel/
+	ls -l $(VIEWS)/*
+
+# SIGN-OFF
+# Both levels are built to GDS, ECOs included, then each is signed off whole, one at a time, and
+# the project's own checks run. All three run even after a failure, and any failure fails the target.
+signoff:
+	$(MAKE) --no-print-directory channel-gds channel-views whirligig-gds
+	@rm -f $(BUILD)/signoff.failed
+	signoff run signoff/channel.toml -j $(THREADS) || echo channel >> $(BUILD)/signoff.failed
+	signoff run signoff/whirligig.toml -j $(THREADS) || echo whirligig >> $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(BUILD)/signoff.failed
+	@if [ -s $(BUILD)/signoff.failed ]; then echo "sign-off failed: $$(cat $(BUILD)/signoff.failed)"; exit 1; fi
 
 # CI
 # The channel through global placement and scan stitching, stopped by the checks on constraints, macros and supplies.

@@ -3,7 +3,7 @@
 # CONTINUOUS INTEGRATION
 # Every step runs, even after a failure, and the last line counts them.
 CI = $(BUILD)/ci
-CI_FUNCTION_CHECKS = lock,design,bench
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = function-channel function-whirligig flow equivalence early-channel early-whirligig floorplan
 
 ci:

@@ -19,7 +19,7 @@ whirligig   ``whirligig`` 1      AHB-Lite slave, register bridge, control regist
                                  event units with their SRAMs, repair queue, interrupt
 =========== ============= ====== ============================================================ =============
 
-The design has about 98,000 placed cells, 35,000 of them unique. The channel has one sizing parameter, ``WRITE_BUFFER_DEPTH``, planned at 8 and accepted from 4 to 12. It is set once after the first synthesis, so that a channel comes nearest 21,000 cells, and is not overridden where the channel is instantiated. The channel is signed off first.
+The plan put the design at about 98,000 placed cells, 35,000 of them unique. The channel has one sizing parameter, ``WRITE_BUFFER_DEPTH``, accepted from 4 to 12 and never overridden where the channel is instantiated. It is set to 4. Transmit is drained before it stops and ready admits a beat only with at most three queued ahead, so no more than four entries can ever be used, and a deeper buffer would add cells that serve no function. A channel then synthesizes to 9,869 cells and the top to about 14,100 of its own, about 53,600 in all, against the plan's 21,000 and 14,000 (run 01 and run 08). The channel is signed off first.
 
 Clocks and modes
 ----------------
@@ -161,33 +161,36 @@ Floorplan
 Channel
 ~~~~~~~
 
-A channel's height is set by its west-edge pins. Each lane group has 74 transmit lanes, a forwarded clock, 74 receive lanes, a strobe, 64 bits of host write data, 64 bits of host read data and one error flag, which is 279 pins. With the channel's three handshake pins that makes 2 x 279 + 3 = 561. Pins alternate between M4 and M6 at 12.5 pins per um (one pin per 160 nm on each layer), so they need 44.9 um. Rounded up to whole rows of 0.27 um, a channel is 167 rows or 45.1 um tall.
+A channel's height is set by its west-edge pins. Each lane group has 74 transmit lanes, a forwarded clock, 74 receive lanes, a strobe, 64 bits of host write data, 64 bits of host read data and one error flag, which is 279 pins. With the channel's three handshake pins that makes 2 x 279 + 3 = 561. Pins alternate between M4 and M6 at 12.5 pins per um (one pin per 160 nm on each layer), so they need 44.9 um. That is 166 rows of 0.27 um, a core 44.82 um tall and a die 45.36 um tall.
 
-The width follows from the cell area at 50% utilization, with all flops counted at the scan flop's size (SDFHx1, 0.3645 um2), not at the DFFHQNx1 (0.2916 um2) that synthesis maps to.
+The width follows from the cell area at 50% utilization, with every flop counted at the scan flop's size (SDFHx1, 0.3645 um2), not at the DFFHQNx1 (0.2916 um2) that synthesis maps to. Taps, port buffers, the clock tree, hold padding and repair add about 12% to the synthesized area by the routed layout, so the outline is sized for 14% more.
 
 ============================================= ============
-item                                          area (um2)
+item (first synthesis at depth 4, run 08)     figure
 ============================================= ============
-3,200 flops at 0.3645 um2                     1,166
-17,800 other cells at about 0.084 um2         1,495
-cell area                                     2,662
-channel at 50% utilization                    5,323
+cells                                         9,869
+flops                                         3,348
+cell area, flops at scan size                 1,881.5 um2
+sized area, x 1.14                            2,145 um2
+core at 50%                                   4,291 um2
+core width over 44.82 um                      95.74 um
+die                                           96.82 x 45.36 um
 ============================================= ============
 
-Divided by 45.1 um, this gives a width of about 118 um. The 0.084 um2 average is a planning figure, and the outline is fixed at RTL freeze from the synthesized areas.
+The plan's 21,000 cells and 118 um assumed more logic per flop than the RTL needs, as run 01 records, so the channel is narrower than first planned.
 
 Lane group 0 occupies the southern half of the channel and lane group 1 the northern half, each level with its 279 pins. A group's capture flops, strobe tree, transmit flops and forwarding cell are placed right behind their pins, its FIFO and write-buffer slice just east of them, and the control common to both groups toward the east edge. The channel's east-edge pins (``cfg_*``, ``event_*``, clock, reset and scan) face the top's event unit.
 
 Top
 ~~~
 
-The four channels form a column along the west edge, channel 0 at the south, each flush with the core's west edge so that its pins face the top's pins across the die margin. The channels are placed 2 um apart with a placement blockage between them, because rows under 14 um beside a macro get no tap cells. The column is 4 x 45.1 + 3 x 2 = 186.4 um tall, which sets the core height.
+The four channels form a column along the west edge, channel 0 at the south, each flush with the core's west edge so that its pins face the top's pins across the die margin. The channels step by 47.424 um, which leaves 2.064 um between them and keeps each channel's pins on the top's M4 and M6 tracks. No cells are placed between them, because rows under 14 um beside a macro get no taps. The column needs 696 rows, so the core is 187.92 um tall.
 
-The top's logic and the SRAMs fill a strip east of the column. Its utilization is counted over that strip, as the top's cell area plus the SRAM area over the strip's area. The SRAM area is 4 x (8.36 + 16.72) x 42.0 = 4,213 um2. The top's 14,000 cells, taken at the channel's average of 0.127 um2 per cell, come to about 1,775 um2. At 54% the strip needs (1,775 + 4,213) / 0.54 = 11,090 um2, which over 186.4 um is a width of 59.5 um. We use 60 um.
+The top's logic and the SRAMs fill a strip east of the column. Its utilization is the top's cell area plus the SRAM area over the core less the channel column. The SRAM area is 4 x (8.36 + 16.72) x 42.0 = 4,213 um2. The top's own cells come to 2,414 um2 with 3,752 flops at scan size, and the same growth of 14% is allowed for them. At 54% the strip is (1.14 x 2,414 + 4,213) / 0.54 / 187.92 = 68.64 um wide.
 
-Each channel's 256x64 and 256x32 stand side by side, the 256x32 flush with the east core edge, both with pins facing west and separated by a 4 um routing channel without cells. A pair is 16.72 + 4 + 8.36 = 29.1 um wide, which leaves a band 30.9 um wide between the channel column and the SRAMs. The channel's event unit sits in that band, level with its channel. The four pairs take 4 x 42.0 = 168 um of the 186.4 um core height. The pairs of channels 0 and 1 are pushed to the south and those of channels 2 and 3 to the north, which leaves an 18.4 um gap at mid-height. No pair moves more than 5 um from its channel. The AHB slave, the hclk side of the bridge, the control registers and the repair queue sit in that gap, beside the east-edge AHB, interrupt, clock and reset pins (95 pins, 7.6 um of edge).
+Each channel's 256x64 and 256x32 stand side by side, the 256x32 flush with the east core edge, both with pins facing west and separated by a 4 um routing channel without cells. Stacked pairs stand 1 um apart, because two SRAMs that abut break M4 spacing. The pairs of channels 0 and 1 are pushed to the south and those of channels 2 and 3 to the north, which leaves a gap of 17.92 um at mid-height. The AHB slave, the hclk side of the bridge, the control registers and the repair queue sit in that gap, beside the east-edge AHB, interrupt, clock and reset pins.
 
-The core is therefore 178 x 186.4 um. The first outline is about 183 x 189 um, which leaves about 2.5 um on the west and east edges for the pin connections and 1.3 um on the north and south. It is a little taller than wide, as required, and it is fixed at RTL freeze from the synthesized cell areas.
+The core is 165.51 x 187.92 um and the die 167.24 x 190.08 um, a little taller than wide. Both outlines were fixed at RTL freeze (run 08).
 
 Clock trees
 -----------

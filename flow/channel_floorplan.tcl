@@ -14,7 +14,7 @@ set site_width 0.054
 set row_height 0.27
 set rows 166
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($cell_area / $utilization / $core_height / $site_width))}]
+set sites [expr {int(ceil($cell_area * $cell_growth / $utilization / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height

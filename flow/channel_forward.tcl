@@ -13,14 +13,13 @@ source $::env(FLOW_DIR)/eco_common.tcl
 # PARASITICS
 # The sizes are chosen on global routes first, and chosen again as an ECO on the routed and
 # extracted layout, where the lanes' wires come out slower than their estimate.
+# The routed layout is read with the open extractor's parasitics, the same that sign-off
+# extracts, because the router's own put the forwarded clock about 4 ps early against them.
 set routed [expr {[llength [lmap net [$block getNets] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]] > 0}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/${stem}.spef
-  read_spef $build/${stem}.spef
+  read_spef $::env(FORWARD_SPEF)
 } else {
   global_route
   estimate_parasitics -global_routing
@@ -130,7 +129,7 @@ if {$corner ne "slow"} {
 # A change of forwarding cells moves every lane of a group alike, so a lane's slack with any
 # pairing is taken as its own slack with the present pairing, shifted by the group's change.
 # Each group takes the pairing, and each lane the inverter, whose worst slack over setup and
-# hold, at both corners, is best, once shifted by the window bias.
+# hold, at every corner, is best.
 set shift {}
 set lane_slack {}
 set group_slack {}
@@ -151,6 +150,11 @@ foreach file [glob $build/${stem}_*.tsv] {
 set corners [dict keys $group_slack]
 
 set report [open $build/$stem.rpt w]
+foreach c $corners {
+  for {set g 0} {$g < 2} {incr g} {
+    puts $report [format "lane group %d as read, %s: setup %.1f ps, hold %.1f ps" $g $c {*}[dict get $group_slack $c $g original]]
+  }
+}
 set chosen {}
 for {set g 0} {$g < 2} {incr g} {
   set group_ports [lmap entry $lanes {expr {[lindex $entry 0] == $g ? [lindex $entry 1] : [continue]}}]
@@ -170,10 +174,9 @@ for {set g 0} {$g < 2} {incr g} {
           lassign [dict get $group_slack $c $g original] setup_then hold_then
           lassign [dict get $group_slack $c $g $pairing] setup_now hold_now
           lassign [dict get $lane_slack $c $port $cell] setup hold
-          set port_least [expr {min($port_least, $setup + $setup_now - $setup_then + $window_bias,
-            $hold + $hold_now - $hold_then - $window_bias)}]
+          set port_least [expr {min($port_least, $setup + $setup_now - $setup_then, $hold + $hold_now - $hold_then)}]
         }
-        if {$port_least > $port_best} {
+        if {$port_least > $port_best + ($cell eq "original" ? 0 : $resize_gain)} {
           set port_best $port_least
           dict set lane_choice $port $cell
         }
@@ -186,7 +189,7 @@ for {set g 0} {$g < 2} {incr g} {
       dict set chosen $g [list $pairing $lane_choice]
     }
   }
-  puts $report [format "lane group %d: forwarding %s, worst window slack %.1f ps over SS and FF (estimate)" $g $best_pairing $best_least]
+  puts $report [format "lane group %d: forwarding %s, worst window slack %.1f ps over %s (estimate)" $g $best_pairing $best_least $corners]
 }
 
 if {$routed} {
@@ -217,17 +220,9 @@ detailed_placement
 check_placement
 
 # ROUTES OF THE CHANGED CELLS
+# The next round, or sign-off, reads the result on fresh parasitics.
 if {$routed} {
   puts $report "nets routed again: [route_changed $states $build/${stem}_drc.rpt]"
-
-  # The figures after routing again, on fresh parasitics.
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/${stem}.spef
-  read_spef $build/${stem}.spef
-  for {set g 0} {$g < 2} {incr g} {
-    set group_ports [lmap entry $lanes {expr {[lindex $entry 0] == $g ? [lindex $entry 1] : [continue]}}]
-    puts $report [format "lane group %d after routing at SS: setup %.1f ps, hold %.1f ps" $g {*}[worst_slacks $group_ports]]
-  }
 } else {
   global_route
 }

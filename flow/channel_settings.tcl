@@ -1,8 +1,8 @@
 # FLOORPLAN
 set utilization 0.50
-# The placed figure runs up to this much over it, from port buffers, taps, the clock tree and
-# repair, which come after the outline is sized on the synthesized cells at scan size.
-set utilization_margin 0.04
+# The outline is sized for 14% more cell area than synthesis gives at scan size, because taps,
+# port buffers, the clock tree, hold padding and repair added 12% on the routed layout.
+set cell_growth 1.14
 
 # POWER GRID
 set supply_pin_layer M6
@@ -49,10 +49,10 @@ set forward_delay_cells {
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
   BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
 }
-# Sign-off's extraction reads the lanes about 3.5 ps earlier against the forwarded clock than
-# the flow's own does, on every routed layout so far, so the choice aims that much toward hold.
-set window_bias 3.5
 set lane_inverter_cells {INVx1_ASAP7_75t_SL INVx2_ASAP7_75t_SL INVx3_ASAP7_75t_SL INVx4_ASAP7_75t_SL}
+# A lane keeps its inverter unless another gains it this much, because routing a resized lane
+# again moves it by up to about 1.5 ps.
+set resize_gain 0.5
 
 # ROUTING
 # Global routing keeps a quarter of each layer's tracks in hand for the detailed router.

@@ -6,7 +6,8 @@ set ::writing_views 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-read_spef $build/final.spef
+# The open extractor's parasitics, which sign-off reads too.
+read_spef $build/final_extracted.spef
 
 set corner $::env(CORNER)
 write_timing_model -library_name channel_$corner $build/channel_$corner.lib

@@ -48,7 +48,7 @@ foreach entry $ram_clocks {
   }
   set leaf [lindex $nearest 0]
   set ram [[$pin getInst] getName]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] ${ram}_clock]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] ${ram}_clock_buffer]
   set net [odb::dbNet_create $block ${ram}_clock]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]

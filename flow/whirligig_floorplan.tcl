@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
     set ram_area [expr {$ram_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
-set strip_width [expr {($cell_area + $ram_area) / $utilization / $core_height}]
+set strip_width [expr {($cell_area * $cell_growth + $ram_area) / $utilization / $core_height}]
 set sites [expr {int(ceil(($channel_width + $strip_width) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_x0}]

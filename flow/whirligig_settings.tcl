@@ -1,8 +1,8 @@
 # FLOORPLAN
 set utilization 0.54
-# The placed figure runs up to this much over it, from port buffers, taps, the clock tree and
-# repair, which come after the outline is sized on the synthesized cells at scan size.
-set utilization_margin 0.04
+# The strip is sized for 14% more cell area than synthesis gives at scan size, SRAMs aside,
+# because taps, port buffers, the clock tree, hold padding and repair added 10% on the routed layout.
+set cell_growth 1.14
 
 # POWER GRID
 set supply_pin_layer M9

@@ -15,6 +15,10 @@ sdc = ["constraints/whirligig_func.sdc"]
 name = "shift"
 sdc = ["constraints/whirligig_shift.sdc"]
 
+# TIMING
+[timing]
+depth_derates = "the channel's Liberty views are written from its own timing with the 5% derates applied, so its instances take no second derate at the top"
+
 # PORT BUDGETS
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -74,3 +78,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells a sequential transfer from a non-sequential one, and the slave serves both alike"

@@ -1,4 +1,0 @@
-source $::env(FLOW_DIR)/setup.tcl
-read_db $build/final.odb
-
-write_abstract_lef -bloat_occupied_layers $build/channel.lef
