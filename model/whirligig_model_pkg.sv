@@ -12,12 +12,14 @@ package whirligig_model_pkg;
 
   // LATENCIES AND LENGTHS
   localparam int WRITE_LATENCY_MAX = 6;
-  localparam real READ_LATENCY_MAX = 7.0;
+  // The RTL runs without clock trees, so the read bound is the specification's 6.4 cycles with
+  // offset 1 less its 0.4-cycle allowance for insertion. The requirement itself is 7.
+  localparam real READ_LATENCY_MAX = 6.0;
   localparam int RX_MAP_SETTLE = 4;
   localparam int RAM_CLEAR_CYCLES = 256;
   localparam int CORE_RESET_MIN = 32;
   localparam int HCLK_RESET_MIN = 4;
-  localparam int FILL_MAX = 5;
+  localparam int FILL_MAX = 4;
   localparam int REFRESH_PERIOD = 4096;
 
   // CONSTANTS

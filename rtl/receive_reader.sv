@@ -24,7 +24,6 @@ module receive_reader
   logic [3:0]           write_gray_last;
   logic [1:0]           advances;
   logic [3:0]           read_pointer;
-  logic [3:0]           newest;
   logic [7:0]           read_select;
   logic [LANES-1:0]     fifo_word;
   logic [CODE_BITS-1:0] unshifted;
@@ -71,9 +70,8 @@ module receive_reader
   assign has_entry = advances[1];
 
   // READ POINTER
-  // At the start the pointer names the newest entry that the synchronized pointer shows.
-  assign newest = write_pointer - 4'd1;
-
+  // The pointer loads the synchronized write pointer at the start, so the next edge reads the
+  // entry that this edge makes visible, which is the newest one by then.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_pointer <= 4'd0;
@@ -81,8 +79,8 @@ module receive_reader
       fill <= 4'd0;
     end else begin
       if (start) begin
-        read_pointer <= newest;
-        read_select <= 8'd1 << newest[2:0];
+        read_pointer <= write_pointer;
+        read_select <= 8'd1 << write_pointer[2:0];
       end else if (read_enable & !hold) begin
         read_pointer <= read_pointer + 4'd1;
         read_select <= {read_select[6:0], read_select[7]};

@@ -448,6 +448,9 @@ module whirligig_tb;
     if (cycle - tx_expect_cycle[n][0] > WRITE_LATENCY_MAX) begin
       fail($sformatf("group %0d write latency %0d cycles", n, cycle - tx_expect_cycle[n][0]));
     end
+    if (cycle - tx_expect_cycle[n][0] > worst_write_latency) begin
+      worst_write_latency = cycle - tx_expect_cycle[n][0];
+    end
     if (cycle - tx_expect_cycle[n][0] < 1) begin
       fail($sformatf("group %0d launched a beat in its own accepting cycle", n));
     end
@@ -517,6 +520,7 @@ module whirligig_tb;
   bit     suspend_data [4];      // a strobe stopped under a running stream
   longint delivered [4];
   real    worst_latency;
+  int     worst_write_latency;
 
   // Receive training as the bench follows it
   bit     train_armed [4];
@@ -2538,6 +2542,7 @@ module whirligig_tb;
     scan_en = 1'b0;
     scan_in = '0;
     worst_latency = 0.0;
+    worst_write_latency = 0;
     requests = new();
     for (int c = 0; c < 4; c++) begin
       units[c] = new();
@@ -2653,6 +2658,7 @@ module whirligig_tb;
 
     $display("test %s seed %0d: %0d cycles, %0d bus accesses, %0d errors", test_name, seed, cycle, ahb_accesses, errors);
     if (errors == 0) begin
+      $display("worst read latency %0.2f cycles, worst write latency %0d cycles", worst_latency, worst_write_latency);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
