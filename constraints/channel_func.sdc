@@ -6,15 +6,17 @@ set own_chain_clocks {}
 source [file join [file dirname [info script]] common.sdc]
 
 # HOST PORTS
-# The top's 420 ps grows by its port buffer and the wire across the die margin to this pin, taken as 55 ps.
+# The top's 420 ps plus 55 ps held for the top's side. The wire across the die margin takes about 1 ps, and the
+# rest keeps room for a port buffer at the top, which the chip may add.
 port_delays core_clk 475 {host_wr_valid host_wr_data*} {host_wr_ready host_rd_*}
 
 # TSV RECEIVE
-# The top's buffers can move a lane up to 10 ps against its strobe, so the top's 230 and 712 ps become 220 and 722.
+# The top's 230 and 712 ps less 10 ps held for the top's side, where port buffers on a lane and its strobe can
+# differ by that much.
 receive_lane_delays 220 722 pin
 
 # TSV TRANSMIT
-# The top's buffers can move a lane up to 10 ps against its forwarded clock, so the top's 45 ps becomes 35.
+# The top's 45 ps less 10 ps held for port buffers on a lane and its forwarded clock at the top.
 transmit_lane_delays 35
 
 # CONTROL AND SCAN PORTS

@@ -260,14 +260,16 @@ item                              budget                                        
 ================================= ================================================ ==========================================
 uncertainty                       setup 28 ps, hold 8 ps, every clock and mode     sign-off
 host ports, top                   input and output delay 420 ps                    sign-off
-host ports, channel               430 ps (top's 420 ps and 10 ps for the wire       channel sign-off
-                                  across the west margin)
+host ports, channel               475 ps (top's 420 ps and 55 ps held for the       channel sign-off
+                                  top's side: about 1 ps of wire, room for a
+                                  port buffer)
 channel east ports                470 ps each way (half the period)                channel sign-off, flat timing
 AHB and ``irq``                   1.8 ns each way against hclk                     sign-off
 TSV receive                       input delay min 230 ps, max 712 ps (941 - 230,   sign-off
-                                  rounded up) against the strobe pin
+                                  rounded up) against the strobe pin, 220 and 722
+                                  ps in a channel
 TSV transmit                      output delay min 45 ps, max -45 ps against the   sign-off
-                                  forwarded clock, on one edge
+                                  forwarded clock, on one edge, 35 ps in a channel
 scan shift ports                  4 ns each way at 10 ns                           sign-off
 clock crossings                   max delay 941 ps without clock latency, hold     sign-off
                                   false
@@ -285,3 +287,5 @@ throughput                        136 Gb/s per channel each way, sustained      
 ================================= ================================================ ==========================================
 
 Clock-domain crossings carry a maximum delay of one core_clk period without clock latency and no hold check. They are the Gray write pointers, the strobe reset states, the bridge's request and acknowledge with the address, data and response that they qualify, and the interrupt. The held bridge registers stay stable for at least two cycles of the receiving clock before they are sampled, so one period bounds their skew with margin. Every other exception has a written reason beside it in the constraints.
+
+The transmit lanes carry the one exception inside a clock: a multicycle of 0 for setup and -1 for hold against the forwarded clock. Data and forwarded clock leave on the same core_clk edge, which is the fall of ``tx_fclk_N``, and the requirement is their skew at the pins on that edge, so both checks must compare that one edge. The stack samples on the forwarded clock's next rise, half a period later. The bench's stack model samples every transmit lane on that rise and checks each beat against the model, which is the assertion that backs the exception.

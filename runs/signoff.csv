@@ -1,0 +1,16 @@
+name,figure,value
+channel,bench_link_gbps,136.03
+channel,cell_area_um2,2069.54
+channel,core_area_um2,4288.74
+channel,die_area_um2,4389.4
+channel,excepted_endpoints,928
+channel,exceptions,7
+channel,hold_slack_ns,0.003547
+channel,max_delays_ns,10.941
+channel,multicycles,-1
+channel,period_ns,0.941
+channel,power_mw,6.8834
+channel,setup_slack_ns,0.004637
+channel,synth_cells,9864
+channel,timed_endpoints,14142
+channel,wire_length_um,69222.9
