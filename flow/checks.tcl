@@ -22,6 +22,13 @@ foreach sdc $::env(SDC_MODES) {
   check_setup -unconstrained_endpoints -verbose > $report
   set endpoints [lsearch -all -inline -regexp [split [read [set channel [open $report]]] "\n"] {^\s+\S}]
   close $channel
+
+  # A forwarded clock's port is where its clock is defined, and its data lanes are timed against
+  # it, so it is no endpoint of its own.
+  set clock_ports [lmap clock [all_clocks] {get_property -quiet $clock sources}]
+  set endpoints [lmap line $endpoints {
+    expr {[lsearch -exact [lmap port [concat {*}$clock_ports] {get_full_name $port}] [string trim $line]] >= 0 ? [continue] : $line}
+  }]
   if {[llength $endpoints] > 0} {
     lappend failures "$sdc: [llength $endpoints] unconstrained endpoints, such as [lindex $endpoints 0]"
   }
