@@ -65,12 +65,12 @@ endef
 
 # FLAT TIMING SESSIONS
 # Both levels' netlists linked at the top, each channel's parasitics read by its path, one mode
-# and corner a session. Arguments: script, mode, corner, folder.
+# and corner a session. Arguments: script, mode, corner, folder, optional extra constraints.
 corner_libs_SS = $(LAYOUT_LIBS)
 corner_libs_FF = $(FAST_LIBS)
 flat_session = env MODE=$(2) CORNER=$(3) OUT=$(4) LIB_FILES="$(corner_libs_$(3))" \
 	CHANNEL_NETLIST=$(call level_netlist,channel) TOP_NETLIST=$(call level_netlist,whirligig) \
-	CHANNEL_SPEF=$(call level_spef,channel,$(3)) TOP_SPEF=$(call level_spef,whirligig,$(3)) EXTRA_SDC=$(EXTRA_SDC) \
+	CHANNEL_SPEF=$(call level_spef,channel,$(3)) TOP_SPEF=$(call level_spef,whirligig,$(3)) EXTRA_SDC=$(or $(5),$(EXTRA_SDC)) \
 	timeout $(STA_TIMEOUT) sta -no_splash -threads $(STA_THREADS) -exit $(1) > $(4)/$(2)_$(3).log 2>&1
 
 # Arguments: folder, script, runs as MODE_CORNER.
@@ -85,7 +85,7 @@ FLAT = $(CHECKS)/flat_timing
 check-flat-timing: $(call level_views,channel whirligig)
 	$(call flat_sessions,$(FLAT),scripts/flat_timing.tcl,func_SS func_FF shift_SS shift_FF)
 	$(call judge,$(FLAT),func_SS.tsv func_FF.tsv shift_SS.tsv shift_FF.tsv,\
-		mode|corner|class|ports|unconstrained|setup ps|hold ps|verdict,flat timing)
+		mode|corner|class|ports|unused|unconstrained|setup ps|hold ps|verdict,flat timing)
 
 # 2. CORE_CLK SKEW AND INSERTION
 SKEW = $(CHECKS)/clock_skew
@@ -184,11 +184,14 @@ CASES = $(CHECKS)/cases
 own-check-cases: cases-design-figures cases-reset-simulation cases-scan-shift cases-lane-groups cases-flat-timing \
 	cases-clock-skew
 
-# Arguments: folder, table files, case.
+# A case names the row that it must fail in an 'expect:' comment, fields apart by '|', because a
+# layout that already fails elsewhere would let any case pass. Arguments: folder, table files, case.
 define judge_case
-	@for file in $(2); do test -s $(1)/$$file || { echo "$(1)/$$file is missing"; exit 1; }; done; \
-	cat $(addprefix $(1)/,$(2)) | grep FAIL | tr '\t' ' '; \
-	if cat $(addprefix $(1)/,$(2)) | grep -q FAIL; then echo "$(3): failed, as it must"; \
+	for file in $(2); do test -s $(1)/$$file || { echo "$(1)/$$file is missing"; exit 1; }; done; \
+	expect="$$(sed -n 's/^# expect: //p' $(3))"; \
+	rows="$$(cat $(addprefix $(1)/,$(2)) | tr '\t' '|' | grep -F -- "$$expect" | grep FAIL)"; \
+	test -n "$$rows" && echo "$$rows"; \
+	if [ -n "$$expect" ] && [ -n "$$rows" ]; then echo "$(3): failed in '$$expect', as it must"; \
 	else echo "$(3): the check passed on a bad input"; exit 1; fi
 endef
 
@@ -224,17 +227,19 @@ cases-scan-shift: $(call level_views,channel) $(CHECKS)/cells/done
 	done
 
 # Constraint cases add their lines after the modes' own constraints.
+FLAT_CASES = $(wildcard tests/cases/flat_timing_*.sdc)
+
 cases-lane-groups: EXTRA_SDC = tests/cases/lane_groups_late_lane.sdc
 cases-lane-groups: $(call level_views,channel whirligig)
 	$(call flat_sessions,$(CASES)/lane_groups,scripts/lane_groups.tcl,func_SS func_FF)
-	$(call judge_case,$(CASES)/lane_groups,lane_groups_SS.tsv lane_groups_FF.tsv,$(EXTRA_SDC))
+	@$(call judge_case,$(CASES)/lane_groups,lane_groups_SS.tsv lane_groups_FF.tsv,$(EXTRA_SDC))
 
-cases-flat-timing: EXTRA_SDC = tests/cases/flat_timing_host_budget.sdc
 cases-flat-timing: $(call level_views,channel whirligig)
-	$(call flat_sessions,$(CASES)/flat_timing,scripts/flat_timing.tcl,func_SS)
-	$(call judge_case,$(CASES)/flat_timing,func_SS.tsv,$(EXTRA_SDC))
+	@mkdir -p $(foreach case,$(FLAT_CASES),$(CASES)/$(basename $(notdir $(case))))
+	@$(foreach case,$(FLAT_CASES),$(call flat_session,scripts/flat_timing.tcl,func,SS,$(CASES)/$(basename $(notdir $(case))),$(case)) &) wait
+	@$(foreach case,$(FLAT_CASES),$(call judge_case,$(CASES)/$(basename $(notdir $(case))),func_SS.tsv,$(case));) true
 
 cases-clock-skew: EXTRA_SDC = tests/cases/clock_skew_source_latency.sdc
 cases-clock-skew: $(call level_views,channel whirligig)
 	$(call flat_sessions,$(CASES)/clock_skew,scripts/clock_report.tcl,func_SS)
-	$(call judge_case,$(CASES)/clock_skew,core_clk_SS.tsv,$(EXTRA_SDC))
+	@$(call judge_case,$(CASES)/clock_skew,core_clk_SS.tsv,$(EXTRA_SDC))

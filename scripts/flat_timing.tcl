@@ -20,30 +20,71 @@ proc format_slack {slack} {
   expr {$slack >= $::unconstrained ? "none" : [format %.1f $slack]}
 }
 
+# A port that reaches no cell has no path, and its pin slack is then minus its arrival rather than
+# none, so such ports are listed apart and left out of the slack.
+proc is_connected {port} {
+  set net [[[sta::get_port_pin $port] term] net]
+  expr {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 0}
+}
+
+# Worst path from or to the ports, written to the class report
+proc worst_slack {direction ports delay} {
+  set ends [find_timing_paths -$direction $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return $::unconstrained
+  }
+  set worst [lindex $ends 0]
+  sta::report_path_end $worst
+  return [get_property $worst slack]
+}
+
 set rows {}
 set failed 0
+set unused_list [open $out/${mode}_${corner}_unused_ports.txt w]
+sta::redirect_file_begin $out/${mode}_${corner}_ports.rpt
 
 # PORTS
 foreach {class patterns} $classes {
   set ports [get_ports $patterns]
-  set setup $unconstrained
-  set hold $unconstrained
+  set inputs {}
+  set outputs {}
+  set unused 0
   set open 0
   foreach port $ports {
-    set port_setup [get_property $port slack_max]
-    set port_hold [get_property $port slack_min]
-    if {$port_setup >= $unconstrained || $port_hold >= $unconstrained} {
+    if {![is_connected $port]} {
+      puts $unused_list "$class\t[get_full_name $port]"
+      incr unused
+      continue
+    }
+    if {[get_property $port slack_max] >= $unconstrained || [get_property $port slack_min] >= $unconstrained} {
       incr open
     }
-    set setup [expr {min($setup, $port_setup)}]
-    set hold [expr {min($hold, $port_hold)}]
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
   }
-  set verdict [expr {$open == 0 && $setup >= 0 && $hold >= 0 ? "pass" : "FAIL"}]
+
+  puts "\n$class"
+  set setup $unconstrained
+  set hold $unconstrained
+  foreach {direction members} [list from $inputs to $outputs] {
+    if {[llength $members]} {
+      set setup [expr {min($setup, [worst_slack $direction $members max])}]
+      set hold [expr {min($hold, [worst_slack $direction $members min])}]
+    }
+  }
+
+  set verdict [expr {$open == 0 && $setup >= 0 && $hold >= 0 && $setup < $unconstrained ? "pass" : "FAIL"}]
   if {$verdict ne "pass"} {
     set failed 1
   }
-  lappend rows [list $mode $corner $class [llength $ports] $open [format_slack $setup] [format_slack $hold] $verdict]
+  lappend rows [list $mode $corner $class [llength $ports] $unused $open [format_slack $setup] [format_slack $hold] \
+    $verdict]
 }
+sta::redirect_file_end
+close $unused_list
 
 # EVERY ENDPOINT
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -52,7 +93,7 @@ set verdict [expr {$setup >= 0 && $hold >= 0 ? "pass" : "FAIL"}]
 if {$verdict ne "pass"} {
   set failed 1
 }
-lappend rows [list $mode $corner "every endpoint" - - [format_slack $setup] [format_slack $hold] $verdict]
+lappend rows [list $mode $corner "every endpoint" - - - [format_slack $setup] [format_slack $hold] $verdict]
 
 # REPORTS
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $out/${mode}_${corner}_setup.rpt
