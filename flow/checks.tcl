@@ -63,7 +63,10 @@ foreach inst $macros {
 
 # SUPPLIES
 # Cells are not yet legal after global placement, so the grid is checked as at the floorplan and
-# each cell by its supply pins.
+# each cell by its supply pins. The stitch stage adds scan port buffers whose supplies the last
+# stage joins, so the design's own connection rules are applied here first, in this session
+# alone; a supply pin that no rule reaches still fails.
+global_connect
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]

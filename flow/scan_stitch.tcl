@@ -236,9 +236,6 @@ foreach {chain port} $scan_chains {
 }
 close $report
 
-# New port buffers join the supplies
-global_connect
-
 write_db $build/6_stitched.odb
 write_def $build/6_stitched.def
 write_verilog $build/6_stitched.v

@@ -25,6 +25,16 @@ set ::clock_tree_built 1
 source constraints/whirligig_$mode.sdc
 source constraints/channel.sdc
 
+# CLOCK GATES IN SHIFT
+# The timer passes no clock edge through an ICG whose SE is held at 1, which would leave every
+# register behind a gate untimed in shift. The clock arc is the same whatever SE holds, so the
+# gates' SE pins are held at 0 in this check instead.
+if {$mode eq "shift"} {
+  foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICGx*"] {
+    set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+  }
+}
+
 # A bad input for the checks' own tests adds its lines here.
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   source $::env(EXTRA_SDC)
