@@ -248,7 +248,7 @@ group with offset 1                                 6.4
 required                                            7
 =================================================== ==============
 
-The 0.6 cycles left for the later group (565 ps) are the margin against strobe phase noise at the synchronizer.
+The 0.6 cycles left for the later group (565 ps) are the margin against strobe phase noise at the synchronizer. The bench measures the RTL without clock trees, where the same path takes at most 4.77 cycles with offset 0 and 5.95 with offset 1 over the strobe phases it runs (run 08), and holds it to 6.0.
 
 Timing
 ~~~~~~

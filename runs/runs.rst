@@ -1,0 +1,27 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst at SS in ``func`` unless noted, with propagated clocks from the tree stage on. Area is the placed standard-cell area, SRAMs aside.
+
+===== ======== ========== ================== =========== ========== =============== ======== ===== =============
+run   commit   level      stage reached      WNS         TNS        hold WNS        overflow DRC   cell area
+===== ======== ========== ================== =========== ========== =============== ======== ===== =============
+01    7a2dbaf  channel    synthesis          +48 ps      0          not run         n/a      n/a   not recorded
+02    b4c649f  channel    placement          -51.3 ps    -7.29 ns   not run         n/a      n/a   51.4% util
+02    b4c649f  whirligig  placement          -41.7 ps    -23.5 ns   not run         n/a      n/a   55.1% util
+06    e6d6557  channel    sign-off           +5.4 ps     0          +0.3 ps         0        0     2,074 um2
+07    e6d6557  whirligig  routed, sign-off   -10 ps      not kept   -72 ps (shift)  0        0     not recorded
+08    1108552  channel    sign-off, PASS     +4.6 ps     0          +3.5 ps         0        0     2,069.5 um2
+08    1108552  whirligig  sign-off, OPEN     +13.0 ps    0          -85.6 ps shift  0        0     2,564.3 um2
+===== ======== ========== ================== =========== ========== =============== ======== ===== =============
+
+Records:
+
+* `Run 01 <01_trial_synthesis.rst>`_: trial synthesis and the write buffer depth
+* `Run 02 <02_first_placement.rst>`_: first placement of both levels
+* `Run 03 <03_random_start.rst>`_: the receive start from random start states
+* `Run 04 <04_counter_fairness.rst>`_: counter updates under a storm on both groups
+* `Run 05 <05_mutants.rst>`_: mutants at both levels
+* `Run 06 <06_channel_closure.rst>`_: channel clock tree, transmit window and first whole sign-off
+* `Run 07 <07_top_to_gds.rst>`_: the top to GDS through the channel's views
+* `Run 08 <08_rtl_freeze_signoff.rst>`_: RTL freeze and the whole sign-off of both levels
