@@ -1,7 +1,7 @@
 Whirligig-ECC integration notes
 ===============================
 
-Whirligig-ECC is a hard block of about 183 x 189 um that serves four channels of the TSV link. The base die carries four of them, 16 channels in all. The block contains four hardened ``channel`` partitions in a column along its west edge and the ``whirligig`` logic with eight SRAMs to the east of them. Ports and registers are specified in the *Whirligig-ECC interface* note, and the design in the *Whirligig-ECC specification*.
+Whirligig-ECC is a hard block of 167.18 x 190.08 um that serves four channels of the TSV link. The base die carries four of them, 16 channels in all. The block contains four hardened ``channel`` partitions in a column along its west edge and the ``whirligig`` logic with eight SRAMs to the east of them. Ports and registers are specified in the *Whirligig-ECC interface* note, and the design in the *Whirligig-ECC specification*.
 
 Hand-off views
 --------------

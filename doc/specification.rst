@@ -19,7 +19,7 @@ whirligig   ``whirligig`` 1      AHB-Lite slave, register bridge, control regist
                                  event units with their SRAMs, repair queue, interrupt
 =========== ============= ====== ============================================================ =============
 
-The plan put the design at about 98,000 placed cells, 35,000 of them unique. The channel has one sizing parameter, ``WRITE_BUFFER_DEPTH``, accepted from 4 to 12 and never overridden where the channel is instantiated. It is set to 4. Transmit is drained before it stops and ready admits a beat only with at most three queued ahead, so no more than four entries can ever be used, and a deeper buffer would add cells that serve no function. A channel then synthesizes to 9,869 cells and the top to about 14,100 of its own, about 53,600 in all, against the plan's 21,000 and 14,000 (run 01 and run 08). The channel is signed off first.
+The plan put the design at about 98,000 placed cells, 35,000 of them unique. The channel has one sizing parameter, ``WRITE_BUFFER_DEPTH``, accepted from 4 to 12 and never overridden where the channel is instantiated. It is set to 4. Transmit is drained before it stops and ready admits a beat only with at most three queued ahead, so no more than four entries can ever be used, and a deeper buffer would add cells that serve no function. A channel then synthesizes to 9,864 cells and the top to 13,971 of its own, about 53,400 in all, against the plan's 21,000 and 14,000 (run 01 and run 08). The channel is signed off first.
 
 Clocks and modes
 ----------------
