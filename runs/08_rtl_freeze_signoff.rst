@@ -47,4 +47,6 @@ scan shift                          6 channel and 32 top chains shift           
 
 The transmit skew is data ahead of its forwarded clock in every group: the matched delay was centred on the channel's window, which also carries 28 ps of setup uncertainty.
 
+``make signoff THREADS=8`` was then run from a clean clone of commit 899f5d5 with an empty build folder. It took 32 minutes, rebuilt both final DEFs byte for byte equal to those above, and ended with the channel at SIGNOFF PASS (28 checks, ``record`` included), the top at SIGNOFF OPEN on the same two rows (28 checks pass, ``levels`` and ``record`` included) and the own checks at 7 passed, 0 failed. ``make ci`` from a fresh clone with an empty HOME (commit 4467545) took 14 minutes 21 seconds and ended ``7 passed, 0 failed``.
+
 Not checked: the scan chains were simulated in shift through every chain, but no ATPG was run. The SRAM figures rest on typical-only views and are estimates.

@@ -37,6 +37,7 @@ The channel is signed off: SIGNOFF PASS in run 08. The top is not signed off: it
 
 * Closed: every check of the sign-off command at the channel, and at the top all but the two below. All own checks pass on the final layouts.
 * Open: the top's `hold/shift` on the 592 receive lanes (-85.6 ps at SS), because the top counts that budget from registers it does not hold; flat timing of the whole block passes it with 42.9 ps. The top's `port_buffers` on the 2,236 west ports, which meet the channels' own port buffers 2.5 um away by design.
+* `make signoff` from a clean clone of commit 899f5d5 rebuilt both layouts byte for byte and gave the same verdicts, with the own checks at 7 passed, 0 failed (run 08).
 * The RTL is frozen at commit 1108552 (run 08). The outline is fixed: channel 96.82 x 45.36 um, top 167.18 x 190.08 um.
 
 ## Use
