@@ -46,7 +46,7 @@ The test command is `make ci`. It runs the sign-off command's function checks at
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks that CI runs on every landing (about 20 minutes) |
+| `make ci` | the checks that CI runs on every landing (about 15 minutes) |
 | `make synth`, `make place`, `make route` | a level's stages, each saved as a database and DEF under `build/LEVEL/` |
 | `make signoff` | rebuilds every level from the RTL to GDS, ECOs included, then runs the sign-off command at each level and the project's own checks |
 | `make views` | the hand-off views under `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, and SDC for `func` and `shift` |
