@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_link_gbps"         # lowest sustained throughput of either direction
 min = 136.0
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 96.768 x 45.36 um
+min = 4380.0
+max = 4400.0

@@ -71,3 +71,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_link_gbps"         # lowest sustained throughput of any channel and direction
 min = 136.0
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 167.18 x 190.08 um
+min = 31700.0
+max = 31850.0
