@@ -39,19 +39,19 @@ report_design_area >> $build/place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/place_summary.rpt
 
 # UTILIZATION AND THRESHOLD VOLTAGES
-# At the top the channels' column, gaps included, is left out of the core, so the figure covers
-# the strip that holds the top's cells and SRAMs.
+# At the top the channels' outlines are left out of the core, so the figure covers the top's own
+# area, port buffer column and strip together.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set cell_area 0.0
-set column_width 0
+set own_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set vt_counts {R 0 L 0 SL 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master getName] eq "channel"} {
-    set column_width [expr {max($column_width, [[$inst getBBox] xMax] - [$core xMin])}]
+    set own_area [expr {$own_area - $area}]
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -59,11 +59,10 @@ foreach inst [$block getInsts] {
     dict incr vt_counts $vt
   }
 }
-set strip_area [expr {double([$core dx] - $column_width) * [$core dy] / $dbu / $dbu}]
 set cells [tcl::mathop::+ {*}[dict values $vt_counts]]
 set summary [open $build/place_summary.rpt a]
 puts $summary [format "utilization %.1f%% (%.0f um2 of cells, taps and SRAMs over %.0f um2)" \
-  [expr {100 * $cell_area / $strip_area}] $cell_area $strip_area]
+  [expr {100 * $cell_area / $own_area}] $cell_area $own_area]
 dict for {vt count} $vt_counts {
   puts $summary [format "%s cells %d (%.1f%%)" $vt $count [expr {100.0 * $count / $cells}]]
 }

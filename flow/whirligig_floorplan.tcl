@@ -14,7 +14,7 @@ proc um {value} {
 }
 
 # OUTLINE
-# The channels stand in a column on the west edge and fix the height. Their origins step by
+# The channels stand in a column behind the west port buffers and fix the height. Their origins step by
 # a multiple of 0.192 um, so that their M4 and M6 pins stay on the top's tracks.
 set channel_master [$db findMaster channel]
 set channel_width [um [$channel_master getWidth]]
@@ -55,8 +55,9 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 
 # CHANNELS
+set column_x0 [expr {$core_x0 + $port_buffer_column}]
 for {set c 0} {$c < 4} {incr c} {
-  place_inst -name u_channel_$c -location [list $core_x0 [expr {$column_y0 + $c * $channel_pitch}]] \
+  place_inst -name u_channel_$c -location [list $column_x0 [expr {$column_y0 + $c * $channel_pitch}]] \
     -orientation R0 -status FIRM
 }
 

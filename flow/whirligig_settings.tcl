@@ -4,6 +4,11 @@ set utilization 0.54
 # because taps, port buffers, the clock tree, hold padding and repair added 10% on the routed layout.
 set cell_growth 1.14
 
+# The west ports' buffers stand in a column between the pins and the channels, which takes 3.2 um
+# of rows and the 2 um cut beside the channels out of the strip. A step of 1.728 um keeps the
+# channels' pins on the top's tracks.
+set port_buffer_column 5.184
+
 # POWER GRID
 set supply_pin_layer M9
 

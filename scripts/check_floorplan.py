@@ -324,11 +324,7 @@ class Check:
             self.miss(f"{len(unplaced)} components unplaced, such as {unplaced[0]}")
         partitions = [name for name, component in self.blocks.items() if component["master"] in PARTITIONS]
         cell_area = sum(area(self.boxes[name]) for name in self.boxes if name not in partitions)
-        core = self.core
-        region = area(core)
-        if partitions:
-            column_edge = max(self.boxes[name][2] for name in partitions)
-            region = (core[2] - column_edge) * (core[3] - core[1])
+        region = area(self.core) - sum(area(self.boxes[name]) for name in partitions)
         measured = cell_area / region
         definition = "cells over the core" if not partitions else "cells and SRAMs over the core less the channels"
         self.notes.append(f"utilization: {100 * measured:.1f}%, {cell_area / self.dbu ** 2:.0f} um2 of placed "
@@ -462,8 +458,10 @@ class Check:
             if component["master"] in PARTITIONS:
                 if orient != "N":
                     self.miss(f"partition {name} is placed {orient}, not N")
-                if box[0] != core[0]:
-                    self.miss(f"partition {name} is {self.um(box[0] - core[0]):.3f} um off the west core edge")
+                column = round(float(self.settings.get("port_buffer_column", 0)) * self.dbu)
+                if box[0] != core[0] + column:
+                    self.miss(f"partition {name} is {self.um(box[0] - core[0]):.3f} um off the west core edge, "
+                              f"not the port buffer column's {self.um(column):.3f} um")
                 continue
             sides = {TURNED.get(orient, {}).get(side, side) for side in self.facing(master)}
             if orient not in TURNED or sides != {"west"}:

@@ -121,14 +121,12 @@ def level_figures(level, layout, masters, sites):
             if component["master"].endswith("_ASAP7_75t_SL"):
                 slvt += 1
 
-    # The top counts its cells, taps and SRAMs over the strip from the channel column's east edge
-    # to the core's east edge. Its rows stop short of the column, so the core is not their outline.
+    # The top counts its cells, taps and SRAMs over its own area, the core less the channels.
     area = (right - left) * (top - bottom)
     if level == "whirligig":
         if len(channels) != CHANNELS:
             raise Unreadable(f"{len(channels)} channel instances at the top, not {CHANNELS}")
-        column_east = max(x + width for _, x, _, width, _ in channels)
-        area = (right - column_east) * (top - bottom)
+        area -= sum(width * height for _, _, _, width, height in channels)
 
     figures = {
         "utilization": 100.0 * cell_area / area,
