@@ -134,4 +134,8 @@ Weaknesses that remain open, with no fix planned:
 
 * The marked bit is written a few slots after the queue accepts a request. An AHB write that clears that counter inside the window is overwritten by the mark.
 * A second hclk reset that lands while the core side is still finishing an access abandoned by the first can make the core side perform a read of ``ID``, which has no effect and is not acknowledged.
-* A strobe domain releases one strobe edge early if the first stage of its reset synchronizer misses its reset. No test at the ports can see it, and it survives as a mutant.
+* Five mutants survive because no sequence at the ports or registers tells them from the design. Run 05 records each one.
+
+  * ``TX_STOPPED`` set before the last codeword has gone, or toggling during the drain (three mutants). They differ only in the drain, which ends within 9 core_clk cycles of the write that clears ``TX_ENABLE``. The bridge finishes that write before it starts the next access, which takes at least four hclk periods (17 core_clk cycles), and no port carries the bit. The drain cannot be held longer, because the buffer sends a beat in every cycle and ``host_wr_ready`` is already low.
+  * The look-ahead limit of ``host_wr_ready`` with the accepted beat always counted. The buffer drains one beat per cycle, so it never holds more than one beat, and the limit of three queued beats is never reached with or without the accepted one. That part of the ready logic serves no function at depth 4.
+  * The repair entry loaded in every cycle without a pending request. The entry is read only while a request is offered or being marked, and the edge that offers a request loads the same value either way.

@@ -173,6 +173,7 @@ module whirligig_tb;
 
   // BENCH STATE
   localparam int RESET_ACTS = 16;    // cycles after assertion by which a reset has reached every output
+  localparam int CHANNEL_RESET_EDGE = 4;  // core_clk edge after core_rst_n rises at which a channel leaves reset
   bit          judging = 0;          // reset has acted, outputs are checked
   bit          core_in_reset = 0;
   longint      release_cycle = 0;    // first cycle after the last core reset
@@ -194,6 +195,9 @@ module whirligig_tb;
   int          iteration [8];
   int          skew [8];
   int          edges_since_release [8];
+  int          domain_edges [8];     // strobe edges since the channel left reset
+  bit          domain_reset [8];     // the strobe domain's reset synchronizer has acted since power-up
+  longint      fourth_edge_cycle [8];
   logic [73:0] rx_always_flip [8];
   logic [73:0] plan_mask [8][1024];
   int          plan_beat [8][1024];
@@ -201,6 +205,7 @@ module whirligig_tb;
   // Beats sent, by beat index modulo 64
   int          ring_beat [8][64];
   real         ring_time [8][64];
+  longint      ring_cycle [8][64];   // core_clk edges so far at the beat's strobe edge
   logic [63:0] ring_data [8][64];
   bit          ring_error [8][64];
   event_t      ring_event [8][64];
@@ -295,9 +300,19 @@ module whirligig_tb;
     int slot;
     slot = (iteration[n] - skew[n]) & 63;
     ring_time[n][slot] = $realtime;
+    ring_cycle[n][slot] = cycle;
     ring_captured[n][slot] = 1;
+    if (core_in_reset && cycle >= reset_cycle + RESET_ACTS) begin
+      domain_reset[n] = 1;
+    end
     if (core_rst_n === 1'b1 && !core_in_reset) begin
       edges_since_release[n]++;
+      if (cycle >= release_cycle + CHANNEL_RESET_EDGE - 1) begin
+        domain_edges[n]++;
+        if (domain_edges[n] == 4) begin
+          fourth_edge_cycle[n] = cycle;
+        end
+      end
     end
   endtask
 
@@ -516,6 +531,7 @@ module whirligig_tb;
   bit     running [4];
   int     read_index [4][2];
   bit     start_ok [4];          // receive enabled as the bench sees it
+  bit     reset_start [4];       // the next start is the first after a core reset
   bit     stop_ok [4];           // a stop of the stream is expected or tolerated
   bit     suspend_data [4];      // a strobe stopped under a running stream
   longint delivered [4];
@@ -615,6 +631,7 @@ module whirligig_tb;
       if ((read_index[c][0] - read_index[c][1] > 1 || read_index[c][1] - read_index[c][0] > 1) && !suspend_data[c]) begin
         fail($sformatf("channel %0d starts with halves of beats %0d and %0d", c, read_index[c][0], read_index[c][1]));
       end
+      check_start(c);
     end else begin
       for (int g = 0; g < 2; g++) begin
         int n;
@@ -688,6 +705,52 @@ module whirligig_tb;
             count_event(c, g, found[g]);
           end
         end
+      end
+    end
+  endtask
+
+  // A start delivers, in each group, the beat written by its strobe edge between core_clk edges
+  // D - 4 and D - 3, the newest the core side can see. After a core reset, D is also fixed, six
+  // edges after the fourth strobe edge of the later group.
+  task automatic check_start(int c);
+    longint expected_cycle;
+
+    // The simulator applies an asynchronous reset only on its falling edge, so a strobe that has
+    // not run in any reset since power-up can leave its reset synchronizer as it powered up.
+    if (reset_start[c] && !(domain_reset[2 * c] && domain_reset[2 * c + 1])) begin
+      reset_start[c] = 0;
+    end
+    if (reset_start[c]) begin
+      reset_start[c] = 0;
+      if (domain_edges[2 * c] < 4 || domain_edges[2 * c + 1] < 4) begin
+        fail($sformatf("channel %0d stream starts after %0d and %0d strobe edges out of reset", c, domain_edges[2 * c], domain_edges[2 * c + 1]));
+      end else begin
+        expected_cycle = fourth_edge_cycle[2 * c];
+        if (fourth_edge_cycle[2 * c + 1] > expected_cycle) begin
+          expected_cycle = fourth_edge_cycle[2 * c + 1];
+        end
+        expected_cycle += 6;
+        if (cycle != expected_cycle) begin
+          fail($sformatf("channel %0d stream starts at cycle %0d after a core reset, expected %0d", c, cycle, expected_cycle));
+        end
+      end
+    end
+
+    if (suspend_data[c]) begin
+      return;
+    end
+    for (int g = 0; g < 2; g++) begin
+      int n;
+      int expected;
+      n = 2 * c + g;
+      expected = -1000000;
+      for (int beat = current_beat(n); beat > current_beat(n) - 20; beat--) begin
+        if (ring_beat[n][beat & 63] == beat && ring_captured[n][beat & 63] && ring_cycle[n][beat & 63] == cycle - 4) begin
+          expected = beat - 1;
+        end
+      end
+      if (read_index[c][g] != expected) begin
+        fail($sformatf("channel %0d group %0d starts on beat %0d, expected beat %0d", c, g, read_index[c][g], expected));
       end
     end
   endtask
@@ -905,6 +968,7 @@ module whirligig_tb;
   task automatic set_control(int c, logic [2:0] value);
     bit rx_on;
     rx_on = value[1];
+    reset_start[c] = 0;
     if (rx_on) begin
       start_ok[c] = 1;
     end else begin
@@ -1000,6 +1064,11 @@ module whirligig_tb;
   // RESETS
   task automatic core_reset_assert();
     @(negedge core_clk);
+    if (cycle >= release_cycle + CHANNEL_RESET_EDGE) begin
+      for (int n = 0; n < 8; n++) begin
+        domain_reset[n] = 1;
+      end
+    end
     core_rst_n = 1'b0;
     core_in_reset = 1;
     reset_cycle = cycle;
@@ -1011,10 +1080,12 @@ module whirligig_tb;
       train_armed[c] = 0;
       aligned[c] = 0;
       repeat_group[c] = -1;
+      reset_start[c] = 0;
     end
     for (int n = 0; n < 8; n++) begin
       tx_lenient_until[n] = cycle + RESET_ACTS;
       edges_since_release[n] = 0;
+      domain_edges[n] = 0;
     end
     for (int c = 0; c < 4; c++) begin
       tx_map[c] = MAP_UNUSED;
@@ -1029,9 +1100,11 @@ module whirligig_tb;
     release_cycle = cycle + 1;
     for (int n = 0; n < 8; n++) begin
       edges_since_release[n] = 0;
+      domain_edges[n] = 0;
     end
     for (int c = 0; c < 4; c++) begin
       start_ok[c] = 1;
+      reset_start[c] = 1;
       ready_low_check[c] = 0;
       units[c].clear();
       expect_entry[c].delete();
@@ -1586,12 +1659,22 @@ module whirligig_tb;
     end
     check_log(0, 2);
 
-    // Strobes that stop during a reset and start late after it
+    // Strobes that stop during a reset and start late after it. One strobe of channel 3 stops
+    // just before the reset, so its domain keeps a write pointer of 5 through the reset.
+    stop_ok[3] = 1;
+    start_ok[3] = 0;
+    suspend_data[3] = 1;
+    while (domain_edges[seed % 2 ? 6 : 7] % 16 != 7) begin
+      @(posedge tsv_rx_strb[seed % 2 ? 6 : 7]);
+    end
+    strobe_run[seed % 2 ? 6 : 7] = 0;
     core_reset_assert();
     wait_cycles(10);
     strobe_run[2] = 0;
     strobe_run[5] = 0;
+    strobe_run[seed % 2 ? 1 : 0] = 0;
     wait_cycles(CORE_RESET_MIN - 10);
+    suspend_data[3] = 0;
     core_reset_release();
     fork
       begin
@@ -1601,6 +1684,14 @@ module whirligig_tb;
       begin
         wait_cycles(35);
         strobe_run[2] = 1;
+      end
+      begin
+        wait_cycles(30);
+        strobe_run[seed % 2 ? 1 : 0] = 1;
+      end
+      begin
+        wait_cycles(45);
+        strobe_run[seed % 2 ? 6 : 7] = 1;
       end
     join
     settle_after_reset();
@@ -1845,6 +1936,29 @@ module whirligig_tb;
     reg_expect(16'h001C, 32'h0);
     settle_after_reset();
     wait_cycles(50);
+
+    // One to three log entries before a core reset, and six after it from log entry 0 on
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i <= c % 3; i++) begin
+        plan_error(2 * c, current_beat(2 * c) + 6 + 8 * i, lane_mask(10 + 7 * i));
+      end
+    end
+    wait_cycles(40);
+    for (int c = 0; c < 4; c++) begin
+      check_log(c, c % 3 + 1);
+    end
+    core_reset(CORE_RESET_MIN);
+    settle_after_reset();
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 0; i < 3; i++) begin
+        plan_error(n, current_beat(n) + 6 + 12 * i + 6 * (n % 2), lane_mask(3 + 5 * i + n));
+      end
+    end
+    wait_cycles(60);
+    for (int c = 0; c < 4; c++) begin
+      check_log(c, 6);
+      check_drops(c, 0, 0);
+    end
     for (int c = 0; c < 4; c++) begin
       host_mode[c] = 0;
     end
@@ -2555,6 +2669,7 @@ module whirligig_tb;
       tx_seq[c] = 0;
       running[c] = 0;
       start_ok[c] = 0;
+      reset_start[c] = 0;
       stop_ok[c] = 1;
       suspend_data[c] = 0;
       delivered[c] = 0;
@@ -2578,10 +2693,19 @@ module whirligig_tb;
     end
     for (int n = 0; n < 8; n++) begin
       strobe_phase[n] = real'(mix(64'(seed) * 64'd31 + 64'(n)) % 941) / 1000.0 * period / 0.941;
+
+      // A strobe edge on a core_clk edge would leave their order to the simulator.
+      if (strobe_phase[n] < 0.01 * period) begin
+        strobe_phase[n] += 0.02 * period;
+      end
+
       strobe_run[n] = 1;
       iteration[n] = 0;
       skew[n] = 0;
       edges_since_release[n] = 0;
+      domain_edges[n] = 0;
+      domain_reset[n] = 0;
+      fourth_edge_cycle[n] = 0;
       rx_always_flip[n] = '0;
       tx_stuck_one[n] = '0;
       tx_lenient_until[n] = 0;
@@ -2595,6 +2719,7 @@ module whirligig_tb;
       for (int i = 0; i < 64; i++) begin
         ring_beat[n][i] = -1;
         ring_time[n][i] = 0.0;
+        ring_cycle[n][i] = 0;
         ring_data[n][i] = '0;
         ring_error[n][i] = 0;
         ring_event[n][i] = no_event();
