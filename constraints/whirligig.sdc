@@ -1,6 +1,8 @@
 # CHANNEL VIEWS
-# The channel's Liberty views are written from its own timing with the 5% derates in, so a channel
-# instance takes no second derate here. A flat netlist has no such view and keeps its derates.
+# The channel's setup and hold arcs already carry its 5% derates, and its views hold no credit for
+# the clock path that a forwarded clock shares with its lanes, so a channel instance takes no second
+# derate here. Its delay arcs are written underated and read about 5% short as a result. Flat
+# timing of the whole block derates every cell once. A flat netlist has no such view and keeps its derates.
 set channel_views [get_lib_cells -quiet */channel]
 if {[llength $channel_views] > 0} {
   set_timing_derate -cell_delay -early 1.0 $channel_views

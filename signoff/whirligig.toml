@@ -17,7 +17,7 @@ sdc = ["constraints/whirligig_shift.sdc"]
 
 # TIMING
 [timing]
-depth_derates = "the channel's Liberty views are written from its own timing with the 5% derates applied, so its instances take no second derate at the top"
+depth_derates = "the channel's setup and hold arcs already carry its 5% derates, and its views hold no credit for the clock path that a forwarded clock shares with its lanes, so its instances take no second derate at the top; its delay arcs are written underated and read about 5% short, and flat timing of the whole block (make check-flat-timing), which derates every cell once, stands in for them"
 
 # PORT BUDGETS
 [[timing.port]]
