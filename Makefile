@@ -242,25 +242,7 @@ runs/%_routed.png: $(BUILD)/%/final.odb FORCE
 		openroad -no_splash -threads $(THREADS) -exit scripts/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1 \
 		&& cp $(BUILD)/$*/$*_routed.png $@)
 
-# HAND-OFF VIEWS
-# Each level's GDS, abstract, netlist and parasitics from its final database, the channel's timing
-# view per corner, and both modes' constraints with the files that they source.
-VIEWS = $(BUILD)/views
-channel_views = $(C)/final.gds $(C)/channel.lef $(C)/channel_ss.lib $(C)/channel_tt.lib $(C)/channel_ff.lib \
-	$(C)/final.v $(C)/final_extracted.spef
-whirligig_views = $(W)/final.gds $(W)/whirligig.lef $(W)/final.v $(W)/final_extracted.spef
-
-views: $(channel_views) $(whirligig_views)
-	rm -rf $(VIEWS)
-	$(foreach level,channel whirligig,mkdir -p $(VIEWS)/$(level) && \
-		cp $(BUILD)/$(level)/final.gds $(VIEWS)/$(level)/$(level).gds && \
-		cp $(BUILD)/$(level)/$(level).lef $(VIEWS)/$(level)/ && \
-		cp $(BUILD)/$(level)/final.v $(VIEWS)/$(level)/$(level).v && \
-		cp $(BUILD)/$(level)/final_extracted.spef $(VIEWS)/$(level)/$(level).spef && \
-		cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc constraints/$(level).sdc \
-			constraints/common.sdc $(VIEWS)/$(level)/ &&) true
-	cp $(C)/channel_ss.lib $(C)/channel_tt.lib $(C)/channel_ff.lib $(VIEWS)/channel/
-	ls -l $(VIEWS)/*
+include views.mk
 
 # SIGN-OFF
 # Both levels are built to GDS, ECOs included, then each is signed off whole, one at a time, and

@@ -1,0 +1,103 @@
+.PHONY: views views-compare cases-views
+
+# TIMING VIEWS BY MODE
+# The channel's func views keep the names that the top and sign-off read (channel_ss.lib and so on).
+# Shift views, and the top's views of both modes, are written here, each mode and corner in a
+# session of its own. The top links each channel by the channel's view of the same mode and corner,
+# so that the top's model carries the paths inside the channels.
+VIEW_CORNERS = ss tt ff
+corner_libs = $(call cell_libs,$(shell echo $(1) | tr a-z A-Z),RVT LVT SLVT) $(RAM_LIBS)
+timing_view = $(BUILD)/$(1)/$(1)_$(if $(filter shift,$(2)),shift_)$(3).lib
+
+# Arguments: level, mode, corner, views of the level's blocks.
+mode_timing_view = $(call hashed,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_extracted.spef $(4) $($(1)_sdc) \
+	$(FLOW_COMMON) flow/mode_timing_view.tcl,\
+	$($(1)_env) SDC=constraints/$(1)_$(2).sdc CORNER=$(3) VIEW=$(notdir $(basename $@)) VIEW_BLOCKS="$($(1)_boxes)" \
+	LIB_FILES="$(call corner_libs,$(3)) $(4)" $(call layout,$(BUILD)/$(1)/timing_view_$(2)_$(3).log,flow/mode_timing_view.tcl))
+
+channel_shift_views = $(foreach corner,$(VIEW_CORNERS),$(call timing_view,channel,shift,$(corner)))
+whirligig_func_views = $(foreach corner,$(VIEW_CORNERS),$(call timing_view,whirligig,func,$(corner)))
+whirligig_shift_views = $(foreach corner,$(VIEW_CORNERS),$(call timing_view,whirligig,shift,$(corner)))
+
+$(channel_shift_views): $(C)/channel_shift_%.lib: $(C)/final.odb FORCE
+	$(call mode_timing_view,channel,shift,$*)
+
+$(whirligig_func_views): $(W)/whirligig_%.lib: $(W)/final.odb $(C)/channel_%.lib FORCE
+	$(call mode_timing_view,whirligig,func,$*,$(C)/channel_$*.lib)
+
+$(whirligig_shift_views): $(W)/whirligig_shift_%.lib: $(W)/final.odb $(C)/channel_shift_%.lib FORCE
+	$(call mode_timing_view,whirligig,shift,$*,$(C)/channel_shift_$*.lib)
+
+# HAND-OFF VIEWS
+# Each level's GDS, abstract, netlist and parasitics from its final database, its timing views by
+# mode and corner, and both modes' constraints with the files that they source. The kit has one set
+# of extraction rules, so the SS and FF parasitics are the same extraction.
+VIEWS = $(BUILD)/views
+VIEW_LEVELS = channel whirligig
+level_timing_views = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(call timing_view,$(1),$(mode),$(corner))))
+level_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_extracted.spef \
+	$(call level_timing_views,$(1))
+
+# The final netlist and parasitics are written with the final database.
+$(BUILD)/%/final.v $(BUILD)/%/final_extracted.spef: $(BUILD)/%/final.odb ;
+
+# Arguments: level.
+copy_views = mkdir -p $(VIEWS)/$(1) && \
+	cp $(BUILD)/$(1)/final.gds $(VIEWS)/$(1)/$(1).gds && \
+	cp $(BUILD)/$(1)/$(1).lef $(call level_timing_views,$(1)) $(VIEWS)/$(1)/ && \
+	cp $(BUILD)/$(1)/final.v $(VIEWS)/$(1)/$(1).v && \
+	cp $(BUILD)/$(1)/final_extracted.spef $(VIEWS)/$(1)/$(1)_ss.spef && \
+	cp $(BUILD)/$(1)/final_extracted.spef $(VIEWS)/$(1)/$(1)_ff.spef && \
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1).sdc constraints/common.sdc \
+		$(SIGNOFF_HOME)/sdc.tcl $(VIEWS)/$(1)/
+
+views: $(foreach level,$(VIEW_LEVELS),$(call level_views,$(level)))
+	rm -rf $(VIEWS)
+	$(foreach level,$(VIEW_LEVELS),$(call copy_views,$(level)) &&) true
+	python3 scripts/views.py manifest $(VIEWS) $(VIEW_LEVELS)
+
+# ABSTRACT AGAINST FLAT
+# The top's func views beside flat timing of the hand-off netlists and parasitics, at SS and FF.
+# One receive lane, one host input and one host output stand for their classes.
+VIEW_RECEIVE_LANE = tsv_rx_data[0]
+VIEW_HOST_INPUT = host_wr_data[0]
+VIEW_HOST_OUTPUT = host_rd_data[0]
+COMPARISON = $(VIEWS)/comparison
+upper = $(subst s,S,$(subst f,F,$(1)))
+
+# Arguments: corner.
+view_flat_session = env MODE=func CORNER=$(call upper,$(1)) OUT=$(COMPARISON) LIB_FILES="$(corner_libs_$(call upper,$(1)))" \
+	CHANNEL_NETLIST=$(VIEWS)/channel/channel.v TOP_NETLIST=$(VIEWS)/whirligig/whirligig.v \
+	CHANNEL_SPEF=$(VIEWS)/channel/channel_$(1).spef TOP_SPEF=$(VIEWS)/whirligig/whirligig_$(1).spef \
+	RECEIVE_LANE='$(VIEW_RECEIVE_LANE)' HOST_INPUT='$(VIEW_HOST_INPUT)' HOST_OUTPUT='$(VIEW_HOST_OUTPUT)' \
+	timeout $(STA_TIMEOUT) sta -no_splash -threads $(STA_THREADS) -exit scripts/view_flat_figures.tcl \
+	> $(COMPARISON)/flat_$(call upper,$(1)).log 2>&1
+
+views-compare: views
+	@rm -rf $(COMPARISON) && mkdir -p $(COMPARISON)
+	@$(foreach corner,ss ff,$(call view_flat_session,$(corner)) || echo "flat timing at $(call upper,$(corner)) failed: see $(COMPARISON)/flat_$(call upper,$(corner)).log" &) wait
+	python3 scripts/views.py compare $(VIEWS) $(COMPARISON) whirligig
+
+# BAD INPUTS
+# Each case is a copy of the views with one view edited by sed (views_*.sed, the view named in a
+# 'view:' comment) or left out (views_*.missing, a view a line), and the manifest must fail on it
+# with the line named in its 'expect:' comment.
+VIEW_CASES = $(wildcard tests/cases/views_*.sed tests/cases/views_*.missing)
+
+cases-views:
+	@test -n "$(VIEW_CASES)" || { echo "no view cases"; exit 1; }
+	@for case in $(VIEW_CASES); do \
+		copy=$(CASES)/$$(basename $$case); rm -rf $$copy && mkdir -p $$copy || exit 1; \
+		for level in $(VIEW_LEVELS); do cp -rs $(abspath $(VIEWS))/$$level $$copy/ || exit 1; done; \
+		case $$case in \
+		*.sed) view=$$(sed -n 's/^# view: //p' $$case); rm -f $$copy/$$view; \
+			sed -f $$case $(VIEWS)/$$view > $$copy/$$view || exit 1;; \
+		*.missing) for view in $$(grep -v '^#' $$case); do rm -f $$copy/$$view; done;; \
+		esac; \
+		expect="$$(sed -n 's/^# expect: //p' $$case)"; \
+		python3 scripts/views.py manifest $$copy $(VIEW_LEVELS) > $$copy.log 2>&1; status=$$?; \
+		grep '^FAIL' $$copy.log; \
+		if [ $$status -ne 0 ] && [ -n "$$expect" ] && grep '^FAIL' $$copy.log | grep -qF -- "$$expect"; then \
+			echo "$$case: failed in '$$expect', as it must"; \
+		else echo "$$case: the manifest passed on a bad input"; exit 1; fi; \
+	done
