@@ -139,3 +139,7 @@ Weaknesses that remain open, with no fix planned:
   * ``TX_STOPPED`` set before the last codeword has gone, or toggling during the drain (three mutants). They differ only in the drain, which ends within 9 core_clk cycles of the write that clears ``TX_ENABLE``. The bridge finishes that write before it starts the next access, which takes at least four hclk periods (17 core_clk cycles), and no port carries the bit. The drain cannot be held longer, because the buffer sends a beat in every cycle and ``host_wr_ready`` is already low.
   * The look-ahead limit of ``host_wr_ready`` with the accepted beat always counted. The buffer drains one beat per cycle, so it never holds more than one beat, and the limit of three queued beats is never reached with or without the accepted one. That part of the ready logic serves no function at depth 4.
   * The repair entry loaded in every cycle without a pending request. The entry is read only while a request is offered or being marked, and the edge that offers a request loads the same value either way.
+* The channel's transmit window has 4.6 ps of setup and 3.5 ps of hold at SS. Run 10 breaks it down, and no part of it has its cause in the layout beyond 2.9 ps of clock wire between lanes.
+* The timing views' delay arcs are written without the 5% derate, and the views carry no credit for the clock path that a forwarded clock shares with its lanes. The top's sign-off reads the channel's views as given, so its slack on paths out of a channel is about 5% of the channel's arc short of the truth. Flat timing of the whole block, which derates every cell once, is the check of those paths (run 11).
+* The top's sign-off cannot time the receive lanes' hold in ``shift``, because it counts the lanes' budget from registers that sit inside the channels. Flat timing stands in (run 09).
+* The start rule for the first beats is checked only in simulation without delays. No run checks it with the delays of the layout.

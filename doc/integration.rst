@@ -1,28 +1,43 @@
 Whirligig-ECC integration notes
 ===============================
 
-Whirligig-ECC is a hard block of 167.18 x 190.08 um that serves four channels of the TSV link. The base die carries four of them, 16 channels in all. The block contains four hardened ``channel`` partitions in a column along its west edge and the ``whirligig`` logic with eight SRAMs to the east of them. Ports and registers are specified in the *Whirligig-ECC interface* note, and the design in the *Whirligig-ECC specification*.
+Whirligig-ECC is a hard block that serves four channels of the TSV link. The base die carries four of them, 16 channels in all. The block contains four hardened ``channel`` partitions in a column along its west edge and the ``whirligig`` logic with eight SRAMs to the east of them. Ports and registers are specified in the *Whirligig-ECC interface* note, and the design in the *Whirligig-ECC specification*. Every figure below is measured on the layouts of run 09 unless another run is named. Figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
 Hand-off views
 --------------
 
-========== ==================================================================== ======================
-view       contents                                                             corners and modes
-========== ==================================================================== ======================
-GDS        the whole block, channels and SRAMs merged                           
-LEF        outline, pins, obstructions and the M9 supply pins
-Liberty    timing abstract of the block's ports                                 SS and FF, each mode
-netlist    Verilog of both levels, the channel as a module                      
-SPEF       parasitics of each level                                             SS and FF
-SDC        clocks, port budgets and exceptions                                  ``func`` and ``shift``
-========== ==================================================================== ======================
+Both levels are handed off, the block (``whirligig``) and the channel that it contains four times.
 
-The Makefile builds every view from a clean checkout. Figures that rest on the SRAMs' typical-only Liberty view are estimates.
+========== ====================================================================== ============================
+view       contents                                                               corners and modes
+========== ====================================================================== ============================
+GDS        each level, the block with its channels merged and the SRAMs as empty
+           cells, because the kit has no layout for them
+LEF        outline, signal pins, supply pins and obstructions
+Liberty    timing view of each level's ports, see "Timing abstract"               SS, TT and FF, ``func`` and
+                                                                                  ``shift``
+netlist    Verilog of each level, the block with ``channel`` as a cell
+SPEF       parasitics of each level                                               SS and FF
+SDC        clocks, port budgets and exceptions, with the files that they source   ``func`` and ``shift``
+========== ====================================================================== ============================
+
+The SS and FF parasitics are the same extraction, because the kit has one set of RC rules. The constraints source a helper file of the sign-off installation, which is handed off beside them. Its path in the common constraints must be changed where that installation is absent. ``make views`` builds every view from a clean checkout and lists them with their sizes and checksums.
 
 Placement on the base die
 -------------------------
 
-Each block is placed with its west edge against the I/O column that serves its four channels, channel 0 at the south. The block is characterized in R0. A north-south flip (MX) reverses the pin order along the column, so the column's order must be reversed with it. Other orientations move the wide ports off the column's side and are not supported. The 2.5 um margin along the west edge holds the wires from the block's pins into the channels and must be kept clear of chip-level routing on M4 and M6. Routing over the block is blocked up to M7, and M8 and M9 carry the block's supply mesh.
+Both outlines were fixed at RTL freeze.
+
+========== ===================== ===================== ==========
+level      die (um)              core (um)             die area
+========== ===================== ===================== ==========
+block      167.184 x 190.08      165.456 x 187.92      31,778 um2
+channel    96.768 x 45.36        95.688 x 44.82        4,389 um2
+========== ===================== ===================== ==========
+
+Each block is placed with its west edge against the I/O column that serves its four channels, channel 0 at the south. The block is characterized in R0. A north-south flip (MX) reverses the pin order along the column, so the column's order must be reversed with it. Other orientations move the wide ports off the column's side and are not supported.
+
+The channels stand 6.048 um inside the block's west edge. That margin holds a 0.864 um strip without rows at the die edge and a 5.184 um column of port buffers. Each of the 2,236 west ports other than the eight strobes passes through one BUFx2 placed in the row beside its pin, and its wires from the pin through the buffer to the channel pin run on M1 to M6. The strobes run straight from their pins to the channels' strobe trees. The LEF obstructs M1 to M9 over the whole outline, so no chip-level wire crosses the block. M8 and M9 carry the block's supply mesh.
 
 Pin order and edges
 -------------------
@@ -36,7 +51,7 @@ The wide ports sit on the west edge in the I/O column's order, from south to nor
 
 The channel's ``host_wr_valid``, ``host_wr_ready`` and ``host_rd_valid`` close its stretch, after lane group 1. A channel's stretch is 561 pins, alternating between M4 and M6 at 12.5 pins per um. The exact position of each pin is in the LEF.
 
-AHB, ``irq``, the clocks and the resets are on the east edge at mid-height. The scan ports are on the north and south edges.
+AHB, ``irq``, the clocks and the resets are on the east edge at mid-height. The scan ports are on the north and south edges (see "Scan").
 
 Clocks and resets
 -----------------
@@ -56,7 +71,39 @@ signal          requirement
 
 The minimum lengths are given in the *Whirligig-ECC interface* note, section "Resets". ``core_clk`` and ``hclk`` must run throughout their resets. A strobe may start after ``core_rst_n`` is released, and the channel then waits for it. In scan shift every clock pin, strobes included, carries a 100 MHz clock.
 
-The host port budgets count from the mean ``core_clk`` arrival at the block's registers, which is about 550 ps after the ``core_clk`` pin. The chip's clock tree must deliver the host controller's clock at the same arrival, as it would for a register of its own. The Liberty abstract carries this latency on the ``core_clk`` pin.
+The host port budgets count from the mean ``core_clk`` arrival at the block's registers, not from the ``core_clk`` pin. The chip's clock tree must deliver the host controller's clock at that mean arrival, as it would for a register of its own. We measured it by flat timing with extracted parasitics over all 11,671 ``core_clk`` registers of the four channels and the top, taking each register's late arrival with the 5% derate. The pin is driven by a BUFx4, as the constraints assume. Without that driving cell, as in the Liberty views, the latest arrival at SS is about 18 ps earlier (run 11). The SS figures come from the project's own checks of run 09, and the FF figures from the same clock report run at FF on the same layouts.
+
+====== =============== ============ ============== ==========
+corner earliest (ps)   mean (ps)    latest (ps)    skew (ps)
+====== =============== ============ ============== ==========
+SS     202.9           221.4        244.0          41.1
+FF     134.5           144.6        160.4          25.9
+====== =============== ============ ============== ==========
+
+The specification's limits are 595 ps of insertion and 100 ps of skew. The Liberty views carry these clock tree delays on the ``core_clk`` pin without the derate (see "Timing abstract"). ``hclk`` reaches the AHB port registers at a mean of 53.4 ps at SS and 32.9 ps at FF (run 09 sign-off).
+
+TSV lane groups
+---------------
+
+The block meets the receive window and the transmit skew at its pins, and the path from its pins to the TSVs belongs to the chip. For each lane group N we report the strobe insertion from the ``tsv_rx_strb[N]`` pin to the latest register of its tree, the receive spread (the range of data arrival less strobe arrival over the 74 capture flops) and the transmit skew (the arrival at each ``tsv_tx_data`` pin less the forwarded clock's edge at ``tsv_tx_fclk[N]``, both launched by the same ``core_clk`` edge, negative where the data leads). The figures come from flat timing of the run 09 layouts with extracted parasitics, in ps.
+
+===== ========= ========= ======== ======== ================ ================
+group strobe    strobe    receive  receive  transmit skew    transmit skew
+      insertion insertion spread   spread   SS               FF
+      SS        FF        SS       FF
+===== ========= ========= ======== ======== ================ ================
+0     148.6     87.1      9.8      5.7      -16.4 to -9.2    -14.3 to -8.7
+1     158.6     96.8      16.0     6.8      -16.8 to -11.6   -14.9 to -10.7
+2     148.7     87.1      9.5      5.5      -16.7 to -9.4    -14.4 to -8.8
+3     158.8     96.9      15.7     7.0      -16.7 to -11.5   -14.8 to -10.6
+4     148.6     87.0      9.9      5.7      -16.3 to -9.4    -14.2 to -8.8
+5     158.6     96.8      16.3     7.1      -16.3 to -11.2   -14.6 to -10.5
+6     148.8     87.1      10.0     5.7      -16.8 to -9.4    -14.5 to -8.8
+7     159.0     97.0      16.6     7.1      -16.9 to -11.6   -14.9 to -10.8
+limit 200       200       50       50       -45 to 45        -45 to 45
+===== ========= ========= ======== ======== ================ ================
+
+Every lane group is within its limits at both corners.
 
 Receive training
 ----------------
@@ -92,14 +139,47 @@ A group has two slots per direction. When the direction that failed has no free 
 Scan
 ----
 
-The block has 28 scan chains, numbered at the ports as given in the *Whirligig-ECC interface* note, section "Top-level ports". Each chain stays in one clock domain and holds at most 700 flops. Shift runs at 100 MHz with ``scan_en`` at 1, and the shift budget is 4 ns each way at the ports. The chains need no lockup latches inside the block. A chip-level chain that joins a block chain to one in another clock domain needs a lockup latch.
+The block has 32 scan chains. Chain i shifts in at ``scan_in[i]`` and out at ``scan_out[i]``, with ``scan_en`` at 1 and every clock pin at 100 MHz, and the shift budget is 4 ns each way at the ports. The top's own chains come first, then six for each channel C, whose chain k is the block's chain 8 + 6C + k. The lengths are those stitched in the layouts of run 09.
+
+======================== ========================= ============ =============================
+chain                    clock pin in shift        flops        ``scan_in`` and ``scan_out``
+======================== ========================= ============ =============================
+0, 1, 3                  ``core_clk``              518 each     south edge
+2                        ``core_clk``              519          south edge
+4, 6                     ``core_clk``              519 each     north edge
+5                        ``core_clk``              518          north edge
+7                        ``hclk``                  123          north edge
+8 + 6C + k, k = 0 to 3   ``core_clk``              502 each     south edge for channels 0 and
+                                                                1, north edge for 2 and 3
+8 + 6C + 4               ``tsv_rx_strb[2C]``       670          as above
+8 + 6C + 5               ``tsv_rx_strb[2C + 1]``   670          as above
+======================== ========================= ============ =============================
+
+``scan_en`` is on the south edge. On each of the two edges the ``scan_in`` pins of the top's own chains lie at the west end, the pins of the channels' chains between 102.1 and 103.5 um from the west edge and the ``scan_out`` pins of the top's own chains near 158 um. The LEF gives each position. Each chain stays in one clock domain and needs no lockup latch inside the block. A chip-level chain that joins a block chain to one in another clock domain needs a lockup latch.
 
 Power
 -----
 
-The block's supply pins are the straps of its M9 mesh. Sign-off feeds that mesh at M9 points on the bump grid, so the chip's bumps must land on those straps. The block's static IR budget of 3% per rail is counted from those points (see the *Whirligig-ECC specification*, section "Power grid"). The drop in the bumps and the package is outside it and belongs to the chip's budget.
+The block's supply pins are on M9. VDD and VSS each have 15 vertical straps, 1.6 um wide at a pitch of 10.8 um, running from 1.071 um to 189.009 um in y. The first VDD strap starts at x = 6.664 um and the first VSS strap at x = 4.064 um. Below them an M7 and M8 mesh at the same pitch feeds the top's M5 and M6 straps and drops onto each channel's supply pins, which are 9 horizontal M6 straps per net, 0.288 um wide at a pitch of 5.4 um.
+
+The static IR limit is 3% per rail for the block, shared as 1% inside a channel, measured from its M6 pins, and 2% at the top, measured from the M9 pins to every top cell, SRAM and channel pin. The drops of the two levels add. Sign-off holds every one of the 15 M9 straps of a net at the supply, so the chip's grid must reach all of them, and its own drop up to the straps, in the bumps and the package, is outside the block's 3%.
+
+========== ========= ================================================================
+level      limit     measured
+========== ========= ================================================================
+channel    1%        0.51% (run 08 sign-off, on the channel layout that run 09 keeps)
+top        2%        1.22% on VSS and 1.21% on VDD (run 09 sign-off)
+========== ========= ================================================================
+
+The analysis takes each 256x64 at 3 mW and each 256x32 at 2 mW, so the top's figure is an estimate.
 
 Timing abstract
 ---------------
 
-The Liberty abstract is built from extracted timing of the routed block at SS (0.63 V, 100 C) with 5% OCV and at FF (0.77 V, 25 C), for ``func`` and for ``shift``. The TSV ports are timed against their strobe and forwarded clock pins. The block meets the receive window and the transmit skew at its pins, and the path from its pins to the TSVs belongs to the chip. The receive spread and transmit skew of each lane group are reported at SS and FF with the sign-off results. The AHB and ``irq`` ports have 1.8 ns each way against ``hclk``. Timing through the SRAMs carries a 10% derate for their typical-only view, so paths through them are estimates.
+The Liberty views are written from extracted timing of each routed level at SS (0.63 V, 100 C) with 5% OCV, at TT and at FF (0.77 V, 25 C), for ``func`` and for ``shift``. The block's views link each channel by the channel's own view of the same mode and corner, so they carry the paths inside the channels. The TSV ports are timed against their strobe and forwarded clock pins. The AHB and ``irq`` ports have 1.8 ns each way against ``hclk``.
+
+The views carry the 5% derate in their setup and hold arcs. Their delay arcs (clock to output, and the clock tree delays on the clock pins) are written without it, so they read about 5% short against flat timing with derates. Run 11 compared the block's views with flat timing of the same layout at SS and FF. There ``host_rd_data[0]`` arrives at the latest 422.2 ps after ``core_clk`` at SS in the view and 444.1 ps flat, and 423.0 ps flat without derates. Every delay figure of the views agrees with flat timing without derates within 0.33%, and every setup, hold and window figure within 0.1 ps. The integrator must therefore apply the usual 5% derate to the block's delay arcs, as a cell delay derate on the block's instance, and leave its setup and hold arcs as they are.
+
+The views also carry no credit for the clock path that a forwarded clock shares with its lanes inside the block. Timed through the views with that derate, the transmit lanes come out short of their window where flat timing passes them (about 6 ps short, measured on the layouts of run 08 and recorded in run 11). The transmit skew at the pins is the one in the lane-group table above.
+
+Timing through the SRAMs carries a 10% derate for their typical-only view, so paths through them are estimates.

@@ -10,16 +10,19 @@ Levels
 
 We harden two levels.
 
-=========== ============= ====== ============================================================ =============
-level       module        copies contents                                                     planned cells
-=========== ============= ====== ============================================================ =============
-channel     ``channel``   4      write buffer, encoders, transmit shifter, receive capture,     21,000 each
-                                 FIFOs, unshifter, decoders, event output
-whirligig   ``whirligig`` 1      AHB-Lite slave, register bridge, control registers, four      14,000 own
-                                 event units with their SRAMs, repair queue, interrupt
-=========== ============= ====== ============================================================ =============
+========= ============= ====== ========================================================== =========== ===========
+level     module        copies contents                                                   synthesized placed
+                                                                                          cells       cells
+========= ============= ====== ========================================================== =========== ===========
+channel   ``channel``   4      write buffer, encoders, transmit shifter, receive capture, 9,864 each  11,848 each
+                               FIFOs, unshifter, decoders, event output
+whirligig ``whirligig`` 1      AHB-Lite slave, register bridge, control registers, four   13,971 own  18,621 own
+                               event units with their SRAMs, repair queue, interrupt
+========= ============= ====== ========================================================== =========== ===========
 
-The plan put the design at about 98,000 placed cells, 35,000 of them unique. The channel has one sizing parameter, ``WRITE_BUFFER_DEPTH``, accepted from 4 to 12 and never overridden where the channel is instantiated. It is set to 4. Transmit is drained before it stops and ready admits a beat only with at most three queued ahead, so no more than four entries can ever be used, and a deeper buffer would add cells that serve no function. A channel then synthesizes to 9,864 cells and the top to 13,971 of its own, about 53,400 in all, against the plan's 21,000 and 14,000 (run 01 and run 08). The channel is signed off first.
+The first plan put a channel at 21,000 cells and the top at 14,000 of its own, about 98,000 placed cells in all. The table gives the plan as corrected to the frozen design, with the synthesized counts from run 08 and the placed counts from the layouts of run 09. With the four channels counted, the block synthesizes to 53,427 cells and places 66,013. The first plan assumed more logic per flop than the RTL needs, because the decoders share terms between positions and the FIFO and buffer entries are written through clock gates instead of enable muxes (run 01). Nothing is padded to close the gap.
+
+The channel has one sizing parameter, ``WRITE_BUFFER_DEPTH``, accepted from 4 to 12 and never overridden where the channel is instantiated. It was set to 4 after trial synthesis (run 01). Transmit is drained before it stops and ``host_wr_ready`` admits a beat only with at most three queued ahead, so no more than four entries can ever be used, and a deeper buffer would add cells that serve no function. The channel is signed off first.
 
 Clocks and modes
 ----------------
@@ -165,39 +168,58 @@ A channel's height is set by its west-edge pins. Each lane group has 74 transmit
 
 The width follows from the cell area at 50% utilization, with every flop counted at the scan flop's size (SDFHx1, 0.3645 um2), not at the DFFHQNx1 (0.2916 um2) that synthesis maps to. Taps, port buffers, the clock tree, hold padding and repair add about 12% to the synthesized area by the routed layout, so the outline is sized for 14% more.
 
-============================================= ============
-item (first synthesis at depth 4, run 08)     figure
-============================================= ============
-cells                                         9,869
-flops                                         3,348
-cell area, flops at scan size                 1,881.5 um2
-sized area, x 1.14                            2,145 um2
-core at 50%                                   4,291 um2
-core width over 44.82 um                      95.74 um
-die                                           96.82 x 45.36 um
-============================================= ============
-
-The plan's 21,000 cells and 118 um assumed more logic per flop than the RTL needs, as run 01 records, so the channel is narrower than first planned.
+=============================================== ==========================
+item (synthesis at depth 4, run 08)             figure
+=============================================== ==========================
+flops                                           3,348
+cell area, flops at scan size                   1,880.6 um2
+sized area, x 1.14                              2,143.9 um2
+core at 50%                                     4,287.8 um2
+core width over 44.82 um                        95.688 um (1,772 sites)
+die, with 0.54 um and 0.27 um margins           96.768 x 45.36 um
+=============================================== ==========================
 
 Lane group 0 occupies the southern half of the channel and lane group 1 the northern half, each level with its 279 pins. A group's capture flops, strobe tree, transmit flops and forwarding cell are placed right behind their pins, its FIFO and write-buffer slice just east of them, and the control common to both groups toward the east edge. The channel's east-edge pins (``cfg_*``, ``event_*``, clock, reset and scan) face the top's event unit.
 
 Top
 ~~~
 
-The four channels form a column along the west edge, channel 0 at the south, each flush with the core's west edge so that its pins face the top's pins across the die margin. The channels step by 47.424 um, which leaves 2.064 um between them and keeps each channel's pins on the top's M4 and M6 tracks. No cells are placed between them, because rows under 14 um beside a macro get no taps. The column needs 696 rows, so the core is 187.92 um tall.
+The four channels form a column along the west edge, channel 0 at the south. The column stands behind the port buffer column described below, so each channel's origin is at x = 6.048 um, 5.184 um east of the core's west edge. The channels step by 47.424 um, which leaves 2.064 um between them and keeps each channel's pins on the top's M4 and M6 tracks. No cells are placed between them, because rows under 14 um beside a macro get no taps. The column needs 696 rows, so the core is 187.92 um tall.
 
-The top's logic and the SRAMs fill a strip east of the column. Its utilization is the top's cell area plus the SRAM area over the core less the channel column. The SRAM area is 4 x (8.36 + 16.72) x 42.0 = 4,213 um2. The top's own cells come to 2,414 um2 with 3,752 flops at scan size, and the same growth of 14% is allowed for them. At 54% the strip is (1.14 x 2,414 + 4,213) / 0.54 / 187.92 = 68.64 um wide.
+Sign-off asks for a buffer at every port of a level. Each of the top's 2,236 west ports other than the eight strobes therefore reaches its channel pin through one BUFx2, placed in the row beside its pin between the core's west edge and the channels. The strobes are clocks, which that check does not count, and they run straight to the channels' strobe trees, because a buffer of their own would add its delay to the strobe insertion. The column's width is derived as follows:
+
+* The pins step 0.08 um, so a row of 0.27 um faces three or four of them and needs room for four BUFx2 (1.08 um). The buffers are given 3.2 um of rows.
+* Rows are cut 2 um beside every macro, the channels included.
+* The channels' origin moves in steps of 1.728 um, the least common multiple of the site width (0.054 um) and the vertical track pitches of M1 to M7 (0.036, 0.048 and 0.064 um), so that the channels' pins stay on the top's tracks. The 5.2 um comes to three steps, 5.184 um.
+
+In the layout of run 09 the column's rows are 3.13 um wide between the core edge and the cut, end caps included, and hold up to five buffers each, spread along the row.
+
+The top's logic and the SRAMs fill the strip east of the channels. The outline was sized before the buffer column existed, with the strip holding the top's cells and the SRAMs at 54% utilization. The SRAM area is 4 x (8.36 + 16.72) x 42.0 = 4,213 um2. The top's own cells come to 2,414 um2 with 3,752 flops at scan size, and the same growth of 14% is allowed for them. At 54% the strip is (1.14 x 2,414 + 4,213) / 0.54 / 187.92 = 68.64 um wide, and the core is the channel width and the strip, rounded up to whole sites. The buffer column came out of that width inside the unchanged outline, which leaves 63.50 um east of the channels.
+
+The top's utilization is therefore taken over its own area, the core less the four channels' outlines (13,535 um2). That area holds the buffer column, the strip, the rowless 2.064 um gaps between channels and the thin margins above and below the column. The layout of run 09 is at 51.9% over it, against the limit of 54%. Over the buffer column and the strip alone (12,908 um2) the same cells would be at 54.4%.
 
 Each channel's 256x64 and 256x32 stand side by side, the 256x32 flush with the east core edge, both with pins facing west and separated by a 4 um routing channel without cells. Stacked pairs stand 1 um apart, because two SRAMs that abut break M4 spacing. The pairs of channels 0 and 1 are pushed to the south and those of channels 2 and 3 to the north, which leaves a gap of 17.92 um at mid-height. The AHB slave, the hclk side of the bridge, the control registers and the repair queue sit in that gap, beside the east-edge AHB, interrupt, clock and reset pins.
 
-The core is 165.51 x 187.92 um and the die 167.24 x 190.08 um, a little taller than wide. Both outlines were fixed at RTL freeze (run 08).
+The core is 165.456 x 187.92 um and the die 167.184 x 190.08 um, a little taller than wide. Both levels' outlines were fixed at RTL freeze (run 08), and the layouts of run 09 keep them.
 
 Clock trees
 -----------
 
 * core_clk enters at mid-height on the east edge. The top's tree reaches each channel's ``core_clk`` pin at the middle of the channel's east edge, the top's registers and the SRAMs' clock pins. The SRAMs hang on the register tree rather than on a separate macro tree.
-* Inside a channel, insertion is at most 250 ps at SS. From the top's pin to a channel pin it is at most 300 ps. The sum of 550 ps leaves 45 ps against the required 595 ps.
-* Skew is at most 100 ps over the core_clk registers of the four channels and the top together, measured by flat timing. The top balances its registers and SRAMs to the channels' latency of about 550 ps. This matters beyond skew, because port budgets count from the mean clock arrival at the registers, and at the top that mean covers only the top's registers.
+* Insertion and skew are held to their limits (see Budgets) over the core_clk registers of the four channels and the top together, measured by flat timing. The plan budgeted 250 ps inside a channel and 300 ps from the top's pin to a channel pin. Both trees came out far shorter. The top balances its own registers and SRAMs to the channels' registers, not to their pins. This matters beyond skew, because port budgets count from the mean clock arrival at the registers, and at the top that mean covers only the top's registers.
+
+  Flat timing of the run 09 layouts with extracted parasitics gives these late arrivals of the core_clk edge, with the 5% derate, in ps from the top's pin:
+
+  ========================================== ================ ================
+  arrival at                                 SS               FF
+  ========================================== ================ ================
+  each channel's tree root                   78.4 to 84.7     53.0 to 55.9
+  channels' registers (4 x 2,008)            202.9 to 230.2   134.5 to 147.5
+  top's registers (3,639)                    226.2 to 244.0   145.6 to 160.4
+  all 11,671 registers, mean                 221.4            144.6
+  all 11,671 registers, skew                 41.1             25.9
+  ========================================== ================ ================
+
 * Each rx_strb tree is local to its lane group. The strobe pin lies amid its 74 receive pins, which span 6.0 um of edge (75 pins at 12.5 per um), so no capture flop is more than about 3 um along the edge from the strobe pin. Insertion from the top's pin is at most 200 ps, and the strobe-to-data arrival spread over the 74 capture flops is at most 50 ps.
 * Each tx_fclk comes from a forwarding cell on the same leaf clock net as its group's 74 transmit flops. A flop's clock-to-Q is tens of ps slower than an inverter, so the forwarding path carries a matched delay. The data-to-clock skew at the pins is at most 45 ps, checked at SS and FF.
 * hclk drives only the AHB side of the top.
@@ -205,25 +227,25 @@ Clock trees
 Power grid
 ----------
 
-A channel has M1 rails, M5 and M6 straps, and its supply pins on the M6 straps. The top adds M1 rails and M5 and M6 straps over its rows and SRAMs, and an M7, M8 and M9 mesh over the whole core that drops onto the channels' M6 pins. Sign-off feeds the top at M9 points on the bump grid. The M6 and M7 routing limits bind signal and clock routing only. The mesh goes on to M9 because the bumps land there, and a drop fed from every M7 strap would show nothing.
+A channel has M1 rails, M5 and M6 straps, and its supply pins on the M6 straps. The top adds M1 rails and M5 and M6 straps over its rows and SRAMs, and an M7, M8 and M9 mesh over the whole core that drops onto the channels' M6 pins. Sign-off feeds the top at its M9 supply pins, 15 straps for each net. The M6 and M7 routing limits bind signal and clock routing only. The mesh goes on to M9 because the bumps land there, and a drop fed from every M7 strap would show nothing.
 
-The static IR limit is 3% per rail for the whole block. The drops of the two levels add, because a channel's current passes through the top's mesh before it reaches the channel's pins. We give 1% to the channel, measured from its M6 pins, and 2% to the top, measured from the bumps to every top cell, SRAM and channel pin. The top takes the larger share because its mesh carries the current of all four channels and the SRAMs.
+The static IR limit is 3% per rail for the whole block. The drops of the two levels add, because a channel's current passes through the top's mesh before it reaches the channel's pins. We give 1% to the channel, measured from its M6 pins, and 2% to the top, measured from its M9 supply pins to every top cell, SRAM and channel pin. The top takes the larger share because its mesh carries the current of all four channels and the SRAMs.
 
 Scan
 ----
 
 Synthesis maps flops to DFFHQNx1. A script swaps them to SDFHx1 after the floorplan and stitches the chains by location after global placement. A chain stays in one clock domain, so no lockup latches are needed, and holds at most 700 flops. Reset synchronizers are left out, and no chain ends on the first stage of a synchronizer. ``scan_en`` gets a buffer tree at each level, and the test enable of each clock gate is tied to ``scan_en``. The chain numbering at the ports is in the *Whirligig-ECC interface* note, section "Top-level ports".
 
-============== ========= ====== ==========================================================================
-level          domain    chains flops, estimated
-============== ========= ====== ==========================================================================
-channel        rx_strb_N 1 each 74 capture, 8 x 74 FIFO, pointer, about 672 each
-channel        core_clk  4      about 1,860 in all, about 465 per chain
-whirligig      core_clk  3      at most 2,100 (see below)
-whirligig      hclk      1      AHB slave and bridge, about 110
-============== ========= ====== ==========================================================================
+============== ========= ====== =========================================================================
+level          domain    chains contents
+============== ========= ====== =========================================================================
+channel        core_clk  4      every channel flop outside the strobe domains
+channel        rx_strb_N 1 each the group's 74 capture flops, its 8 x 74 FIFO entries and its write pointer
+whirligig      core_clk  7      every top flop outside hclk
+whirligig      hclk      1      AHB slave and the hclk side of the bridge
+============== ========= ====== =========================================================================
 
-The strobe chains are near the limit with 28 flops to spare, so the FIFO cannot grow without a second chain per strobe. At the top, our count from the register lists (log and counter queues, registered channel interfaces, control registers, repair queue, bridge) comes to about 2,900 core_clk flops, more than three chains can hold. This is an open point. The count is checked at first synthesis, and if it is over, a fourth core_clk chain is added at the top together with its ports.
+A strobe chain is close to the limit, so the FIFO cannot grow without a second chain per strobe. The top's core_clk flops needed more than the three chains first planned, and the top has seven. The length of every chain, as stitched in the layouts of run 09, is listed in the *Whirligig-ECC integration notes*, section "Scan".
 
 Budgets
 -------
@@ -260,9 +282,8 @@ item                              budget                                        
 ================================= ================================================ ==========================================
 uncertainty                       setup 28 ps, hold 8 ps, every clock and mode     sign-off
 host ports, top                   input and output delay 420 ps                    sign-off
-host ports, channel               475 ps (top's 420 ps and 55 ps held for the       channel sign-off
-                                  top's side: about 1 ps of wire, room for a
-                                  port buffer)
+host ports, channel               475 ps (the top's 420 ps and 55 ps held for the   channel sign-off
+                                  top's port buffer and wires)
 channel east ports                470 ps each way (half the period)                channel sign-off, flat timing
 AHB and ``irq``                   1.8 ns each way against hclk                     sign-off
 TSV receive                       input delay min 230 ps, max 712 ps (941 - 230,   sign-off
@@ -275,10 +296,11 @@ clock crossings                   max delay 941 ps without clock latency, hold  
                                   false
 strobe insertion, receive spread  200 ps and 50 ps per lane group, SS and FF       project script on extracted timing
 transmit skew                     45 ps per lane group, SS and FF                  project script on extracted timing
-core_clk insertion, skew          550 ps of 595 ps, skew 100 ps, all levels        project script, flat timing
+core_clk insertion, skew          595 ps and 100 ps, all levels together           project script, flat timing
 SRAM read-modify-write            218 ps read, 10% derate, one cycle to write data sign-off (estimate)
 latency                           read 7, write 6 cycles                           testbench assertions
-utilization                       50% in a channel, 54% in the top's strip         project script
+utilization                       50% in a channel, 54% at the top over the core   project script
+                                  less the channels
 channel spacing                   2 um, limit 12 um                                project script
 SLVT share                        35% of cells at most                             project script
 static IR                         1% in a channel, 2% at the top                   sign-off

@@ -13,6 +13,8 @@ run   commit   level      stage reached      WNS         TNS        hold WNS    
 07    e6d6557  whirligig  routed, sign-off   -10 ps      not kept   -72 ps (shift)  0        0     not recorded
 08    1108552  channel    sign-off, PASS     +4.6 ps     0          +3.5 ps         0        0     2,069.5 um2
 08    1108552  whirligig  sign-off, OPEN     +13.0 ps    0          -85.6 ps shift  0        0     2,564.3 um2
+09    c958444  channel    sign-off, PASS     +4.6 ps     0          +3.5 ps         0        0     2,069.5 um2
+09    c958444  whirligig  sign-off, OPEN     +11.1 ps    0          -58.7 ps shift  0        0     2,716.1 um2
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 
 Records:
@@ -25,3 +27,6 @@ Records:
 * `Run 06 <06_channel_closure.rst>`_: channel clock tree, transmit window and first whole sign-off
 * `Run 07 <07_top_to_gds.rst>`_: the top to GDS through the channel's views
 * `Run 08 <08_rtl_freeze_signoff.rst>`_: RTL freeze and the whole sign-off of both levels
+* `Run 09 <09_port_buffer_column.rst>`_: port buffers at the top's west edge, and the whole sign-off of both levels
+* `Run 10 <10_transmit_window.rst>`_: the channel's transmit window broken down
+* `Run 11 <11_release.rst>`_: hand-off views and release 1.0

@@ -15,17 +15,17 @@ channel,synth_cells,9864
 channel,timed_endpoints,14142
 channel,wire_length_um,69222.9
 whirligig,bench_link_gbps,136.03
-whirligig,cell_area_um2,2564.34
-whirligig,core_area_um2,12522.2
+whirligig,cell_area_um2,2716.08
+whirligig,core_area_um2,31092.5
 whirligig,die_area_um2,31778.3
 whirligig,excepted_endpoints,1532
 whirligig,exceptions,9
-whirligig,hold_slack_ns,-0.085638
+whirligig,hold_slack_ns,-0.058656
 whirligig,max_delays_ns,10.941
 whirligig,multicycles,-1
 whirligig,period_ns,0.941
-whirligig,power_mw,78.6727
-whirligig,setup_slack_ns,0.01303
+whirligig,power_mw,79.864
+whirligig,setup_slack_ns,0.011084
 whirligig,synth_cells,13971
 whirligig,timed_endpoints,21042
-whirligig,wire_length_um,128353
+whirligig,wire_length_um,136984

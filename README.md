@@ -1,6 +1,6 @@
 # Whirligig-ECC
 
-Whirligig-ECC is the TSV-link SEC-DED and bond-error monitor for four channels of an HBM-style base die, in ASAP7 at 1.0625 GHz. Each channel moves one 128-bit beat per core cycle each way (136 Gb/s) as two (72,64) SEC-DED codewords over 74 TSV lanes per lane group, with two spare lanes per group and direction. Single-bit errors are corrected on the way in. Each error becomes an event that is logged, counted against its lane by a leaky bucket and turned into a repair request once the lane crosses its threshold. The block is four hardened `channel` partitions in a column on the west edge and the `whirligig` top with the AHB-Lite registers, the event units and eight SRAMs.
+Whirligig-ECC is the TSV-link SEC-DED and bond-error monitor for four channels of an HBM-style base die, in ASAP7 at 1.0625 GHz. Each channel moves one 128-bit beat per core cycle each way (136 Gb/s) as two (72,64) SEC-DED codewords over 74 TSV lanes per lane group, with two spare lanes per group and direction. Single-bit errors are corrected on the way in. Each error becomes an event that is logged, counted against its lane by a leaky bucket and turned into a repair request once the lane crosses its threshold. The block is four hardened `channel` partitions in a column on the west edge, behind a column of port buffers, and the `whirligig` top with the AHB-Lite registers, the event units and eight SRAMs.
 
 <img src="runs/whirligig_routed.png" width="320" alt="Routed top level: four channels in the west column, SRAM pairs on the east edge">
 
@@ -8,37 +8,39 @@ The specification is [doc/specification.rst](doc/specification.rst), the port an
 
 ## Targets and results
 
-Figures come from the layouts of commit 1108552, rebuilt byte for byte by the flow of commit d4f7992, in run 08 unless the table names another run. Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
+Figures come from run 09: the whole sign-off of both levels and the own checks on the layouts of commit c958444, where the channel's layout is the one frozen in run 08 and the top has its column of port buffers. Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
 
 | target | required | measured | checked by |
 |---|---|---|---|
-| clock | 0.941 ns (1.0625 GHz) | channel setup +4.6 ps, hold +3.5 ps; top setup +13.0 ps, hold +10.2 ps in `func` | sign-off, run 08 |
+| clock | 0.941 ns (1.0625 GHz) | channel setup +4.6 ps, hold +3.5 ps; top setup +11.1 ps, hold +5.1 ps in `func` | sign-off, run 09 |
 | uncertainty | setup 28 ps, hold 8 ps | in every clock and mode | sign-off `sdc` |
-| host ports | 420 ps in and out | flat setup +220.2 ps, hold +17.2 ps | own flat timing |
-| AHB and `irq` | 1.8 ns each way | flat setup +1777.1 ps, hold +11.4 ps | own flat timing |
-| TSV receive window | ±230 ps at the pins | flat setup +200.3 ps, hold +145.3 ps | sign-off and own flat timing |
-| receive spread, per lane group | 50 ps at SS and FF | at most 17.7 ps at SS and 8.2 ps at FF | own lane-group table |
-| strobe insertion | 200 ps | at most 156.9 ps at SS and 95.9 ps at FF | own lane-group table |
-| transmit skew, per lane group | 45 ps at SS and FF | data -8.4 to -12.8 ps from its clock at SS, -9.0 to -13.3 ps at FF | own lane-group table |
-| core_clk skew and insertion | 100 ps and 595 ps | 52.7 ps and 258.9 ps over 11,671 registers of all levels | own flat clock report |
+| host ports | 420 ps in and out | flat setup +198.9 ps, hold +29.9 ps | own flat timing |
+| AHB and `irq` | 1.8 ns each way | flat setup +1785.1 ps, hold +9.9 ps | own flat timing |
+| TSV receive window | ±230 ps at the pins | flat setup +169.3 ps, hold +172.2 ps | sign-off and own flat timing |
+| receive spread, per lane group | 50 ps at SS and FF | at most 16.6 ps at SS and 7.1 ps at FF | own lane-group table |
+| strobe insertion | 200 ps | at most 159.0 ps at SS and 97.0 ps at FF | own lane-group table |
+| transmit skew, per lane group | 45 ps at SS and FF | data -9.2 to -16.9 ps from its clock at SS, -8.7 to -14.9 ps at FF | own lane-group table |
+| core_clk skew and insertion | 100 ps and 595 ps | 41.1 ps and 244.0 ps over 11,671 registers of all levels | own flat clock report |
 | read latency | 7 cycles | 4.77 (offset 0) and 5.95 (offset 1) in RTL simulation, bench bound 6.0 to leave 0.4 for the trees | bench, every run |
 | write latency | 6 cycles | 3 | bench, every run |
 | throughput | 136 Gb/s each way | 136.03 Gb/s (`link_gbps`) | bench, workload run |
-| utilization | 50% channel, 54% top | 48.7% and 52.9% | own design figures |
+| utilization | 50% channel, 54% top | 48.7% and 51.9% (top over the core less the channels; 54.4% over the buffer column and strip alone) | own design figures |
 | channel spacing | 12 um | 2.06 um | own design figures |
-| SLVT share | 35% of cells | 6.9% and 2.6% | own design figures |
+| SLVT share | 35% of cells | 6.9% and 4.1% | own design figures |
 | static IR | 3% per rail, 1% channel and 2% top | 0.51% and 1.22% (estimate: SRAMs at their stated power) | sign-off `ir` |
 | routing | M6 channel, M7 top | within both | sign-off `routing` |
-| size | 21,000 and 14,000 planned | 9,864 per channel at depth 4, 13,971 at the top (run 01 gives the cause) | sign-off `size` |
+| outline | frozen at RTL freeze | channel 96.768 x 45.36 um (4,389 um2), top 167.18 x 190.08 um (31,778 um2) | sign-off `goals` |
+| size | 21,000 and 14,000 planned | 9,864 per channel at depth 4 and 13,971 at the top synthesized, 11,848 and 18,621 placed (run 01 gives the cause) | sign-off `size` |
+| mutants | 85% of all, 70% of control | channel 30 of 30 and 17 of 20, top 29 of 30 and 19 of 20 | sign-off `mutants` |
 
 ## Status
 
-The channel is signed off: SIGNOFF PASS in run 08. The top is not signed off: its run ends SIGNOFF OPEN on two items that the hierarchical run cannot judge, each listed in `signoff/pending` with a reason that starts with `tool:` and with the own check that stands in. So Whirligig-ECC as a whole is **not signed off**.
+The channel is signed off: SIGNOFF PASS in run 09. The top is not signed off: its run ends SIGNOFF OPEN on one item that the hierarchical run cannot judge, listed in `signoff/pending` with a reason that starts with `tool:` and with the own check that stands in. So Whirligig-ECC as a whole is **not signed off**.
 
-* Closed: every check of the sign-off command at the channel, and at the top all but the two below. All own checks pass on the final layouts.
-* Open: the top's `hold/shift` on the 592 receive lanes (-85.6 ps at SS), because the top counts that budget from registers it does not hold; flat timing of the whole block passes it with 42.9 ps. The top's `port_buffers` on the 2,236 west ports, which meet the channels' own port buffers 2.5 um away by design.
-* `make signoff` from a clean clone of commit 899f5d5 rebuilt both layouts byte for byte and gave the same verdicts, with the own checks at 7 passed, 0 failed (run 08).
-* The RTL is frozen at commit 1108552 (run 08). The outline is fixed: channel 96.82 x 45.36 um, top 167.18 x 190.08 um.
+* Closed: every check of the sign-off command at the channel, and at the top all but the one below, `goals` at both levels included. All seven own checks pass on the final layouts. The top's `port_buffers` item, open up to run 08, is closed by the column of port buffers (run 09).
+* Open: the top's `hold/shift` on the 592 receive lanes (-58.7 ps at SS), because the top counts that budget from registers it does not hold. Flat timing of the whole block passes it with 69.8 ps at SS and 25.8 ps at FF (run 09 gives both paths of one lane).
+* Weaknesses: five mutants that no port or register can tell from the design (run 05), the thin transmit window inside the channel (+4.6 ps and +3.5 ps at SS, broken down in run 10), and the timing views' delay arcs, which are written without the 5% derate (run 11). The full list is in the review table.
+* The RTL is frozen at commit 1108552 (run 08), and the outlines are held by the sign-off goals.
 
 ## Use
 
@@ -49,7 +51,8 @@ The test command is `make ci`. It runs the sign-off command's function checks at
 | `make ci` | the checks that CI runs on every landing (about 15 minutes) |
 | `make synth`, `make place`, `make route` | a level's stages, each saved as a database and DEF under `build/LEVEL/` |
 | `make signoff` | rebuilds every level from the RTL to GDS, ECOs included, then runs the sign-off command at each level and the project's own checks |
-| `make views` | the hand-off views under `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, and SDC for `func` and `shift` |
+| `make views` | the hand-off views of both levels under `build/views/`: GDS, LEF, Liberty per mode and corner, netlist, SPEF at SS and FF, and SDC for `func` and `shift`, listed with size and SHA-256 |
+| `make views-compare` | the top's Liberty views beside flat timing of the same layout at SS and FF |
 | `make own-checks` | flat timing, clock skew and insertion, the lane-group table, utilization and SLVT share, the reset and scan-shift simulations |
 
 A stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
