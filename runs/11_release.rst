@@ -6,16 +6,16 @@ Both levels hand off their GDS, LEF, final netlist, SPEF at SS and FF, Liberty f
 Views
 -----
 
-``make THREADS=8 views-compare`` on the layouts of run 09, at commit c6a6763, took 1 minute 37 seconds with both levels already routed. ``build/views/manifest.tsv`` is the source of this table.
+The views below are those of the release run (see "Release run"), built by ``make views-compare`` in a clean clone of commit 0e41bc7 after ``make signoff``. ``build/views/manifest.tsv`` is the source of this table. A first build on the same layouts at commit c6a6763 gave the same files but for the GDS and SPEF, which carry their time of writing.
 
 ========= ====================== ===== ====== ========== ================================================================
 level     view                   mode  corner bytes      SHA-256
 ========= ====================== ===== ====== ========== ================================================================
-channel   channel.gds                         21,020,198 3e2b34859fff25422275cd06e1a85a3087a2fd68ccc5d14cf363d61a5ccbf7af
+channel   channel.gds                         21,020,198 c43f5ff388a64f809323cb79953d9be811d006add7a00b301e5db53780972a07
 channel   channel.lef                         110,691    cc4a6008210d6b2d5b241cf1913536201aa7049cff42f8989fb4c55867dc79e5
 channel   channel.v                           4,576,443  6130f81d6a1fe7cc7411b79841021edb07e384fbba174db13c2b6dcf2f43f23b
-channel   channel_ss.spef              SS     19,252,171 7c2dc0c93d80e58919b0ecc1c82ed28a5e171b2ee37f9ef875c7519bce90a2eb
-channel   channel_ff.spef              FF     19,252,171 7c2dc0c93d80e58919b0ecc1c82ed28a5e171b2ee37f9ef875c7519bce90a2eb
+channel   channel_ss.spef              SS     19,252,171 23eb0490bec2dd64a90025b5dc20a6454755e7bb9341daf3560231f3ab38505a
+channel   channel_ff.spef              FF     19,252,171 23eb0490bec2dd64a90025b5dc20a6454755e7bb9341daf3560231f3ab38505a
 channel   channel_ss.lib         func  SS     1,890,720  afe744c5a15b8f9d96e33114973eeb1f99628865985a0838714013a87e2eb659
 channel   channel_tt.lib         func  TT     1,952,217  e1e30787ddc65a338a881a0018d2b63ccff4b17055a5445687d1bbc612efa67b
 channel   channel_ff.lib         func  FF     1,952,596  217af5ba5cb66568d95466751d6ee2806fba0427a7b5bf9b281768e07817fa3d
@@ -27,11 +27,11 @@ channel   channel_shift.sdc      shift        492        e90a644c93f3613fe8d3fd4
 channel   channel.sdc            both         1,045      f0ba8f288aa0c0a09948b094b52c45d8071bf49acba35ffcbe5c3ede7c51ca75
 channel   common.sdc             both         3,946      edd06b9288ba5a882db1df89f4ad059bfe9b129ffab6599630e8323791c1c0cb
 channel   sdc.tcl                both         9,803      bda790724a69ca6d08b3a3da5f189b084d7d5031bdba0fbec81ab4b3f1e0de6f
-whirligig whirligig.gds                       56,180,322 c43b1cf7285b5e711a0a72a5f8ea8b0cc62ec30a4c1bb18f80760ae6f2f2c1f2
+whirligig whirligig.gds                       56,180,322 833504144d8b2572f457d496a15ee07cec1bb87a7fc8700ed3bc61891943e2de
 whirligig whirligig.lef                       381,882    7810184677d711c0698d406c0c8d7446bf419688051d313625816609471620f6
 whirligig whirligig.v                         7,993,225  86cd09e0e670325772abdb903f1589b8a28a91a23c261e14193e428f0460cc78
-whirligig whirligig_ss.spef            SS     32,326,384 41553d5f12bcd73cdcabd9e189df2d494f7f8fd44ecb80f95e1ecbcde1307d57
-whirligig whirligig_ff.spef            FF     32,326,384 41553d5f12bcd73cdcabd9e189df2d494f7f8fd44ecb80f95e1ecbcde1307d57
+whirligig whirligig_ss.spef            SS     32,326,384 6b3a686c008357d869d62b5cb1167f7d7afef2ff5b9fc9f62e43f13809e4e64d
+whirligig whirligig_ff.spef            FF     32,326,384 6b3a686c008357d869d62b5cb1167f7d7afef2ff5b9fc9f62e43f13809e4e64d
 whirligig whirligig_ss.lib       func  SS     6,692,610  1cd9699a2004605d3658f561f733ea5768bdfeb60d505fa8a8d8fe9867f23a44
 whirligig whirligig_tt.lib       func  TT     6,511,133  ad5aa55d879f97a529359f3f20596d6fc63b2f431478e7d0d0c7ad0c0c6c17e3
 whirligig whirligig_ff.lib       func  FF     6,575,827  56ef920bdd5e285795f3bc9237f096778a2f12de2391deb8b8c39fc091ebe118
@@ -105,3 +105,32 @@ Every setup, hold and window figure agrees within 0.1 ps. Two setup requirements
 The same build on the layouts of run 08, before the port buffer column, was also timed with the channel's views at the top. The top's own constraints give the channel instances no derate, because the channel's views were taken to carry it in full. That holds for the checks but not for the delay arcs, so the top times the channel's outputs 5% short. With the top's netlist, the channel's SS view and the top's constraints in the timer, ``host_rd_data[0]`` arrives at 420.1 ps latest and 382.0 ps earliest, against 438.0 and 365.6 flat. With the ordinary 5% on the channel's delay arcs it arrives at 438.1 and 365.5, equal to flat. The transmit lanes then lose the credit for the clock path that data and forwarded clock share inside the channel. Their worst hold is 1.8 ps (``tsv_tx_data[333]``) and their worst setup 22.4 ps (``tsv_tx_data[401]``) without uncertainty, about 6 ps short of each once the 8 and 28 ps are counted, where flat timing passes them. The constraints keep no derate on the channel instances and now say why, and flat timing, which has neither fault, remains the check of the paths between the levels.
 
 
+Release run
+-----------
+
+Release 1.0 is commit 0e41bc7. ``make signoff THREADS=12`` ran from a clean clone of it, with an empty build folder, in 22 minutes 34 seconds, and ``make views-compare THREADS=12`` after it in 1 minute 37 seconds.
+
+* Both final DEFs came out byte for byte equal to those of run 09.
+* The channel ended SIGNOFF PASS (27 checks pass) and the top SIGNOFF OPEN, open only on ``slack`` through the ``hold/shift`` row of signoff/pending (28 checks pass). The ``lock`` check had nothing to compare in a clone outside the project's workplace and is not applicable there. It passed in run 09.
+* Every figure and item of the two reports equals run 09's (setup and hold of both levels, cell areas, power, IR, mutants and goals), except the bench's run time, which is measured.
+* The own checks ended 7 passed, 0 failed, with every table equal to run 09's.
+* The views passed the manifest (table above), and the comparison with flat timing gave the figures above.
+
+``signoff run signoff/LEVEL.toml --release -j 8`` was then run once at each level on the release layouts, each with its own output folder. Every other check passed at both levels, ``record`` included, which holds the figures to those recorded in run 09.
+
+========== ================== ===========================================================================
+level      verdict            failed
+========== ================== ===========================================================================
+channel    SIGNOFF PASS       none
+whirligig  SIGNOFF FAIL       ``slack``: the ``hold/shift`` row, which the release bars do not let stand open
+========== ================== ===========================================================================
+
+CI (``.ci/run``) from a fresh clone of 0e41bc7 with an empty HOME took 14 minutes 15 seconds and ended ``7 passed, 0 failed``.
+
+Failed and unchecked
+--------------------
+
+* ``make views`` could not start from an empty build folder at first, because nothing made the final netlist and extracted parasitics by name. Both are written with the final database, and a rule now says so.
+* The TT views and the ``shift`` views were not compared against flat timing. The channel's own views were compared with the channel timed alone only by hand, on ``tsv_rx_data[0]`` and ``host_wr_data[0]`` at SS, within 0.06 ps.
+* The channel's LEF is checked by the top's sign-off. The top's LEF and both GDS files are checked here for their headers and names only.
+* The SRAM figures inside the top's views rest on typical-only SRAM models and are estimates.

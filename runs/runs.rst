@@ -15,6 +15,8 @@ run   commit   level      stage reached      WNS         TNS        hold WNS    
 08    1108552  whirligig  sign-off, OPEN     +13.0 ps    0          -85.6 ps shift  0        0     2,564.3 um2
 09    c958444  channel    sign-off, PASS     +4.6 ps     0          +3.5 ps         0        0     2,069.5 um2
 09    c958444  whirligig  sign-off, OPEN     +11.1 ps    0          -58.7 ps shift  0        0     2,716.1 um2
+11    0e41bc7  channel    release, PASS      +4.6 ps     0          +3.5 ps         0        0     2,069.5 um2
+11    0e41bc7  whirligig  release, OPEN      +11.1 ps    0          -58.7 ps shift  0        0     2,716.1 um2
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 
 Records:

@@ -42,6 +42,15 @@ The channel is signed off: SIGNOFF PASS in run 09. The top is not signed off: it
 * Weaknesses: five mutants that no port or register can tell from the design (run 05), the thin transmit window inside the channel (+4.6 ps and +3.5 ps at SS, broken down in run 10), and the timing views' delay arcs, which are written without the 5% derate (run 11). The full list is in the review table.
 * The RTL is frozen at commit 1108552 (run 08), and the outlines are held by the sign-off goals.
 
+## Release 1.0
+
+Release 1.0 is commit 0e41bc7. One `make signoff` from a clean clone of it rebuilt both layouts byte for byte equal to run 09's and gave the same verdicts and figures, and the own checks passed 7 of 7 (run 11). Every figure in the table above is therefore that of the release.
+
+* Signed off: the `channel`, SIGNOFF PASS in the release run and under `signoff run --release`.
+* Not signed off: the `whirligig` top, SIGNOFF OPEN in the release run and SIGNOFF FAIL under `--release`, which allows nothing open. Its one open item is the `hold/shift` row in `signoff/pending`, with flat timing of the whole block standing in (69.8 ps at SS, 25.8 ps at FF).
+* Views: `make views` builds both levels' GDS, LEF, netlist, SPEF at SS and FF, Liberty for `func` and `shift` at SS, TT and FF, and the SDC of both modes under `build/views/`, and lists them with size and SHA-256. Run 11 gives the list of the release and sets the top's Liberty beside flat timing. The views are built, not committed. The integration notes say how to use them, including the 5% derate that their delay arcs leave to the integrator.
+* CI (`.ci/run`) from a fresh clone of 0e41bc7 with an empty HOME took 14 minutes 15 seconds and ended `7 passed, 0 failed`.
+
 ## Use
 
 The test command is `make ci`. It runs the sign-off command's function checks at both levels, the channel flow through global placement with its constraint and supply checks, equivalence of that netlist with the RTL, the early constraint runs and the floorplan and scan check, and ends with a line `N passed, M failed`.
