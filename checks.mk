@@ -90,9 +90,9 @@ check-flat-timing: $(call level_views,channel whirligig)
 # 2. CORE_CLK SKEW AND INSERTION
 SKEW = $(CHECKS)/clock_skew
 check-clock-skew: $(call level_views,channel whirligig)
-	$(call flat_sessions,$(SKEW),scripts/clock_report.tcl,func_SS)
-	$(call judge,$(SKEW),core_clk_SS.tsv,\
-		level|registers|earliest ps|mean ps|latest ps|spread ps|verdict (skew 100 ps and insertion 595 ps),core_clk skew and insertion)
+	$(call flat_sessions,$(SKEW),scripts/clock_report.tcl,func_SS func_FF)
+	$(call judge,$(SKEW),core_clk_SS.tsv core_clk_FF.tsv,\
+		corner|level|registers|earliest ps|mean ps|latest ps|spread ps|verdict (skew 100 ps and insertion 595 ps),core_clk skew and insertion)
 
 # 3. LANE GROUPS
 LANES = $(CHECKS)/lane_groups

@@ -71,7 +71,7 @@ signal          requirement
 
 The minimum lengths are given in the *Whirligig-ECC interface* note, section "Resets". ``core_clk`` and ``hclk`` must run throughout their resets. A strobe may start after ``core_rst_n`` is released, and the channel then waits for it. In scan shift every clock pin, strobes included, carries a 100 MHz clock.
 
-The host port budgets count from the mean ``core_clk`` arrival at the block's registers, not from the ``core_clk`` pin. The chip's clock tree must deliver the host controller's clock at that mean arrival, as it would for a register of its own. We measured it by flat timing with extracted parasitics over all 11,671 ``core_clk`` registers of the four channels and the top, taking each register's late arrival with the 5% derate. The pin is driven by a BUFx4, as the constraints assume. Without that driving cell, as in the Liberty views, the latest arrival at SS is about 18 ps earlier (run 11). The SS figures come from the project's own checks of run 09, and the FF figures from the same clock report run at FF on the same layouts.
+The host port budgets count from the mean ``core_clk`` arrival at the block's registers, not from the ``core_clk`` pin. The chip's clock tree must deliver the host controller's clock at that mean arrival, as it would for a register of its own. We measured it by flat timing with extracted parasitics over all 11,671 ``core_clk`` registers of the four channels and the top, taking each register's late arrival with the 5% derate. The pin is driven by a BUFx4, as the constraints assume. Without that driving cell, as in the Liberty views, the latest arrival at SS is about 18 ps earlier (run 11). The figures come from the project's own clock check on the layouts of run 09.
 
 ====== =============== ============ ============== ==========
 corner earliest (ps)   mean (ps)    latest (ps)    skew (ps)

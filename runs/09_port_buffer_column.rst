@@ -29,7 +29,7 @@ channel    SIGNOFF PASS   +4.6 ps  +3.5 ps  +7.7 ps (FF)     0        0     2,06
 whirligig  SIGNOFF OPEN   +11.1 ps +5.1 ps  -58.7 ps (SS)    0        0     2,716.1 um2  1.22%
 ========== ============== ======== ======== ================ ======== ===== ============ ======
 
-Both levels pass ``goals``, which now holds each outline to its frozen area (4,389.4 um2 and 31,778 um2). The mutants come to 30 of 30 and 17 of 20 in the channel and 29 of 30 and 19 of 20 at the top with the bench of run 05. The own checks pass, 7 of 7 (runs/excerpts/own_checks.txt). The core_clk arrivals at FF in the integration notes come from the same clock report (``scripts/clock_report.tcl``) run by hand at FF on these layouts, since the own check runs it at SS alone.
+Both levels pass ``goals``, which now holds each outline to its frozen area (4,389.4 um2 and 31,778 um2). The mutants come to 30 of 30 and 17 of 20 in the channel and 29 of 30 and 19 of 20 at the top with the bench of run 05. The own checks pass, 7 of 7 (runs/excerpts/own_checks.txt). The core_clk arrivals at FF in the integration notes were first taken by running the clock report by hand at FF on these layouts. The own clock check now runs at FF as well and gives the same figures (134.5 ps earliest, 144.6 ps mean, 160.4 ps latest, 25.9 ps of skew).
 
 Figures
 -------

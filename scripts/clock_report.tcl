@@ -10,7 +10,8 @@ set insertion_limit 595.0
 # derate. Every level is read alike, so the spread is the skew that paths between levels see.
 sta::worst_slack_cmd max
 set arrivals {}
-set pins [open $out/core_clk_arrivals.tsv w]
+set corner $::env(CORNER)
+set pins [open $out/core_clk_arrivals_$corner.tsv w]
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   set level [expr {[regexp {^(u_channel_[0-9]+)/} $name -> instance] ? $instance : "whirligig"}]
@@ -29,7 +30,7 @@ foreach level [lsort [dict keys $arrivals]] {
   set least [tcl::mathfunc::min {*}$times]
   set most [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  lappend rows [list $level [llength $times] [format %.1f $least] [format %.1f $mean] [format %.1f $most] [format %.1f [expr {$most - $least}]] -]
+  lappend rows [list $corner $level [llength $times] [format %.1f $least] [format %.1f $mean] [format %.1f $most] [format %.1f [expr {$most - $least}]] -]
 }
 
 set failed 1
@@ -40,11 +41,11 @@ if {[llength $all] > 0} {
   set skew [expr {$most - $least}]
   set failed [expr {$skew > $skew_limit || $most > $insertion_limit || ![dict exists $arrivals whirligig]
     || [llength [dict keys $arrivals u_channel_*]] != 4}]
-  lappend rows [list "all levels" [llength $all] [format %.1f $least] [format %.1f $mean] [format %.1f $most] \
+  lappend rows [list $corner "all levels" [llength $all] [format %.1f $least] [format %.1f $mean] [format %.1f $most] \
     [format %.1f $skew] [expr {$failed ? "FAIL" : "pass"}]]
 }
 
-set table [open $out/core_clk_$::env(CORNER).tsv w]
+set table [open $out/core_clk_$corner.tsv w]
 foreach row $rows {
   puts $table [join $row "\t"]
 }

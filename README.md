@@ -20,7 +20,7 @@ Figures come from run 09: the whole sign-off of both levels and the own checks o
 | receive spread, per lane group | 50 ps at SS and FF | at most 16.6 ps at SS and 7.1 ps at FF | own lane-group table |
 | strobe insertion | 200 ps | at most 159.0 ps at SS and 97.0 ps at FF | own lane-group table |
 | transmit skew, per lane group | 45 ps at SS and FF | data -9.2 to -16.9 ps from its clock at SS, -8.7 to -14.9 ps at FF | own lane-group table |
-| core_clk skew and insertion | 100 ps and 595 ps | 41.1 ps and 244.0 ps over 11,671 registers of all levels | own flat clock report |
+| core_clk skew and insertion | 100 ps and 595 ps | 41.1 ps and 244.0 ps at SS, 25.9 ps and 160.4 ps at FF, over 11,671 registers of all levels | own flat clock report |
 | read latency | 7 cycles | 4.77 (offset 0) and 5.95 (offset 1) in RTL simulation, bench bound 6.0 to leave 0.4 for the trees | bench, every run |
 | write latency | 6 cycles | 3 | bench, every run |
 | throughput | 136 Gb/s each way | 136.03 Gb/s (`link_gbps`) | bench, workload run |
