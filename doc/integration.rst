@@ -1,7 +1,7 @@
 Whirligig-ECC integration notes
 ===============================
 
-Whirligig-ECC is a hard block that serves four channels of the TSV link. The base die carries four of them, 16 channels in all. The block contains four hardened ``channel`` partitions in a column along its west edge and the ``whirligig`` logic with eight SRAMs to the east of them. Ports and registers are specified in the *Whirligig-ECC interface* note, and the design in the *Whirligig-ECC specification*. Every figure below is measured on the layouts of run 09 unless another run is named. Figures that rest on the SRAMs' typical-only Liberty view are estimates.
+Whirligig-ECC is a hard block that serves four channels of the TSV link. The base die carries four of them, 16 channels in all. The block contains four hardened ``channel`` partitions in a column along its west edge and the ``whirligig`` logic with eight SRAMs to the east of them. Ports and registers are specified in the *Whirligig-ECC interface* note, and the design in the *Whirligig-ECC specification*. Every figure below is measured on the layouts of release 1.0 (commit 0e41bc7) in run 09, unless another run is named, and the release run (run 11) reproduced them. Figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
 Hand-off views
 --------------

@@ -29,7 +29,7 @@ Figures come from run 09: the whole sign-off of both levels and the own checks o
 | SLVT share | 35% of cells | 6.9% and 4.1% | own design figures |
 | static IR | 3% per rail, 1% channel and 2% top | 0.51% and 1.22% (estimate: SRAMs at their stated power) | sign-off `ir` |
 | routing | M6 channel, M7 top | within both | sign-off `routing` |
-| outline | frozen at RTL freeze | channel 96.768 x 45.36 um (4,389 um2), top 167.18 x 190.08 um (31,778 um2) | sign-off `goals` |
+| outline | frozen at RTL freeze | channel 96.768 x 45.36 um (4,389 um2), top 167.184 x 190.08 um (31,778 um2) | sign-off `goals` |
 | size | 21,000 and 14,000 planned | 9,864 per channel at depth 4 and 13,971 at the top synthesized, 11,848 and 18,621 placed (run 01 gives the cause) | sign-off `size` |
 | mutants | 85% of all, 70% of control | channel 30 of 30 and 17 of 20, top 29 of 30 and 19 of 20 | sign-off `mutants` |
 
