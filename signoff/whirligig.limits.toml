@@ -39,6 +39,12 @@ input_ns = [0.230, 0.712]          # valid 230 ps either side of the strobe edge
 against = "pin"
 
 [[timing.port]]
+name = "tsv_rx_data*"
+modes = ["shift"]
+input_ns = [0.230, 9.770]          # the stack keeps the same window around its strobe at 100 MHz
+against = "pin"
+
+[[timing.port]]
 name = "tsv_tx_data*"
 modes = ["func"]
 output_ns = [0.045, -0.045]        # within 45 ps of the forwarded clock's edge at the pins
