@@ -2,11 +2,14 @@ source $::env(FLOW_DIR)/setup.tcl
 read_db $build/8_tree.odb
 
 # SHIFT MODE HOLD
-# Scan shift times each input against the mean clock arrival with no minimum delay, so the
-# receive lanes need hold padding that func does not ask for. This session reads the shift
-# constraints alone and pads hold there, and later steps time func again.
+# This session reads the shift constraints alone and pads hold there, and later steps time func
+# again. The layout keeps the padding of release 1.0, which held the receive lanes to the tester's
+# shift budget, from the mean arrival of their strobe's registers with no minimum delay. The
+# constraints now time them against the stack's window at the strobe pin, which that padding meets
+# with room to spare.
 set ::clock_tree_built 1
 read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
+receive_lane_delays 0 [dict get {channel 4055 whirligig 4000} $::env(LEVEL)] mean
 source $platform/setRC.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

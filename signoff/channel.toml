@@ -41,7 +41,13 @@ input_ns = [0.0, 0.4705]           # registered on both sides, half the period e
 output_ns = [0.0, 0.4705]
 
 [[timing.port]]
-name = ["host_*", "tsv_rx_data*", "tsv_tx_data*"]
+name = "tsv_rx_data*"
+modes = ["shift"]
+input_ns = [0.220, 9.780]          # the stack's window at the top's pins, 10 ps held for the top as in func
+against = "pin"
+
+[[timing.port]]
+name = ["host_*", "tsv_tx_data*"]
 modes = ["shift"]
 input_ns = [0.0, 4.055]
 output_ns = [0.0, 4.055]
