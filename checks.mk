@@ -1,6 +1,7 @@
-.PHONY: own-checks own-check-cases check-flat-timing check-clock-skew check-lane-groups check-design-figures \
+.PHONY: own-checks own-check-cases receive-hold check-flat-timing check-clock-skew check-lane-groups check-design-figures \
 	check-reset-simulation check-scan-shift check-clock-slew \
-	cases-flat-timing cases-clock-skew cases-lane-groups cases-design-figures cases-reset-simulation cases-scan-shift
+	cases-flat-timing cases-clock-skew cases-lane-groups cases-design-figures cases-reset-simulation cases-scan-shift \
+	cases-clock-slew
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each check prints a table and fails over its limit,
@@ -11,13 +12,19 @@ OWN_CHECKS = flat-timing clock-skew lane-groups design-figures reset-simulation 
 STA_THREADS = 2
 STA_TIMEOUT = 1800
 
+# A check that finds nothing to measure passes and leaves its reason in CHECK.not-applicable; the
+# tally counts it apart from the checks that passed.
 own-checks:
-	@passed=0; failed=0; \
+	@mkdir -p $(CHECKS); passed=0; failed=0; apart=0; reasons=; \
 	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory check-$$check; then passed=$$((passed + 1)); \
+		rm -f $(CHECKS)/$$check.not-applicable; \
+		if $(MAKE) --no-print-directory check-$$check; then \
+			if [ -s $(CHECKS)/$$check.not-applicable ]; then apart=$$((apart + 1)); \
+				reasons="$$reasons; $$check: $$(cat $(CHECKS)/$$check.not-applicable)"; \
+			else passed=$$((passed + 1)); fi; \
 		else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
+	echo "own checks: $$passed passed, $$failed failed, $$apart not applicable$$reasons"; \
 	test $$failed -eq 0
 
 # LAYOUT SOURCES
@@ -170,11 +177,14 @@ check-scan-shift: $(call level_views,channel whirligig) $(CHECKS)/cells/done
 # 7. CLOCK-PATH SLEW
 # Measured only where a mode's constraints limit the slew on clock paths. None does yet, and a
 # limit that appears fails here until its measurement is written.
+CLOCK_SLEW_SDC = constraints/*.sdc
 check-clock-slew:
-	@if grep -l -E 'set_max_transition.*-clock_path' constraints/*.sdc; then \
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/clock-slew.not-applicable; \
+	if grep -l -E 'set_max_transition.*-clock_path' $(CLOCK_SLEW_SDC); then \
 		echo "clock-path slew: limited in the files above, but not measured here: FAILED"; exit 1; \
 	else \
-		echo "clock-path slew: no constraint in constraints/ limits the slew on clock paths, so nothing is measured"; \
+		reason="no constraint limits the slew on clock paths, so nothing is measured"; \
+		echo "clock-path slew: not applicable: $$reason"; echo "$$reason" > $(CHECKS)/clock-slew.not-applicable; \
 	fi
 
 # BAD INPUTS
@@ -182,7 +192,7 @@ check-clock-slew:
 # changes alone.
 CASES = $(CHECKS)/cases
 own-check-cases: cases-design-figures cases-reset-simulation cases-scan-shift cases-lane-groups cases-flat-timing \
-	cases-clock-skew
+	cases-clock-skew cases-clock-slew
 
 # A case names the row that it must fail in an 'expect:' comment, fields apart by '|', because a
 # layout that already fails elsewhere would let any case pass. Arguments: folder, table files, case.
@@ -243,3 +253,45 @@ cases-clock-skew: EXTRA_SDC = tests/cases/clock_skew_source_latency.sdc
 cases-clock-skew: $(call level_views,channel whirligig)
 	$(call flat_sessions,$(CASES)/clock_skew,scripts/clock_report.tcl,func_SS)
 	@$(call judge_case,$(CASES)/clock_skew,core_clk_SS.tsv,$(EXTRA_SDC))
+
+# A constraint file that limits clock-path slew must fail the check until its measurement is written.
+cases-clock-slew:
+	@case=tests/cases/clock_slew_limit.sdc; \
+	if $(MAKE) --no-print-directory check-clock-slew CLOCK_SLEW_SDC="constraints/*.sdc $$case"; \
+	then echo "$$case: the check passed on a bad input"; exit 1; \
+	else echo "$$case: failed, as it must"; fi
+
+# RECEIVE LANES' HOLD
+# A record, not a check: the receive lanes' hold in MODE at SS and FF, at the channel alone, at the
+# top with the channel's timing view and flat, with the full path of one lane at each. RECEIVE_SDC
+# names the constraints folder, so that an earlier release's constraints (git archive) can be timed
+# on the same layout.
+RECEIVE = $(CHECKS)/receive_hold
+RECEIVE_SDC = constraints
+RECEIVE_MODE = shift
+RECEIVE_LANE = tsv_rx_data[522]
+RECEIVE_CHANNEL_LANE = tsv_rx_data[78]
+view_lib_SS = $(C)/channel_ss.lib
+view_lib_FF = $(C)/channel_ff.lib
+receive_session = env LEVEL=$(1) MODE=$(RECEIVE_MODE) CORNER=$(2) OUT=$(RECEIVE) CONSTRAINTS=$(RECEIVE_SDC) \
+	LIB_FILES="$(corner_libs_$(2)) $(if $(filter top,$(1)),$(view_lib_$(2)))" \
+	DESIGN=$(if $(filter channel,$(1)),channel,whirligig) \
+	LANE='$(if $(filter channel,$(1)),$(RECEIVE_CHANNEL_LANE),$(RECEIVE_LANE))' \
+	NETLIST=$(call level_netlist,$(if $(filter channel,$(1)),channel,whirligig)) \
+	SPEF=$(call level_spef,$(if $(filter channel,$(1)),channel,whirligig),$(2)) \
+	CHANNEL_NETLIST=$(call level_netlist,channel) TOP_NETLIST=$(call level_netlist,whirligig) \
+	CHANNEL_SPEF=$(call level_spef,channel,$(2)) TOP_SPEF=$(call level_spef,whirligig,$(2)) \
+	LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(cell_lefs) $(if $(filter top,$(1)),$(view_lefs_whirligig))" \
+	timeout $(STA_TIMEOUT) $(if $(filter flat,$(1)),sta,openroad) -no_splash -threads $(STA_THREADS) -exit \
+	scripts/receive_hold.tcl > $(RECEIVE)/$(1)_$(RECEIVE_MODE)_$(2).log 2>&1 || echo "$(1) $(2): session failed, see $(RECEIVE)"
+
+receive-hold: $(call level_views,channel whirligig)
+	@mkdir -p $(RECEIVE) && rm -f $(RECEIVE)/*_$(RECEIVE_MODE)_*.tsv
+	$(layout_note)
+	@$(foreach level,channel top flat,$(foreach corner,SS FF,$(call receive_session,$(level),$(corner)) &)) wait
+	@status=0; for level in channel top flat; do for corner in SS FF; do \
+		file=$(RECEIVE)/$${level}_$(RECEIVE_MODE)_$$corner.tsv; \
+		if [ -s $$file ]; then cat $$file; else echo "$$file is missing"; status=1; fi; \
+	done; done | { echo "level|mode|corner|worst lane|hold ps|lane|hold ps"; tr '\t' '|'; } | column -t -s '|'; \
+	for level in channel top flat; do for corner in SS FF; do \
+		test -s $(RECEIVE)/$${level}_$(RECEIVE_MODE)_$$corner.tsv || status=1; done; done; exit $$status

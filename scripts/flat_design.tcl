@@ -21,9 +21,10 @@ foreach instance [get_cells u_channel_*] {
 # CONSTRAINTS
 # The top's own constraints, then the channel's strobe crossings, which a flat view needs
 # because the strobe domains now reach inside the channels.
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
 set ::clock_tree_built 1
-source constraints/whirligig_$mode.sdc
-source constraints/channel.sdc
+source $constraints/whirligig_$mode.sdc
+source $constraints/channel.sdc
 
 # CLOCK GATES IN SHIFT
 # The timer passes no clock edge through an ICG whose SE is held at 1, which would leave every
