@@ -57,26 +57,29 @@ views: $(foreach level,$(VIEW_LEVELS),$(call level_views,$(level)))
 	python3 scripts/views.py manifest $(VIEWS) $(VIEW_LEVELS)
 
 # ABSTRACT AGAINST FLAT
-# The top's func views beside flat timing of the hand-off netlists and parasitics, at SS and FF.
-# One receive lane, one host input and one host output stand for their classes.
+# The top's views of each mode beside flat timing of the hand-off netlists and parasitics in that
+# mode, at SS and FF. One receive lane, one host input and one host output stand for their classes.
 VIEW_RECEIVE_LANE = tsv_rx_data[0]
 VIEW_HOST_INPUT = host_wr_data[0]
 VIEW_HOST_OUTPUT = host_rd_data[0]
 COMPARISON = $(VIEWS)/comparison
 upper = $(subst s,S,$(subst f,F,$(1)))
 
-# Arguments: corner.
-view_flat_session = env MODE=func CORNER=$(call upper,$(1)) OUT=$(COMPARISON) LIB_FILES="$(corner_libs_$(call upper,$(1)))" \
+# Arguments: mode, corner.
+view_flat_session = env MODE=$(1) CORNER=$(call upper,$(2)) OUT=$(COMPARISON)/$(1) LIB_FILES="$(corner_libs_$(call upper,$(2)))" \
 	CHANNEL_NETLIST=$(VIEWS)/channel/channel.v TOP_NETLIST=$(VIEWS)/whirligig/whirligig.v \
-	CHANNEL_SPEF=$(VIEWS)/channel/channel_$(1).spef TOP_SPEF=$(VIEWS)/whirligig/whirligig_$(1).spef \
+	CHANNEL_SPEF=$(VIEWS)/channel/channel_$(2).spef TOP_SPEF=$(VIEWS)/whirligig/whirligig_$(2).spef \
 	RECEIVE_LANE='$(VIEW_RECEIVE_LANE)' HOST_INPUT='$(VIEW_HOST_INPUT)' HOST_OUTPUT='$(VIEW_HOST_OUTPUT)' \
 	timeout $(STA_TIMEOUT) sta -no_splash -threads $(STA_THREADS) -exit scripts/view_flat_figures.tcl \
-	> $(COMPARISON)/flat_$(call upper,$(1)).log 2>&1
+	> $(COMPARISON)/$(1)/flat_$(call upper,$(2)).log 2>&1 \
+	|| echo "flat timing in $(1) at $(call upper,$(2)) failed: see $(COMPARISON)/$(1)/flat_$(call upper,$(2)).log"
 
 views-compare: views
-	@rm -rf $(COMPARISON) && mkdir -p $(COMPARISON)
-	@$(foreach corner,ss ff,$(call view_flat_session,$(corner)) || echo "flat timing at $(call upper,$(corner)) failed: see $(COMPARISON)/flat_$(call upper,$(corner)).log" &) wait
-	python3 scripts/views.py compare $(VIEWS) $(COMPARISON) whirligig
+	@rm -rf $(COMPARISON) && mkdir -p $(COMPARISON)/func $(COMPARISON)/shift
+	@$(foreach mode,func shift,$(foreach corner,ss ff,$(call view_flat_session,$(mode),$(corner)) &)) wait
+	@status=0; for mode in func shift; do \
+		echo "$$mode:"; python3 scripts/views.py compare $(VIEWS) $(COMPARISON)/$$mode whirligig --mode $$mode || status=1; \
+	done; exit $$status
 
 # BAD INPUTS
 # Each case is a copy of the views with one view edited by sed (views_*.sed, the view named in a

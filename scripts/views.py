@@ -371,8 +371,8 @@ def compare(arguments):
     for corner in ("SS", "FF"):
         try:
             flat = read_flat(os.path.join(arguments.flat, f"flat_{corner}.tsv"))
-            library = read_liberty(os.path.join(arguments.folder, arguments.level,
-                                                f"{arguments.level}_{corner.lower()}.lib"))
+            prefix = f"{arguments.level}_shift_" if arguments.mode == "shift" else f"{arguments.level}_"
+            library = read_liberty(os.path.join(arguments.folder, arguments.level, f"{prefix}{corner.lower()}.lib"))
             figures = corner_figures(library, flat)
         except (OSError, Unreadable, KeyError, IndexError, ValueError) as error:
             print(f"FAIL {corner}: {error}")
@@ -410,6 +410,7 @@ def main():
     comparison.add_argument("folder")
     comparison.add_argument("flat")
     comparison.add_argument("level")
+    comparison.add_argument("--mode", choices=MODES, default="func")
     comparison.add_argument("--tolerance", type=float, default=1.0, help="percent")
     arguments = parser.parse_args()
     sys.exit(manifest(arguments) if arguments.command == "manifest" else compare(arguments))
