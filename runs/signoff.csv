@@ -20,7 +20,7 @@ whirligig,core_area_um2,31092.5
 whirligig,die_area_um2,31778.3
 whirligig,excepted_endpoints,1532
 whirligig,exceptions,9
-whirligig,hold_slack_ns,-0.058656
+whirligig,hold_slack_ns,0.005096
 whirligig,max_delays_ns,10.941
 whirligig,multicycles,-1
 whirligig,period_ns,0.941
