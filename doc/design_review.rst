@@ -130,6 +130,26 @@ Verification found two more faults in the plan as built. Both changes were check
      - The groups take the last free place in turn.
      - ``+test=leak``, which requires a request from every stuck lane
 
+Found in sign-off
+-----------------
+
+The top's sign-off of release 1.0 ended open on one item. Its cause was a budget in the plan, not the layout or the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - In ``shift`` the receive lanes took the tester's budget for the ports that it drives, 4 ns each way with a minimum of 0 from the mean arrival of the strobe's registers. The stack drives these lanes, not the tester, and keeps its window around its own strobe at the pins in every mode. The top holds no strobe register, so its mean arrival was the strobe pin, and the channel's capture flops, 134 ps down the strobe tree, missed hold at the top by 58.7 ps at SS on all 592 lanes, while flat timing, which counted from that tree, passed them.
+     - medium
+     - The receive lanes are timed in ``shift`` as in ``func``: valid 230 ps either side of the strobe edge at the pins (input delay 230 ps and 9.770 ns at the top, 220 ps and 9.780 ns in a channel), so that both levels and flat timing count from one point. No RTL or layout change.
+     - sign-off of both levels and ``make receive-hold`` (run 12)
+
 Weaknesses that remain open, with no fix planned:
 
 * The marked bit is written a few slots after the queue accepts a request. An AHB write that clears that counter inside the window is overwritten by the mark.
@@ -141,5 +161,4 @@ Weaknesses that remain open, with no fix planned:
   * The repair entry loaded in every cycle without a pending request. The entry is read only while a request is offered or being marked, and the edge that offers a request loads the same value either way.
 * The channel's transmit window has 4.6 ps of setup and 3.5 ps of hold at SS. Run 10 breaks it down, and no part of it has its cause in the layout beyond 2.9 ps of clock wire between lanes.
 * The timing views' delay arcs are written without the 5% derate, and the views carry no credit for the clock path that a forwarded clock shares with its lanes. The top's sign-off reads the channel's views as given, so its slack on paths out of a channel is about 5% of the channel's arc short of the truth. Flat timing of the whole block, which derates every cell once, is the check of those paths (run 11).
-* The top's sign-off cannot time the receive lanes' hold in ``shift``, because it counts the lanes' budget from registers that sit inside the channels. Flat timing stands in (run 09).
 * The start rule for the first beats is checked only in simulation without delays. No run checks it with the delays of the layout.

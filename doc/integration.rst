@@ -69,7 +69,7 @@ signal          requirement
 ``scan_en``     0 in functional mode, 1 during scan shift
 =============== =================================================================================
 
-The minimum lengths are given in the *Whirligig-ECC interface* note, section "Resets". ``core_clk`` and ``hclk`` must run throughout their resets. A strobe may start after ``core_rst_n`` is released, and the channel then waits for it. In scan shift every clock pin, strobes included, carries a 100 MHz clock.
+The minimum lengths are given in the *Whirligig-ECC interface* note, section "Resets". ``core_clk`` and ``hclk`` must run throughout their resets. A strobe may start after ``core_rst_n`` is released, and the channel then waits for it. In scan shift every clock pin, strobes included, carries a 100 MHz clock, and the stack keeps the receive lanes within the same window around each strobe edge at the pins as in functional mode (230 ps either side).
 
 The host port budgets count from the mean ``core_clk`` arrival at the block's registers, not from the ``core_clk`` pin. The chip's clock tree must deliver the host controller's clock at that mean arrival, as it would for a register of its own. We measured it by flat timing with extracted parasitics over all 11,671 ``core_clk`` registers of the four channels and the top, taking each register's late arrival with the 5% derate. The pin is driven by a BUFx4, as the constraints assume. Without that driving cell, as in the Liberty views, the latest arrival at SS is about 18 ps earlier (run 11). The figures come from the project's own clock check on the layouts of run 09.
 
@@ -139,7 +139,7 @@ A group has two slots per direction. When the direction that failed has no free 
 Scan
 ----
 
-The block has 32 scan chains. Chain i shifts in at ``scan_in[i]`` and out at ``scan_out[i]``, with ``scan_en`` at 1 and every clock pin at 100 MHz, and the shift budget is 4 ns each way at the ports. The top's own chains come first, then six for each channel C, whose chain k is the block's chain 8 + 6C + k. The lengths are those stitched in the layouts of run 09.
+The block has 32 scan chains. Chain i shifts in at ``scan_in[i]`` and out at ``scan_out[i]``, with ``scan_en`` at 1 and every clock pin at 100 MHz, and the shift budget is 4 ns each way at the ports, the TSV receive lanes aside (see "Clocks and resets" above). The top's own chains come first, then six for each channel C, whose chain k is the block's chain 8 + 6C + k. The lengths are those stitched in the layouts of run 09.
 
 ======================== ========================= ============ =============================
 chain                    clock pin in shift        flops        ``scan_in`` and ``scan_out``

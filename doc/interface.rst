@@ -51,7 +51,7 @@ Transmit repair map. Each group has two broken-lane slots A and B, each a 7-bit 
 Receive lanes
 -------------
 
-Each group's lanes are sampled on the rising edge of ``tsv_rx_strb[N]``. Data must be valid from 230 ps before to 230 ps after the strobe edge at the pins. The strobes run at the core_clk frequency at any phase, and the strobes of one channel need not be in phase with each other.
+Each group's lanes are sampled on the rising edge of ``tsv_rx_strb[N]``. Data must be valid from 230 ps before to 230 ps after the strobe edge at the pins, in functional mode and in scan shift alike, since the stack drives these lanes in both. The strobes run at the core_clk frequency at any phase, and the strobes of one channel need not be in phase with each other.
 
 Receive repair map. It has the same two slots. Codeword bit c is taken from the c-th physical lane, counting from 0, that is not in S.
 

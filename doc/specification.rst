@@ -275,7 +275,7 @@ The 0.6 cycles left for the later group (565 ps) are the margin against strobe p
 Timing
 ~~~~~~
 
-Port budgets count from the mean clock arrival at the registers, at the top and in a channel. The host controller sits on the same balanced core_clk, which is why the host budgets are not counted from the clock pin.
+Port budgets count from the mean clock arrival at the registers, at the top and in a channel, except the TSV lanes, which count from their strobe or forwarded clock at the pins in both modes. The host controller sits on the same balanced core_clk, which is why the host budgets are not counted from the clock pin.
 
 ================================= ================================================ ==========================================
 item                              budget                                           checked by
@@ -286,12 +286,16 @@ host ports, channel               475 ps (the top's 420 ps and 55 ps held for th
                                   top's port buffer and wires)
 channel east ports                470 ps each way (half the period)                channel sign-off, flat timing
 AHB and ``irq``                   1.8 ns each way against hclk                     sign-off
-TSV receive                       input delay min 230 ps, max 712 ps (941 - 230,   sign-off
-                                  rounded up) against the strobe pin, 220 and 722
-                                  ps in a channel
+TSV receive, func and shift       valid 230 ps either side of the strobe edge at   sign-off
+                                  the pins in both modes: input delay min 230 ps,
+                                  max the period less 230 ps (712 ps in func,
+                                  9.770 ns in shift) against the strobe pin; in a
+                                  channel 10 ps is held for the top (220 ps, and
+                                  722 ps or 9.780 ns)
 TSV transmit                      output delay min 45 ps, max -45 ps against the   sign-off
                                   forwarded clock, on one edge, 35 ps in a channel
-scan shift ports                  4 ns each way at 10 ns                           sign-off
+scan shift ports                  4 ns each way at 10 ns against the mean clock    sign-off
+                                  arrival, every port but the TSV receive lanes
 clock crossings                   max delay 941 ps without clock latency, hold     sign-off
                                   false
 strobe insertion, receive spread  200 ps and 50 ps per lane group, SS and FF       project script on extracted timing
