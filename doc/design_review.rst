@@ -161,4 +161,5 @@ Weaknesses that remain open, with no fix planned:
   * The repair entry loaded in every cycle without a pending request. The entry is read only while a request is offered or being marked, and the edge that offers a request loads the same value either way.
 * The channel's transmit window has 4.6 ps of setup and 3.5 ps of hold at SS. Run 10 breaks it down, and no part of it has its cause in the layout beyond 2.9 ps of clock wire between lanes.
 * The timing views' delay arcs are written without the 5% derate, and the views carry no credit for the clock path that a forwarded clock shares with its lanes. The top's sign-off reads the channel's views as given, so its slack on paths out of a channel is about 5% of the channel's arc short of the truth. Flat timing of the whole block, which derates every cell once, is the check of those paths (run 11).
+* The layout keeps the ``shift`` hold padding that the receive lanes' old budget asked for, 296 hold buffers in each channel (1.4% of its cell area) and 18 at the top. With the budget of F1 the same padding step finds nothing to pad on those lanes (run 12). Taking the cells out is a layout change, left to a later release.
 * The start rule for the first beats is checked only in simulation without delays. No run checks it with the delays of the layout.

@@ -17,6 +17,8 @@ run   commit   level      stage reached      WNS         TNS        hold WNS    
 09    c958444  whirligig  sign-off, OPEN     +11.1 ps    0          -58.7 ps shift  0        0     2,716.1 um2
 11    0e41bc7  channel    release, PASS      +4.6 ps     0          +3.5 ps         0        0     2,069.5 um2
 11    0e41bc7  whirligig  release, OPEN      +11.1 ps    0          -58.7 ps shift  0        0     2,716.1 um2
+12    cdeda3d  channel    release, PASS      +4.6 ps     0          +3.5 ps         0        0     2,069.5 um2
+12    cdeda3d  whirligig  release, PASS      +11.1 ps    0          +5.1 ps         0        0     2,716.1 um2
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 
 Records:
@@ -32,3 +34,4 @@ Records:
 * `Run 09 <09_port_buffer_column.rst>`_: port buffers at the top's west edge, and the whole sign-off of both levels
 * `Run 10 <10_transmit_window.rst>`_: the channel's transmit window broken down
 * `Run 11 <11_release.rst>`_: hand-off views and release 1.0
+* `Run 12 <12_receive_window_shift.rst>`_: the receive window in scan shift, and release 1.1

@@ -8,15 +8,16 @@ The specification is [doc/specification.rst](doc/specification.rst), the port an
 
 ## Targets and results
 
-Figures come from run 09: the whole sign-off of both levels and the own checks on the layouts of commit c958444, where the channel's layout is the one frozen in run 08 and the top has its column of port buffers. Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
+Figures come from release 1.1 (run 12): one `make signoff` from a clean clone of commit cdeda3d, whose layouts are byte for byte those of run 09 and release 1.0. Only the receive lanes' budget in `shift` changed, so the rows marked run 12 are new and every other figure equals run 09's. Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
 
 | target | required | measured | checked by |
 |---|---|---|---|
-| clock | 0.941 ns (1.0625 GHz) | channel setup +4.6 ps, hold +3.5 ps; top setup +11.1 ps, hold +5.1 ps in `func` | sign-off, run 09 |
+| clock | 0.941 ns (1.0625 GHz) | channel setup +4.6 ps, hold +3.5 ps; top setup +11.1 ps, hold +5.1 ps in `func` | sign-off, run 09 and run 12 |
+| scan shift | 10 ns, hold at SS and FF | channel hold +31.0 ps at SS and +7.7 ps at FF; top +29.1 ps and +9.9 ps | sign-off, run 12 |
 | uncertainty | setup 28 ps, hold 8 ps | in every clock and mode | sign-off `sdc` |
 | host ports | 420 ps in and out | flat setup +198.9 ps, hold +29.9 ps | own flat timing |
 | AHB and `irq` | 1.8 ns each way | flat setup +1785.1 ps, hold +9.9 ps | own flat timing |
-| TSV receive window | ±230 ps at the pins | flat setup +169.3 ps, hold +172.2 ps | sign-off and own flat timing |
+| TSV receive window | ±230 ps around the strobe at the pins, `func` and `shift` | `func`: flat setup +169.3 ps, hold +172.2 ps; `shift`: flat +170.3 ps and +172.2 ps, top hold +171.3 ps at SS and +174.9 ps at FF (run 12) | sign-off and own flat timing |
 | receive spread, per lane group | 50 ps at SS and FF | at most 16.6 ps at SS and 7.1 ps at FF | own lane-group table |
 | strobe insertion | 200 ps | at most 159.0 ps at SS and 97.0 ps at FF | own lane-group table |
 | transmit skew, per lane group | 45 ps at SS and FF | data -9.2 to -16.9 ps from its clock at SS, -8.7 to -14.9 ps at FF | own lane-group table |
@@ -35,21 +36,25 @@ Figures come from run 09: the whole sign-off of both levels and the own checks o
 
 ## Status
 
-The channel is signed off: SIGNOFF PASS in run 09. The top is not signed off: its run ends SIGNOFF OPEN on one item that the hierarchical run cannot judge, listed in `signoff/pending` with a reason that starts with `tool:` and with the own check that stands in. So Whirligig-ECC as a whole is **not signed off**.
+Whirligig-ECC is **signed off**: both levels end SIGNOFF PASS in the release 1.1 run (run 12), one `make signoff` from a clean clone of commit cdeda3d, and again under `signoff run --release` at each level. `signoff/pending` is empty.
 
-* Closed: every check of the sign-off command at the channel, and at the top all but the one below, `goals` at both levels included. All seven own checks pass on the final layouts. The top's `port_buffers` item, open up to run 08, is closed by the column of port buffers (run 09).
-* Open: the top's `hold/shift` on the 592 receive lanes (-58.7 ps at SS), because the top counts that budget from registers it does not hold. Flat timing of the whole block passes it with 69.8 ps at SS and 25.8 ps at FF (run 09 gives both paths of one lane).
-* Weaknesses: five mutants that no port or register can tell from the design (run 05), the thin transmit window inside the channel (+4.6 ps and +3.5 ps at SS, broken down in run 10), and the timing views' delay arcs, which are written without the 5% derate (run 11). The full list is in the review table.
+* Closed: every check of the sign-off command at both levels, `goals` included, and `signoff/pending` is empty. The top's `hold/shift` item, open in release 1.0, is closed by the receive window in `shift` (run 12); its cause was the budget, which held the stack-driven receive lanes to the tester's shift budget. The top's `port_buffers` item, open up to run 08, was closed by the column of port buffers (run 09).
+* Own checks: six pass on the final layouts, and the seventh, clock-path slew, is not applicable, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit.
+* Weaknesses: five mutants that no port or register can tell from the design (run 05), the thin transmit window inside the channel (+4.6 ps and +3.5 ps at SS, broken down in run 10), the timing views' delay arcs, which are written without the 5% derate (run 11), and the `shift` hold padding that the layout kept from the old budget (296 buffers a channel, 18 at the top) and no longer needs (run 12). The full list is in the review table.
 * The RTL is frozen at commit 1108552 (run 08), and the outlines are held by the sign-off goals.
+
+## Release 1.1
+
+Release 1.1 is commit cdeda3d. It changes the constraints: the receive lanes in `shift` take the stack's window around their strobe at the pins, as in `func`, in place of the tester's budget (commit 2e6b284). The layout flow's `shift` hold padding keeps the budget that the layouts were built with, so both layouts are those of release 1.0, byte for byte. The own-check tally and `make views-compare` changed with it.
+
+* Signed off: the `channel` and the `whirligig` top, SIGNOFF PASS in the release run (28 and 30 checks pass) and under `signoff run --release` at each level.
+* One `make signoff THREADS=12` from a clean clone took 26 minutes 13 seconds; the own checks ended `6 passed, 0 failed, 1 not applicable` (run 12).
+* The receive lanes' hold in `shift` at SS went from -58.7 ps to +171.3 ps at the top, and from +69.8 ps to +172.2 ps flat (run 12 gives both levels, flat timing and both corners, before and after).
+* Views: the `shift` SDC changed and the `shift` Liberty views came out byte for byte as before. `make views-compare` now compares both modes, and every setup, hold and window figure of the top's views agrees with flat timing within 0.1 ps; the delay arcs read about 5% short, the derate that they are written without, which the integration notes leave to the integrator (run 11, run 12).
 
 ## Release 1.0
 
-Release 1.0 is commit 0e41bc7. One `make signoff` from a clean clone of it rebuilt both layouts byte for byte equal to run 09's and gave the same verdicts and figures, and the own checks passed 7 of 7 (run 11). Every figure in the table above is therefore that of the release.
-
-* Signed off: the `channel`, SIGNOFF PASS in the release run and under `signoff run --release`.
-* Not signed off: the `whirligig` top, SIGNOFF OPEN in the release run and SIGNOFF FAIL under `--release`, which allows nothing open. Its one open item is the `hold/shift` row in `signoff/pending`, with flat timing of the whole block standing in (69.8 ps at SS, 25.8 ps at FF).
-* Views: `make views` builds both levels' GDS, LEF, netlist, SPEF at SS and FF, Liberty for `func` and `shift` at SS, TT and FF, and the SDC of both modes under `build/views/`, and lists them with size and SHA-256. Run 11 gives the list of the release and sets the top's Liberty beside flat timing. The views are built, not committed. The integration notes say how to use them, including the 5% derate that their delay arcs leave to the integrator.
-* CI (`.ci/run`) from a fresh clone of 0e41bc7 with an empty HOME took 14 minutes 15 seconds and ended `7 passed, 0 failed`.
+Release 1.0 was commit 0e41bc7 (run 11). It signed off the channel and left the top SIGNOFF OPEN, and SIGNOFF FAIL under `--release`, on the `hold/shift` row that release 1.1 closes. Its views, layouts and every figure other than the receive lanes' hold in `shift` are those of release 1.1.
 
 ## Use
 
@@ -61,8 +66,9 @@ The test command is `make ci`. It runs the sign-off command's function checks at
 | `make synth`, `make place`, `make route` | a level's stages, each saved as a database and DEF under `build/LEVEL/` |
 | `make signoff` | rebuilds every level from the RTL to GDS, ECOs included, then runs the sign-off command at each level and the project's own checks |
 | `make views` | the hand-off views of both levels under `build/views/`: GDS, LEF, Liberty per mode and corner, netlist, SPEF at SS and FF, and SDC for `func` and `shift`, listed with size and SHA-256 |
-| `make views-compare` | the top's Liberty views beside flat timing of the same layout at SS and FF |
-| `make own-checks` | flat timing, clock skew and insertion, the lane-group table, utilization and SLVT share, the reset and scan-shift simulations |
+| `make views-compare` | the top's Liberty views of each mode beside flat timing of the same layout in that mode at SS and FF |
+| `make own-checks` | flat timing, clock skew and insertion, the lane-group table, utilization and SLVT share, the reset and scan-shift simulations, and the clock-path slew check; the last line counts the checks passed, failed and not applicable |
+| `make receive-hold` | a record of the receive lanes' hold in `shift` at the channel, at the top with the channel's view and flat; `RECEIVE_SDC` names another constraints folder |
 
 A stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
 
