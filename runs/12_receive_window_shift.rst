@@ -98,6 +98,8 @@ Release 1.1 is commit cdeda3d. ``make signoff THREADS=12`` ran from a clean clon
 
 ``make views-compare THREADS=8`` and ``make receive-hold`` after them took 3 minutes 39 seconds. The manifest passed, every view but the GDS and SPEF (which carry their time of writing) was byte for byte the one built in the working tree, and the comparison was the same as above (runs/excerpts/views_compare.txt). The receive-lane figures are those of the table above.
 
+CI (``.ci/run``) from a fresh clone of 8be8367, release 1.1 with this record, with an empty HOME took 15 minutes 12 seconds and ended ``7 passed, 0 failed``.
+
 
 Failed and unchecked
 --------------------

@@ -51,6 +51,7 @@ Release 1.1 is commit cdeda3d. It changes the constraints: the receive lanes in 
 * One `make signoff THREADS=12` from a clean clone took 26 minutes 13 seconds; the own checks ended `6 passed, 0 failed, 1 not applicable` (run 12).
 * The receive lanes' hold in `shift` at SS went from -58.7 ps to +171.3 ps at the top, and from +69.8 ps to +172.2 ps flat (run 12 gives both levels, flat timing and both corners, before and after).
 * Views: the `shift` SDC changed and the `shift` Liberty views came out byte for byte as before. `make views-compare` now compares both modes, and every setup, hold and window figure of the top's views agrees with flat timing within 0.1 ps; the delay arcs read about 5% short, the derate that they are written without, which the integration notes leave to the integrator (run 11, run 12).
+* CI (`.ci/run`) from a fresh clone of 8be8367 (release 1.1 and its records) with an empty HOME took 15 minutes 12 seconds and ended `7 passed, 0 failed`.
 
 ## Release 1.0
 
