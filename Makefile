@@ -210,12 +210,15 @@ $(BUILD)/%/final.odb: $(BUILD)/%/13_eco.odb FORCE
 		$($*_env) $($*_corners) $(call layout,$(@D)/finish.log,flow/finish.tcl) && \
 		$(call extract,$(@D)/final.def,$(@D)/final_extracted.spef,$($*_lefs)))
 
-# KLayout finds LEF files from the DEF's folder, so they are given with full paths.
+# KLayout finds LEF files from the DEF's folder, so they are given with full paths. Arguments: top
+# cell, folder, GDS files, macro LEF files.
+merge_gds = klayout -zz -rd top=$(1) -rd def_file=$(2)/final.def \
+	-rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(4))" \
+	-rd gds_files="$(3)" -rd allow_empty="fakeram.*" -rd output=$(2)/final.gds -r flow/merge_gds.py > $(2)/gds.log 2>&1
+
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $$($$*_gds) FORCE
 	$(call hashed,$(BUILD)/$*/final.def $($*_gds) flow/merge_gds.py,\
-		klayout -zz -rd top=$* -rd def_file=$(BUILD)/$*/final.def \
-		-rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $($*_lefs))" \
-		-rd gds_files="$($*_gds)" -rd allow_empty="fakeram.*" -rd output=$@ -r flow/merge_gds.py > $(BUILD)/$*/gds.log 2>&1)
+		$(call merge_gds,$*,$(BUILD)/$*,$($*_gds),$($*_lefs)))
 
 # ABSTRACTS AND TIMING VIEWS
 # Each corner's view is written in a session of its own, since a session with several corners
@@ -243,6 +246,7 @@ runs/%_routed.png: $(BUILD)/%/final.odb FORCE
 		&& cp $(BUILD)/$*/$*_routed.png $@)
 
 include views.mk
+include eco.mk
 
 # SIGN-OFF
 # Both levels are built to GDS, ECOs included, then each is signed off whole, one at a time, and
