@@ -14,6 +14,21 @@ channel,setup_slack_ns,0.004637
 channel,synth_cells,9864
 channel,timed_endpoints,14142
 channel,wire_length_um,69222.9
+channel_eco,bench_link_gbps,136.03
+channel_eco,cell_area_um2,2041.67
+channel_eco,core_area_um2,4288.74
+channel_eco,die_area_um2,4389.4
+channel_eco,excepted_endpoints,928
+channel_eco,exceptions,7
+channel_eco,hold_slack_ns,0.003545
+channel_eco,max_delays_ns,10.941
+channel_eco,multicycles,-1
+channel_eco,period_ns,0.941
+channel_eco,power_mw,6.78604
+channel_eco,setup_slack_ns,0.004485
+channel_eco,synth_cells,9864
+channel_eco,timed_endpoints,14142
+channel_eco,wire_length_um,68567.6
 whirligig,bench_link_gbps,136.03
 whirligig,cell_area_um2,2716.08
 whirligig,core_area_um2,31092.5
@@ -29,3 +44,18 @@ whirligig,setup_slack_ns,0.011084
 whirligig,synth_cells,13971
 whirligig,timed_endpoints,21042
 whirligig,wire_length_um,136984
+whirligig_eco,bench_link_gbps,136.03
+whirligig_eco,cell_area_um2,2717.01
+whirligig_eco,core_area_um2,31092.5
+whirligig_eco,die_area_um2,31778.3
+whirligig_eco,excepted_endpoints,1532
+whirligig_eco,exceptions,9
+whirligig_eco,hold_slack_ns,0.005105
+whirligig_eco,max_delays_ns,10.941
+whirligig_eco,multicycles,-1
+whirligig_eco,period_ns,0.941
+whirligig_eco,power_mw,59.9117
+whirligig_eco,setup_slack_ns,0.011084
+whirligig_eco,synth_cells,14078
+whirligig_eco,timed_endpoints,21058
+whirligig_eco,wire_length_um,137101
