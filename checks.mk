@@ -1,5 +1,5 @@
-.PHONY: own-checks own-check-cases receive-hold check-flat-timing check-clock-skew check-lane-groups check-design-figures \
-	check-reset-simulation check-scan-shift check-clock-slew \
+.PHONY: own-checks own-check-cases receive-hold eco-checks eco-receive-hold check-flat-timing check-clock-skew \
+	check-lane-groups check-design-figures check-reset-simulation check-scan-shift check-clock-slew \
 	cases-flat-timing cases-clock-skew cases-lane-groups cases-design-figures cases-reset-simulation cases-scan-shift \
 	cases-clock-slew
 
@@ -7,7 +7,7 @@
 # What the sign-off command does not measure. Each check prints a table and fails over its limit,
 # on a missing input and on a session that ends without its table.
 BUILD ?= build
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 OWN_CHECKS = flat-timing clock-skew lane-groups design-figures reset-simulation scan-shift clock-slew
 STA_THREADS = 2
 STA_TIMEOUT = 1800
@@ -27,35 +27,41 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed, $$apart not applicable$$reasons"; \
 	test $$failed -eq 0
 
+# LAYOUTS
+# Each level's layout folder and sign-off run, release 1.1 unless set otherwise (see RELEASE 1.2).
+LAYOUT_channel ?= $(C)
+LAYOUT_whirligig ?= $(W)
+RUN_channel ?= channel
+RUN_whirligig ?= whirligig
+
 # LAYOUT SOURCES
 # A level is read from the sign-off command's final netlist and extracted parasitics once a whole
 # run has written them. Until then the flow's latest DEF is written out as a netlist, with
 # parasitics extracted when it is routed and estimated from placement when it is not.
-signoff_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
-latest_def = $(or $(wildcard $(BUILD)/$(1)/final.def),$(shell ls $(BUILD)/$(1)/[0-9]*_*.def 2>/dev/null | sort -V | tail -n 1))
+signoff_netlist = $(BUILD)/signoff/$(RUN_$(1))/layout/final.v
+signoff_spef = $(BUILD)/signoff/$(RUN_$(1))/parasitics/$(2).spef
+latest_def = $(or $(wildcard $(LAYOUT_$(1))/final.def),$(shell ls $(LAYOUT_$(1))/[0-9]*_*.def 2>/dev/null | sort -V | tail -n 1))
 level_netlist = $(or $(wildcard $(call signoff_netlist,$(1))),$(CHECKS)/views/$(1).v)
 level_spef = $(or $(wildcard $(call signoff_spef,$(1),$(2))),$(CHECKS)/views/$(1).spef)
 level_views = $(foreach level,$(1),$(if $(wildcard $(call signoff_netlist,$(level))),,$(CHECKS)/views/$(level).v))
 
 view_lefs_channel =
-view_lefs_whirligig = $(RAM_LEFS) $(C)/channel.lef
+view_lefs_whirligig = $(RAM_LEFS) $(LAYOUT_channel)/channel.lef
 view_libs_channel = $(LAYOUT_LIBS)
-view_libs_whirligig = $(LAYOUT_LIBS) $(C)/channel_ss.lib
+view_libs_whirligig = $(LAYOUT_LIBS) $(LAYOUT_channel)/channel_ss.lib
 
 .SECONDEXPANSION:
 $(CHECKS)/views/%.v: $$(call latest_def,$$*) scripts/layout_views.tcl
 	@mkdir -p $(@D)
-	@test -f "$(call latest_def,$*)" || { echo "$*: no DEF in $(BUILD)/$*"; exit 1; }
+	@test -f "$(call latest_def,$*)" || { echo "$*: no DEF in $(LAYOUT_$*)"; exit 1; }
 	env LEVEL=$* OUT=$(@D) DEF=$(call latest_def,$*) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow \
 		MACRO_LEFS="$(view_lefs_$*)" LIB_FILES="$(view_libs_$*)" \
 		openroad -no_splash -threads $(THREADS) -exit scripts/layout_views.tcl > $(@D)/$*.log 2>&1
 
 define layout_note
-	@for level in channel whirligig; do \
-		if [ -f $(call signoff_netlist,$$level) ]; then echo "$$level: sign-off final netlist and parasitics"; \
-		else echo "$$level: $$(cat $(CHECKS)/views/$$level.source 2>/dev/null || echo 'no view')"; fi; \
-	done
+	@$(foreach level,channel whirligig,\
+		if [ -f $(call signoff_netlist,$(level)) ]; then echo "$(level): sign-off final netlist and parasitics"; \
+		else echo "$(level): $$(cat $(CHECKS)/views/$(level).source 2>/dev/null || echo 'no view')"; fi;) true
 endef
 
 # Arguments: folder, table files, header with fields apart by '|', name of the check.
@@ -110,7 +116,7 @@ check-lane-groups: $(call level_views,channel whirligig)
 
 # 4. DESIGN FIGURES
 figure_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(RAM_LEFS) $(C)/channel.lef
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(RAM_LEFS) $(LAYOUT_channel)/channel.lef
 design_figures = python3 scripts/design_figures.py $(foreach lef,$(figure_lefs),--lef $(lef)) $(1)
 
 check-design-figures:
@@ -120,14 +126,17 @@ check-design-figures:
 # The RTL runs with the SRAMs' replace-on-write models and the kit's cell models for the cells
 # that the RTL instantiates, the netlist with every cell's model.
 RESET = $(CHECKS)/reset
+RESET_RTL ?= $(whirligig_rtl)
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 rtl_cell_models = -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+empty_models = $(foreach vt,L SL,$(CHECKS)/cells/$(vt)_empty.v)
 RAM_MODELS = model/fakeram7_256x32.sv model/fakeram_256x64.sv
 
-check-reset-simulation: $(call level_views,channel whirligig) $(CHECKS)/cells/done
+check-reset-simulation: $(call level_views,channel whirligig) $(CHECKS)/cells/done $(empty_models)
 	@mkdir -p $(RESET)
+	@test -n "$(strip $(RESET_RTL))" || { echo "reset simulation: no RTL files: FAILED"; exit 1; }
 	@echo "RTL"; status=0; \
-	$(call simulate,$(whirligig_rtl) $(RAM_MODELS) scripts/reset_check_tb.sv,reset_check_tb,$(RESET)/rtl.log,$(rtl_cell_models)) \
+	$(call simulate,$(RESET_RTL) $(RAM_MODELS) scripts/reset_check_tb.sv,reset_check_tb,$(RESET)/rtl.log,$(rtl_cell_models)) \
 		|| status=1; \
 	sed -n '/^output /,/RESET CHECK/p' $(RESET)/rtl.log; \
 	echo "netlist"; \
@@ -143,7 +152,12 @@ check-reset-simulation: $(call level_views,channel whirligig) $(CHECKS)/cells/do
 # keep them apart.
 CELL_FILES = AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
 netlist_cell_models = $(foreach vt,R L SL,$(foreach file,$(CELL_FILES),$(CHECKS)/cells/$(vt)_$(file).v)) \
-	$(CELL_MODELS)/empty.v
+	$(CELL_MODELS)/empty.v $(empty_models)
+
+# A netlist written from a filled DEF keeps its fill and tap cells, of every threshold.
+$(empty_models): $(CHECKS)/cells/%_empty.v:
+	@mkdir -p $(@D)
+	sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$*/g" $(CELL_MODELS)/empty.v > $@
 
 $(CHECKS)/cells/done:
 	@mkdir -p $(@D)
@@ -160,7 +174,7 @@ SCAN = $(CHECKS)/scan
 SCAN_CHANNEL_NETLIST = $(call level_netlist,channel)
 SCAN_TOP_NETLIST = $(call level_netlist,whirligig)
 
-check-scan-shift: $(call level_views,channel whirligig) $(CHECKS)/cells/done
+check-scan-shift: $(call level_views,channel whirligig) $(CHECKS)/cells/done $(empty_models)
 	@mkdir -p $(SCAN)
 	@status=0; \
 	echo "channel: $(SCAN_CHANNEL_NETLIST)"; \
@@ -219,13 +233,13 @@ cases-reset-simulation:
 	@for case in tests/cases/reset_simulation_*.sed; do \
 		file=$$(sed -n 's/^# file: //p' $$case); name=$$(basename $$case .sed); \
 		mkdir -p $(CASES)/$$name && sed -f $$case $$file > $(CASES)/$$name/$$(basename $$file) || exit 1; \
-		files=$$(echo "$(whirligig_rtl)" | sed "s#$$file#$(CASES)/$$name/$$(basename $$file)#"); \
+		files=$$(echo "$(RESET_RTL)" | sed "s#$$file#$(CASES)/$$name/$$(basename $$file)#"); \
 		if $(call simulate,$$files $(RAM_MODELS) scripts/reset_check_tb.sv,reset_check_tb,$(CASES)/$$name.log,$(rtl_cell_models)); \
 		then echo "$$case: the check passed on a bad input"; exit 1; \
 		else grep FAIL $(CASES)/$$name.log; echo "$$case: failed, as it must"; fi; \
 	done
 
-cases-scan-shift: $(call level_views,channel) $(CHECKS)/cells/done
+cases-scan-shift: $(call level_views,channel) $(CHECKS)/cells/done $(empty_models)
 	@mkdir -p $(CASES)
 	@for case in tests/cases/scan_shift_*.sed; do \
 		name=$$(basename $$case .sed); \
@@ -271,8 +285,8 @@ RECEIVE_SDC = constraints
 RECEIVE_MODE = shift
 RECEIVE_LANE = tsv_rx_data[522]
 RECEIVE_CHANNEL_LANE = tsv_rx_data[78]
-view_lib_SS = $(C)/channel_ss.lib
-view_lib_FF = $(C)/channel_ff.lib
+view_lib_SS = $(LAYOUT_channel)/channel_ss.lib
+view_lib_FF = $(LAYOUT_channel)/channel_ff.lib
 receive_session = env LEVEL=$(1) MODE=$(RECEIVE_MODE) CORNER=$(2) OUT=$(RECEIVE) CONSTRAINTS=$(RECEIVE_SDC) \
 	LIB_FILES="$(corner_libs_$(2)) $(if $(filter top,$(1)),$(view_lib_$(2)))" \
 	DESIGN=$(if $(filter channel,$(1)),channel,whirligig) \
@@ -295,3 +309,17 @@ receive-hold: $(call level_views,channel whirligig)
 	done; done | { echo "level|mode|corner|worst lane|hold ps|lane|hold ps"; tr '\t' '|'; } | column -t -s '|'; \
 	for level in channel top flat; do for corner in SS FF; do \
 		test -s $(RECEIVE)/$${level}_$(RECEIVE_MODE)_$$corner.tsv || status=1; done; done; exit $$status
+
+# RELEASE 1.2
+# The own checks and the receive record again on the ECO layouts and their sign-off runs, with the
+# ECO's patched RTL in the reset simulation, in a folder of their own.
+ECO_LAYOUT_channel = $(BUILD)/channel_eco
+ECO_LAYOUT_whirligig = $(BUILD)/whirligig_eco
+eco_layouts = $(foreach level,channel whirligig,LAYOUT_$(level)=$(ECO_LAYOUT_$(level)) RUN_$(level)=$(level)_eco)
+ECO_CHECKS = $(BUILD)/checks_eco
+
+eco-checks:
+	$(MAKE) --no-print-directory own-checks $(eco_layouts) CHECKS=$(ECO_CHECKS) RESET_RTL="$(strip $(eco_whirligig_rtl))"
+
+eco-receive-hold:
+	$(MAKE) --no-print-directory receive-hold $(eco_layouts) CHECKS=$(ECO_CHECKS)

@@ -1,4 +1,4 @@
-.PHONY: views views-compare cases-views
+.PHONY: views views-compare cases-views eco-views eco-views-compare
 
 # TIMING VIEWS BY MODE
 # The channel's func views keep the names that the top and sign-off read (channel_ss.lib and so on).
@@ -7,51 +7,54 @@
 # so that the top's model carries the paths inside the channels.
 VIEW_CORNERS = ss tt ff
 corner_libs = $(call cell_libs,$(shell echo $(1) | tr a-z A-Z),RVT LVT SLVT) $(RAM_LIBS)
-timing_view = $(BUILD)/$(1)/$(1)_$(if $(filter shift,$(2)),shift_)$(3).lib
+timing_view = $(LAYOUT_$(1))/$(1)_$(if $(filter shift,$(2)),shift_)$(3).lib
+
+# A level's flow settings name the release folders, which are swapped here for the layouts' own.
+layout_env = $(subst $(C),$(LAYOUT_channel),$(subst $(W),$(LAYOUT_whirligig),$($(1)_env)))
 
 # Arguments: level, mode, corner, views of the level's blocks.
-mode_timing_view = $(call hashed,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_extracted.spef $(4) $($(1)_sdc) \
+mode_timing_view = $(call hashed,$(LAYOUT_$(1))/final.odb $(LAYOUT_$(1))/final_extracted.spef $(4) $($(1)_sdc) \
 	$(FLOW_COMMON) flow/mode_timing_view.tcl,\
-	$($(1)_env) SDC=constraints/$(1)_$(2).sdc CORNER=$(3) VIEW=$(notdir $(basename $@)) VIEW_BLOCKS="$($(1)_boxes)" \
-	LIB_FILES="$(call corner_libs,$(3)) $(4)" $(call layout,$(BUILD)/$(1)/timing_view_$(2)_$(3).log,flow/mode_timing_view.tcl))
+	$(call layout_env,$(1)) SDC=constraints/$(1)_$(2).sdc CORNER=$(3) VIEW=$(notdir $(basename $@)) VIEW_BLOCKS="$($(1)_boxes)" \
+	LIB_FILES="$(call corner_libs,$(3)) $(4)" $(call layout,$(LAYOUT_$(1))/timing_view_$(2)_$(3).log,flow/mode_timing_view.tcl))
 
 channel_shift_views = $(foreach corner,$(VIEW_CORNERS),$(call timing_view,channel,shift,$(corner)))
 whirligig_func_views = $(foreach corner,$(VIEW_CORNERS),$(call timing_view,whirligig,func,$(corner)))
 whirligig_shift_views = $(foreach corner,$(VIEW_CORNERS),$(call timing_view,whirligig,shift,$(corner)))
 
-$(channel_shift_views): $(C)/channel_shift_%.lib: $(C)/final.odb FORCE
+$(channel_shift_views): $(LAYOUT_channel)/channel_shift_%.lib: $(LAYOUT_channel)/final.odb FORCE
 	$(call mode_timing_view,channel,shift,$*)
 
-$(whirligig_func_views): $(W)/whirligig_%.lib: $(W)/final.odb $(C)/channel_%.lib FORCE
-	$(call mode_timing_view,whirligig,func,$*,$(C)/channel_$*.lib)
+$(whirligig_func_views): $(LAYOUT_whirligig)/whirligig_%.lib: $(LAYOUT_whirligig)/final.odb $(LAYOUT_channel)/channel_%.lib FORCE
+	$(call mode_timing_view,whirligig,func,$*,$(LAYOUT_channel)/channel_$*.lib)
 
-$(whirligig_shift_views): $(W)/whirligig_shift_%.lib: $(W)/final.odb $(C)/channel_shift_%.lib FORCE
-	$(call mode_timing_view,whirligig,shift,$*,$(C)/channel_shift_$*.lib)
+$(whirligig_shift_views): $(LAYOUT_whirligig)/whirligig_shift_%.lib: $(LAYOUT_whirligig)/final.odb \
+	$(LAYOUT_channel)/channel_shift_%.lib FORCE
+	$(call mode_timing_view,whirligig,shift,$*,$(LAYOUT_channel)/channel_shift_$*.lib)
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, netlist and parasitics from its final database, its timing views by
 # mode and corner, and both modes' constraints with the files that they source. The kit has one set
 # of extraction rules, so the SS and FF parasitics are the same extraction.
-VIEWS = $(BUILD)/views
+VIEWS ?= $(BUILD)/views
 VIEW_LEVELS = channel whirligig
 level_timing_views = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(call timing_view,$(1),$(mode),$(corner))))
-level_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_extracted.spef \
-	$(call level_timing_views,$(1))
+handoff_files = $(addprefix $(LAYOUT_$(1))/,final.gds $(1).lef final.v final_extracted.spef) $(call level_timing_views,$(1))
 
 # The final netlist and parasitics are written with the final database.
 $(BUILD)/%/final.v $(BUILD)/%/final_extracted.spef: $(BUILD)/%/final.odb ;
 
 # Arguments: level.
 copy_views = mkdir -p $(VIEWS)/$(1) && \
-	cp $(BUILD)/$(1)/final.gds $(VIEWS)/$(1)/$(1).gds && \
-	cp $(BUILD)/$(1)/$(1).lef $(call level_timing_views,$(1)) $(VIEWS)/$(1)/ && \
-	cp $(BUILD)/$(1)/final.v $(VIEWS)/$(1)/$(1).v && \
-	cp $(BUILD)/$(1)/final_extracted.spef $(VIEWS)/$(1)/$(1)_ss.spef && \
-	cp $(BUILD)/$(1)/final_extracted.spef $(VIEWS)/$(1)/$(1)_ff.spef && \
+	cp $(LAYOUT_$(1))/final.gds $(VIEWS)/$(1)/$(1).gds && \
+	cp $(LAYOUT_$(1))/$(1).lef $(call level_timing_views,$(1)) $(VIEWS)/$(1)/ && \
+	cp $(LAYOUT_$(1))/final.v $(VIEWS)/$(1)/$(1).v && \
+	cp $(LAYOUT_$(1))/final_extracted.spef $(VIEWS)/$(1)/$(1)_ss.spef && \
+	cp $(LAYOUT_$(1))/final_extracted.spef $(VIEWS)/$(1)/$(1)_ff.spef && \
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1).sdc constraints/common.sdc \
 		$(SIGNOFF_HOME)/sdc.tcl $(VIEWS)/$(1)/
 
-views: $(foreach level,$(VIEW_LEVELS),$(call level_views,$(level)))
+views: $(foreach level,$(VIEW_LEVELS),$(call handoff_files,$(level)))
 	rm -rf $(VIEWS)
 	$(foreach level,$(VIEW_LEVELS),$(call copy_views,$(level)) &&) true
 	python3 scripts/views.py manifest $(VIEWS) $(VIEW_LEVELS)
@@ -104,3 +107,10 @@ cases-views:
 			echo "$$case: failed in '$$expect', as it must"; \
 		else echo "$$case: the manifest passed on a bad input"; exit 1; fi; \
 	done
+
+# RELEASE 1.2
+# The hand-off views of the ECO layouts, and their comparison with flat timing, in a folder of their own.
+ECO_VIEWS = $(BUILD)/views_eco
+
+eco-views eco-views-compare: eco-%:
+	$(MAKE) --no-print-directory $* $(eco_layouts) VIEWS=$(ECO_VIEWS)
