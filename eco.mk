@@ -1,4 +1,4 @@
-.PHONY: power-breakdown timing-table eco eco-rtl eco-synth eco-channel eco-whirligig eco-abstract-check eco-signoff eco-picture
+.PHONY: power-breakdown timing-table sram-timing eco eco-rtl eco-synth eco-channel eco-whirligig eco-abstract-check eco-signoff eco-picture
 
 # RELEASE 1.2 ECO
 # Release 1.1's RTL, constraints and flow stay as they are and rebuild its databases. The ECO
@@ -92,11 +92,18 @@ $(WE)/final.gds: $(WE)/final.odb $(channel_gds) $(CE)/final.gds FORCE
 	$(call hashed,$(WE)/final.def $(channel_gds) $(CE)/final.gds flow/merge_gds.py,\
 		$(call merge_gds,whirligig,$(WE),$(channel_gds) $(CE)/final.gds,$(whirligig_eco_lefs)))
 
+$(WE)/whirligig.lef: $(WE)/final.odb FORCE
+	$(call hashed,$< $(FLOW_COMMON) flow/abstract.tcl,\
+		$(whirligig_eco_env) $(call layout,$(WE)/abstract.log,flow/abstract.tcl))
+
 runs/whirligig_eco_routed.png: $(WE)/final.odb FORCE
 	$(call hashed,$(WE)/final.def $(CE)/channel.lef scripts/picture.tcl,\
 		$(whirligig_env) BUILD=$(WE) MACRO_LEFS="$(whirligig_eco_lefs)" STAGE=routed DEF=$(WE)/final.def QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -threads $(THREADS) -exit scripts/picture.tcl > $(WE)/picture_routed.log 2>&1 \
 		&& cp $(WE)/whirligig_routed.png $@)
+
+# The own checks read the patched RTL in the reset simulation.
+eco-checks: eco-rtl
 
 # SIGN-OFF
 # Release 1.1's databases are built where they are missing, then both ECOs, then each ECO level
@@ -126,3 +133,19 @@ power-breakdown:
 timing-table:
 	@python3 scripts/timing_table.py --before $(BUILD)/signoff/channel $(BUILD)/signoff/whirligig $(BUILD)/checks/flat_timing \
 		--after $(BUILD)/signoff/channel_eco $(BUILD)/signoff/whirligig_eco $(BUILD)/checks_eco/flat_timing | column -t -s '|'
+
+# SRAM paths of both releases in func at SS and FF, flat, on the sign-off netlists and parasitics.
+SRAM_TIMING = $(BUILD)/sram_timing
+sram_session = env MODE=func CORNER=$(3) OUT=$(SRAM_TIMING)/$(2) LIB_FILES="$(eco_libs_$(3))" \
+	CHANNEL_NETLIST=$(BUILD)/signoff/$(1)/layout/final.v TOP_NETLIST=$(BUILD)/signoff/$(2)/layout/final.v \
+	CHANNEL_SPEF=$(BUILD)/signoff/$(1)/parasitics/$(3).spef TOP_SPEF=$(BUILD)/signoff/$(2)/parasitics/$(3).spef \
+	timeout 1800 sta -no_splash -threads 2 -exit scripts/sram_timing.tcl > $(SRAM_TIMING)/$(2)/$(3).log 2>&1
+
+sram-timing:
+	@rm -rf $(SRAM_TIMING) && mkdir -p $(SRAM_TIMING)/whirligig $(SRAM_TIMING)/whirligig_eco
+	@$(foreach pair,channel:whirligig channel_eco:whirligig_eco,$(foreach corner,SS FF,\
+		$(call sram_session,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))),$(corner)) &)) wait
+	@status=0; for run in whirligig whirligig_eco; do for corner in SS FF; do \
+		file=$(SRAM_TIMING)/$$run/sram_$$corner.tsv; \
+		if [ -s $$file ]; then sed "s/^/$$run\t/" $$file; else echo "$$file is missing" >&2; status=1; fi; \
+	done; done | { echo "run|corner|paths|pins|slack ps|worst path"; tr '\t' '|'; } | column -t -s '|'; exit $$status
