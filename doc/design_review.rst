@@ -1,7 +1,7 @@
 Whirligig-ECC design review
 ===========================
 
-The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
+The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as was the plan of release 1.2 (R13 and R14). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +150,31 @@ The top's sign-off of release 1.0 ended open on one item. Its cause was a budget
      - The receive lanes are timed in ``shift`` as in ``func``: valid 230 ps either side of the strobe edge at the pins (input delay 230 ps and 9.770 ns at the top, 220 ps and 9.780 ns in a channel), so that both levels and flat timing count from one point. No RTL or layout change.
      - sign-off of both levels and ``make receive-hold`` (run 12)
 
+Release 1.2
+-----------
+
+Release 1.2 recovers power by an ECO on the routed databases of release 1.1. Its plan was reviewed in the same way before the ECO was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - A clock gate placed on the SRAM's 25 fF clock pin itself, as an ICGx1, was estimated at about 180 ps of delay and a 357 ps slew at SS, over the 320 ps limit on outputs. The ECO cannot repair that, because ICG cells are kept from repair and the resizer leaves clock nets alone. It would also take the all-level core_clk skew, which counts the SRAM pins, from 41 ps to about 200 ps.
+     - high
+     - Each gate stands beside its SRAM's own clock buffer, on the buffer's input side, so that the buffer still drives the pin. The gate takes its clock one level higher in the tree, from the input of the leaf buffer that fed the SRAM's buffer, which gives back its delay. The SRAM pins are now reached slightly earlier than before, and the all-level skew is 39.1 ps at SS.
+     - sign-off ``electrical`` and ``slack`` of the ECO's top, the own core_clk skew check and ``make sram-timing`` (run 13)
+   * - R14
+     - The kit's SRAM views charge 1.345 pJ on every clock edge whether or not ``ce_in`` is high, about 2.86 mW a macro at 1.0625 GHz, 22.9 mW of the top's 79.86 mW on the workload. On the workload the log RAMs see no access after the clear and the counter RAMs two cycles in sixteen. The channel's ``shift`` hold padding (296 cells) switches with the receive data.
+     - medium
+     - Each SRAM wrapper gates its macro's clock with that cycle's ``ce_in``, and the padding that hold no longer needs is removed: all 296 cells of a channel and 16 of the top's 18. The SRAMs' internal power fell from 22.9 mW to 3.4 mW, the channel's power from 6.883 mW to 6.786 mW and the top's from 79.86 mW to 59.91 mW.
+     - sign-off ``power`` and ``goals`` of both ECO configurations, ``make power-breakdown`` (run 13)
+
 Weaknesses that remain open, with no fix planned:
 
 * The marked bit is written a few slots after the queue accepts a request. An AHB write that clears that counter inside the window is overwritten by the mark.
@@ -161,5 +186,7 @@ Weaknesses that remain open, with no fix planned:
   * The repair entry loaded in every cycle without a pending request. The entry is read only while a request is offered or being marked, and the edge that offers a request loads the same value either way.
 * The channel's transmit window has 4.6 ps of setup and 3.5 ps of hold at SS. Run 10 breaks it down, and no part of it has its cause in the layout beyond 2.9 ps of clock wire between lanes.
 * The timing views' delay arcs are written without the 5% derate, and the views carry no credit for the clock path that a forwarded clock shares with its lanes. The top's sign-off reads the channel's views as given, so its slack on paths out of a channel is about 5% of the channel's arc short of the truth. Flat timing of the whole block, which derates every cell once, is the check of those paths (run 11).
-* The layout keeps the ``shift`` hold padding that the receive lanes' old budget asked for, 296 hold buffers in each channel (1.4% of its cell area) and 18 at the top. With the budget of F1 the same padding step finds nothing to pad on those lanes (run 12). Taking the cells out is a layout change, left to a later release.
+* Release 1.1 keeps the ``shift`` hold padding that the receive lanes' old budget asked for, 296 hold buffers in each channel and 18 at the top. Release 1.2 removes all of the channel's and 16 of the top's. Two top cells stay on ``wd_in[36]`` of the third event unit's log RAM, which would keep only 7.7 ps of hold at FF in both modes without them, under the flow's 10 ps margin (run 13).
+* In the mutant draw of release 1.2, one more mutant survives at the top: the log writer's RAM enable held high in every cycle without a log write or clear. Its only effect is an SRAM read on idle cycles whose data no output uses, so it costs power and nothing that a port or register shows. The sign-off command sets such mutants aside when its analysis finishes, which it did not at the top's size, and the testbench may not look inside the design (run 13).
+* Power at the top rests on the SRAMs' typical-only views and on the specification's fixed 3 mW and 2 mW per SRAM, so the figures of release 1.1 and 1.2 are estimates.
 * The start rule for the first beats is checked only in simulation without delays. No run checks it with the delays of the layout.

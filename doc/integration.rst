@@ -1,7 +1,7 @@
 Whirligig-ECC integration notes
 ===============================
 
-Whirligig-ECC is a hard block that serves four channels of the TSV link. The base die carries four of them, 16 channels in all. The block contains four hardened ``channel`` partitions in a column along its west edge and the ``whirligig`` logic with eight SRAMs to the east of them. Ports and registers are specified in the *Whirligig-ECC interface* note, and the design in the *Whirligig-ECC specification*. Every figure below is measured on the layouts of release 1.0 (commit 0e41bc7) in run 09, unless another run is named, and the release run (run 11) reproduced them. Figures that rest on the SRAMs' typical-only Liberty view are estimates.
+Whirligig-ECC is a hard block that serves four channels of the TSV link. The base die carries four of them, 16 channels in all. The block contains four hardened ``channel`` partitions in a column along its west edge and the ``whirligig`` logic with eight SRAMs to the east of them. Ports and registers are specified in the *Whirligig-ECC interface* note, and the design in the *Whirligig-ECC specification*. Every figure below is measured on the layouts of release 1.0 (commit 0e41bc7) in run 09, unless another run is named, and the release run (run 11) reproduced them. Release 1.2 changes the layouts only by an ECO, and run 13 gives its figures where they differ. Figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
 Hand-off views
 --------------
@@ -71,14 +71,18 @@ signal          requirement
 
 The minimum lengths are given in the *Whirligig-ECC interface* note, section "Resets". ``core_clk`` and ``hclk`` must run throughout their resets. A strobe may start after ``core_rst_n`` is released, and the channel then waits for it. In scan shift every clock pin, strobes included, carries a 100 MHz clock, and the stack keeps the receive lanes within the same window around each strobe edge at the pins as in functional mode (230 ps either side).
 
-The host port budgets count from the mean ``core_clk`` arrival at the block's registers, not from the ``core_clk`` pin. The chip's clock tree must deliver the host controller's clock at that mean arrival, as it would for a register of its own. We measured it by flat timing with extracted parasitics over all 11,671 ``core_clk`` registers of the four channels and the top, taking each register's late arrival with the 5% derate. The pin is driven by a BUFx4, as the constraints assume. Without that driving cell, as in the Liberty views, the latest arrival at SS is about 18 ps earlier (run 11). The figures come from the project's own clock check on the layouts of run 09.
+The host port budgets count from the mean ``core_clk`` arrival at the block's registers, not from the ``core_clk`` pin. The chip's clock tree must deliver the host controller's clock at that mean arrival, as it would for a register of its own. We measured it by flat timing with extracted parasitics over all 11,671 ``core_clk`` registers of the four channels and the top, taking each register's late arrival with the 5% derate. The pin is driven by a BUFx4, as the constraints assume. Without that driving cell, as in the Liberty views, the latest arrival at SS is about 18 ps earlier (run 11). The figures come from the project's own clock check on the layouts of run 09 (releases 1.0 and 1.1) and of run 13 (release 1.2).
 
-====== =============== ============ ============== ==========
-corner earliest (ps)   mean (ps)    latest (ps)    skew (ps)
-====== =============== ============ ============== ==========
-SS     202.9           221.4        244.0          41.1
-FF     134.5           144.6        160.4          25.9
-====== =============== ============ ============== ==========
+======= ====== =============== ============ ============== ==========
+release corner earliest (ps)   mean (ps)    latest (ps)    skew (ps)
+======= ====== =============== ============ ============== ==========
+1.1     SS     202.9           221.4        244.0          41.1
+1.1     FF     134.5           144.6        160.4          25.9
+1.2     SS     202.8           224.1        241.9          39.1
+1.2     FF     134.5           146.1        156.4          22.0
+======= ====== =============== ============ ============== ==========
+
+In release 1.2 the SRAMs' clock gates load two nets of the top's tree, so the top's registers are reached about 8.6 ps later on average at SS, and the mean over all registers moves 2.7 ps later (run 13). The chip's clock for the host controller should follow the row of the release that it integrates.
 
 The specification's limits are 595 ps of insertion and 100 ps of skew. The Liberty views carry these clock tree delays on the ``core_clk`` pin without the derate (see "Timing abstract"). ``hclk`` reaches the AHB port registers at a mean of 53.4 ps at SS and 32.9 ps at FF (run 09 sign-off).
 
@@ -171,7 +175,18 @@ channel    1%        0.51% (run 08 sign-off, on the channel layout that run 09 k
 top        2%        1.22% on VSS and 1.21% on VDD (run 09 sign-off)
 ========== ========= ================================================================
 
-The analysis takes each 256x64 at 3 mW and each 256x32 at 2 mW, so the top's figure is an estimate.
+The analysis takes each 256x64 at 3 mW and each 256x32 at 2 mW, so the top's figure is an estimate. Release 1.2 draws less, and its drops are 0.51% in a channel and 0.70% on VDD and 0.67% on VSS at the top (run 13).
+
+The block's power at TT on the sign-off workload, with each channel counted at its own run's figure, is given below in mW. Release 1.2 gates each SRAM's clock with its access enable and removes the ``shift`` hold padding that the receive window no longer needs. Its figures are estimates, because the SRAMs have only a typical Liberty view and the analysis adds the specification's fixed 3 mW for each 256x64 and 2 mW for each 256x32, 20 mW in all, whatever the SRAMs do.
+
+======= ======= ======= ===================================================================
+release channel block   of which
+======= ======= ======= ===================================================================
+1.1     6.883   79.86   channels 27.53, SRAM views 23.92, fixed SRAM figures 20.0 (run 12)
+1.2     6.786   59.91   channels 27.14, SRAM views 4.47, fixed SRAM figures 20.0 (run 13)
+======= ======= ======= ===================================================================
+
+Release 1.2 is the one to integrate. Its ports, pins and outlines are those of release 1.1, its port timing meets every budget in both modes (run 13), and its views are built by ``make eco-views``.
 
 Timing abstract
 ---------------

@@ -156,7 +156,7 @@ instance                           macro                 size (um)    per     us
 ``u_event_unit_C/u_log_ram``       ``fakeram_256x64``    16.72 x 42.0 1       log of the last 256 events
 ================================== ===================== ============ ======= =======================================
 
-Both are single-port, with read data 218 ps after the clock edge in their only (typical) Liberty view. They sit behind the wrappers ``counter_ram`` and ``log_ram``, as do clock gates (``clock_gate``, on ICGx1) and synchronizers (``synchronizer``, ``reset_synchronizer``). The kit's simulation models OR a write into the old word and start unknown, so the wrappers carry a replace-on-write model. Timing through the SRAMs carries a 10% derate for the typical-only view, and figures that rest on them are marked as estimates. IR analysis takes each 256x64 at 3 mW and each 256x32 at 2 mW.
+Both are single-port, with read data 218 ps after the clock edge in their only (typical) Liberty view. They sit behind the wrappers ``counter_ram`` and ``log_ram``, as do clock gates (``clock_gate``, on ICGx1) and synchronizers (``synchronizer``, ``reset_synchronizer``). From release 1.2 each wrapper also gates its macro's clock with a ``clock_gate`` enabled by that cycle's ``ce_in``, its test enable on ``scan_en`` like every other gate. The macro does nothing on an edge with ``ce_in`` low, so the accesses at its pins are the same. The kit's views charge 1.345 pJ on every clock edge, selected or not, which at 1.0625 GHz is 2.86 mW a macro. The enables come from state registers through one level of logic, and the clear's register is set in reset, so both RAMs are clocked through reset and the clear. On the workload the log RAMs are then clocked only during the clear, and the counter RAMs during the clear and in two cycles of sixteen (the refresh's read and write). The kit's simulation models OR a write into the old word and start unknown, so the wrappers carry a replace-on-write model. Timing through the SRAMs carries a 10% derate for the typical-only view, and figures that rest on them are marked as estimates. IR analysis takes each 256x64 at 3 mW and each 256x32 at 2 mW.
 
 Floorplan
 ---------
@@ -205,7 +205,7 @@ The core is 165.456 x 187.92 um and the die 167.184 x 190.08 um, a little taller
 Clock trees
 -----------
 
-* core_clk enters at mid-height on the east edge. The top's tree reaches each channel's ``core_clk`` pin at the middle of the channel's east edge, the top's registers and the SRAMs' clock pins. The SRAMs hang on the register tree rather than on a separate macro tree.
+* core_clk enters at mid-height on the east edge. The top's tree reaches each channel's ``core_clk`` pin at the middle of the channel's east edge, the top's registers and the SRAMs' clock pins. The SRAMs hang on the register tree rather than on a separate macro tree. Each SRAM has a clock buffer of its own, a copy of the leaf buffer nearest to it, which drives its 25 fF clock pin. In release 1.2 the SRAM's clock gate stands beside that buffer and drives its input, and takes its clock one level higher in the tree, from the input of the leaf buffer that fed the SRAM's buffer. That gives back the gate's delay, so the buffer still drives the pin and the SRAM pins stay within the registers' arrivals.
 * Insertion and skew are held to their limits (see Budgets) over the core_clk registers of the four channels and the top together, measured by flat timing. The plan budgeted 250 ps inside a channel and 300 ps from the top's pin to a channel pin. Both trees came out far shorter. The top balances its own registers and SRAMs to the channels' registers, not to their pins. This matters beyond skew, because port budgets count from the mean clock arrival at the registers, and at the top that mean covers only the top's registers.
 
   Flat timing of the run 09 layouts with extracted parasitics gives these late arrivals of the core_clk edge, with the 5% derate, in ps from the top's pin:
@@ -219,6 +219,8 @@ Clock trees
   all 11,671 registers, mean                 221.4            144.6
   all 11,671 registers, skew                 41.1             25.9
   ========================================== ================ ================
+
+  In release 1.2 (run 13) the top's registers and SRAMs are reached at 229.1 to 241.9 ps at SS and 143.6 to 156.4 ps at FF, and the skew over all 11,671 registers is 39.1 ps at SS and 22.0 ps at FF.
 
 * Each rx_strb tree is local to its lane group. The strobe pin lies amid its 74 receive pins, which span 6.0 um of edge (75 pins at 12.5 per um), so no capture flop is more than about 3 um along the edge from the strobe pin. Insertion from the top's pin is at most 200 ps, and the strobe-to-data arrival spread over the 74 capture flops is at most 50 ps.
 * Each tx_fclk comes from a forwarding cell on the same leaf clock net as its group's 74 transmit flops. A flop's clock-to-Q is tens of ps slower than an inverter, so the forwarding path carries a matched delay. The data-to-clock skew at the pins is at most 45 ps, checked at SS and FF.

@@ -19,7 +19,7 @@ report = "build/signoff/channel_eco/report.json"
 start = "build/whirligig/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["hold565*", "hold5660", "hold5661", "hold5664", "hold5665", "hold5666", "hold5667", "hold5668", "hold5669"]
-reason = "the excepted cells are the top's shift padding of release 1.1 that hold no longer needs in either mode at SS or FF, which the ECO removes; hold5662 and hold5663 stay, since wd_in[36] of u_event_unit_2.u_log_ram would keep only 7.7 ps of hold in shift at FF without them"
+reason = "the excepted cells are the top's shift padding of release 1.1 that hold no longer needs in either mode at SS or FF, which the ECO removes; hold5662 and hold5663 stay, since wd_in[36] of u_event_unit_2.u_log_ram would keep only 7.7 ps of hold at FF in both modes without them, under the 10 ps margin"
 
 # GOALS
 [[goal]]
