@@ -1,4 +1,4 @@
-.PHONY: power-breakdown timing-table sram-timing eco eco-rtl eco-synth eco-channel eco-whirligig eco-abstract-check eco-signoff eco-picture
+.PHONY: power-breakdown timing-table sram-timing eco eco-rtl eco-synth eco-channel eco-whirligig eco-abstract-check cases-eco-abstract eco-signoff eco-picture
 
 # RELEASE 1.2 ECO
 # Release 1.1's RTL, constraints and flow stay as they are and rebuild its databases. The ECO
@@ -67,9 +67,22 @@ $(CE)/channel_%.lib: $(CE)/final.odb FORCE
 		$(call layout,$(CE)/timing_view_$*.log,flow/channel_timing_view.tcl))
 
 # The ECO keeps the channel's ports, pins and outline, so its abstract must equal release 1.1's.
-eco-abstract-check: $(CE)/channel.lef $(C)/channel.lef
-	@if cmp -s $(C)/channel.lef $(CE)/channel.lef; then echo "channel abstract: unchanged by the ECO"; \
-	else diff $(C)/channel.lef $(CE)/channel.lef | head -n 20; echo "channel abstract: CHANGED by the ECO"; exit 1; fi
+ECO_ABSTRACT = $(CE)/channel.lef
+eco-abstract-check: $(ECO_ABSTRACT) $(C)/channel.lef
+	@if cmp -s $(C)/channel.lef $(ECO_ABSTRACT); then echo "channel abstract: unchanged by the ECO"; \
+	else diff $(C)/channel.lef $(ECO_ABSTRACT) | head -n 20; echo "channel abstract: CHANGED by the ECO"; exit 1; fi
+
+# Each case in tests/cases/ edits the ECO's abstract and must fail the comparison.
+cases-eco-abstract: $(CE)/channel.lef
+	@mkdir -p $(BUILD)/checks_eco/cases
+	@for case in tests/cases/eco_abstract_*.sed; do \
+		copy=$(BUILD)/checks_eco/cases/$$(basename $$case .sed).lef; \
+		sed -f $$case $(CE)/channel.lef > $$copy || exit 1; \
+		if cmp -s $$copy $(CE)/channel.lef; then echo "$$case: changed nothing"; exit 1; fi; \
+		if $(MAKE) --no-print-directory eco-abstract-check ECO_ABSTRACT=$$copy > $$copy.log 2>&1; \
+		then echo "$$case: the check passed on a bad input"; exit 1; \
+		else grep CHANGED $$copy.log; echo "$$case: failed, as it must"; fi; \
+	done
 
 # TOP
 # Removes the top's shift padding where hold no longer needs it and puts a clock gate ahead of
