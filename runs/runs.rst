@@ -19,6 +19,8 @@ run   commit   level      stage reached      WNS         TNS        hold WNS    
 11    0e41bc7  whirligig  release, OPEN      +11.1 ps    0          -58.7 ps shift  0        0     2,716.1 um2
 12    cdeda3d  channel    release, PASS      +4.6 ps     0          +3.5 ps         0        0     2,069.5 um2
 12    cdeda3d  whirligig  release, PASS      +11.1 ps    0          +5.1 ps         0        0     2,716.1 um2
+13    c536c4a  channel    ECO release, PASS  +4.5 ps     0          +3.5 ps         0        0     2,041.7 um2
+13    c536c4a  whirligig  ECO release, PASS  +11.1 ps    0          +5.1 ps         0        0     2,717.0 um2
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 
 Records:
@@ -35,3 +37,4 @@ Records:
 * `Run 10 <10_transmit_window.rst>`_: the channel's transmit window broken down
 * `Run 11 <11_release.rst>`_: hand-off views and release 1.0
 * `Run 12 <12_receive_window_shift.rst>`_: the receive window in scan shift, and release 1.1
+* `Run 13 <13_power_eco.rst>`_: power recovery by ECO, and release 1.2

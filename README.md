@@ -53,7 +53,7 @@ Release 1.2 is commit c536c4a. It is an ECO on release 1.1's routed databases, a
 * Power at TT on the workload: the block from 79.86 mW to 59.91 mW, a channel from 6.883 mW to 6.786 mW, both estimates (run 13 has the breakdown by group and SRAM).
 * Timing: no worst setup or hold figure at either level is more than 0.2 ps lower than release 1.1's. Flat hold at FF fell by 2.3 ps to +7.4 ps in `func` on a scan input path, because the gates load the top's tree, which run 13 traces.
 * Views: `make eco-views` builds the hand-off views of release 1.2 in `build/views_eco/`; release 1.1's `make views` is unchanged.
-* CI (`.ci/run`) applies the patch and runs the locked testbench on the patched RTL: CI_LINE
+* CI (`.ci/run`) now also applies the patch and runs the locked testbench on the patched RTL. From a fresh clone of 6bc4f82 with an empty HOME it took 14 minutes 49 seconds and ended `8 passed, 0 failed`.
 
 ## Release 1.1
 
