@@ -68,7 +68,7 @@ The SRAMs fell from 23.92 to 4.47 mW: a counter RAM now takes 0.723 mW (0.594 in
 Timing
 ------
 
-``make timing-table`` (runs/excerpts/timing_table.txt) sets the worst setup and hold of release 1.2 against release 1.1, at each level from sign-off and flat from the own check, in each mode at SS and FF. Setup in ``shift`` gained 31 to 64 ps everywhere, where the receive lanes were the worst paths and lost their padding. Every other figure is within 0.6 ps of release 1.1 but one:
+``make timing-table`` (runs/excerpts/timing_table.txt) sets the worst setup and hold of release 1.2 against release 1.1, at each level from sign-off and flat from the own check, in each mode at SS and FF. Setup in ``shift`` gained 31 to 64 ps everywhere, where the receive lanes were the worst paths and lost their padding. Every other figure is within 0.6 ps of release 1.1, but for flat hold at FF:
 
 ======== ====== ====== ====== ========== ========= ======== =================================================
 level    mode   corner check  release 1.1 release 1.2 change  worst path of release 1.2
@@ -95,7 +95,7 @@ setup at the 8 gates' enables             -            +158.8       -           
 hold at the 8 gates' enables              -            +283.4       -            +144.7
 ========================================= ============ ============ ============ ============
 
-The SRAMs are clocked about 10 ps earlier than before, so the read paths gained and the input setup lost about 15 ps at SS, and input hold at FF gained 9 ps. The gates' enables, one level of logic after the ``clearing`` register and the log writer's state, have 158.8 ps of setup at SS at the gates' own clock pins.
+The SRAMs are clocked 7 to 11 ps earlier than before, so the read paths gained and the input setup lost about 15 ps at SS, and input hold at FF gained 9 ps. The gates' enables, whose worst path starts at the ``clearing`` register, have 158.8 ps of setup at SS at the gates' own, earlier, clock pins.
 
 Sign-off
 --------
