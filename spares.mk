@@ -1,5 +1,5 @@
 .PHONY: spares spares-channel spares-whirligig spares-abstract-check cases-spares-abstract spares-signoff spares-picture \
-	spares-checks spares-views spares-views-compare spares-map cases-spare-map
+	spares-checks spares-views spares-views-compare spares-map cases-spare-map spares-timing-table spare-delay cases-spare-delay
 
 # RELEASE 1.3 SPARE CELLS
 # Releases 1.1 and 1.2 stay as they are. The spares go into release 1.2's routed databases, the
@@ -132,6 +132,46 @@ spares-checks: eco-rtl
 
 spares-views spares-views-compare: spares-%:
 	$(MAKE) --no-print-directory $* $(spares_layouts) VIEWS=$(BUILD)/views_spares
+
+# SPARE DELAY
+# Delay at SS of each spare kind reached over 25 um, beside the worst setup slack of the stages that
+# a metal fix is most likely to touch, on release 1.3's sign-off runs. SPARE_CHANNEL and SPARE_TOP
+# name other runs, such as channel_eco and whirligig_eco for release 1.2.
+SPARE_DELAY = $(BUILD)/spare_delay
+SPARE_CHANNEL = channel_spares
+SPARE_TOP = whirligig_spares
+spare_delay_libs_channel = $(LAYOUT_LIBS)
+spare_delay_libs_whirligig = $(LAYOUT_LIBS) $(BUILD)/$(SPARE_CHANNEL)/channel_ss.lib
+spare_delay_session = env LEVEL=$(1) RUN=$(BUILD)/signoff/$(2) OUT=$(SPARE_DELAY)/$(2) LIB_FILES="$(spare_delay_libs_$(1))" \
+	timeout 1800 sta -no_splash -threads 2 -exit scripts/spare_delay.tcl > $(SPARE_DELAY)/$(2).log 2>&1 \
+	|| echo "$(2): see $(SPARE_DELAY)/$(2).log" >> $(SPARE_DELAY)/failed
+
+spare-delay:
+	@rm -rf $(SPARE_DELAY) && mkdir -p $(SPARE_DELAY)
+	@($(call spare_delay_session,channel,$(SPARE_CHANNEL))) & ($(call spare_delay_session,whirligig,$(SPARE_TOP))) & wait
+	@if [ -s $(SPARE_DELAY)/failed ]; then cat $(SPARE_DELAY)/failed; exit 1; fi
+	@for run in $(SPARE_CHANNEL) $(SPARE_TOP); do \
+		python3 scripts/spare_delay.py $(SPARE_DELAY)/$$run $(BUILD)/signoff/$$run > $(SPARE_DELAY)/$$run.txt || exit 1; \
+		cat $(SPARE_DELAY)/$$run.txt; echo; \
+	done
+
+# Each case adds a stage group to the channel's run, and the script must fail on it.
+cases-spare-delay:
+	@mkdir -p $(SPARE_DELAY)/cases
+	@for case in tests/cases/spare_delay_*.tsv; do \
+		name=$$(basename $$case .tsv); expect=$$(sed -n 's/^# expect: //p' $$case); \
+		if env LEVEL=channel RUN=$(BUILD)/signoff/$(SPARE_CHANNEL) OUT=$(SPARE_DELAY)/cases/$$name EXTRA_GROUPS=$$case \
+			LIB_FILES="$(LAYOUT_LIBS)" timeout 1800 sta -no_splash -threads 2 -exit scripts/spare_delay.tcl \
+			> $(SPARE_DELAY)/cases/$$name.log 2>&1; \
+		then echo "$$case: the script passed on a bad input"; exit 1; \
+		elif ! grep -q "$$expect" $(SPARE_DELAY)/cases/$$name.log; then echo "$$case: failed, but not with '$$expect'"; exit 1; \
+		else grep -h "$$expect" $(SPARE_DELAY)/cases/$$name.log; echo "$$case: failed, as it must"; fi; \
+	done
+
+# TIMING AGAINST RELEASE 1.2
+spares-timing-table:
+	@python3 scripts/timing_table.py --before $(BUILD)/signoff/channel_eco $(BUILD)/signoff/whirligig_eco $(BUILD)/checks_eco/flat_timing \
+		--after $(BUILD)/signoff/channel_spares $(BUILD)/signoff/whirligig_spares $(BUILD)/checks_spares/flat_timing | column -t -s '|'
 
 # SIGN-OFF
 # Release 1.2 is built where it is missing, then the spares at both levels, then each level is
