@@ -813,6 +813,8 @@ module whirligig_tb;
   localparam int ABORTED = 2;
   longint ahb_accesses = 0;
   longint ahb_last_cycles = 0;
+  longint log_reads_answered = 0;    // AHB reads of the log window answered OKAY
+  longint log_reads_failed = 0;      // answered ERROR or abandoned, which may or may not have read
 
   // One process drives the bus, so every transfer shares its code.
   bit          bus_request = 0;
@@ -860,6 +862,13 @@ module whirligig_tb;
     forever begin
       wait (bus_request);
       bus_cycle(bus_write, bus_address, bus_write_data, bus_size, bus_read_data, bus_response, bus_immediate);
+      if (!bus_write && register_info(bus_address).access == LOG_WORD) begin
+        if (bus_response == OKAY) begin
+          log_reads_answered++;
+        end else begin
+          log_reads_failed++;
+        end
+      end
       if (bus_check != 0 && bus_response != OKAY) begin
         fail($sformatf("%s of %h answered %0d", bus_write ? "write" : "read", bus_address, bus_response));
       end
@@ -1246,6 +1255,21 @@ module whirligig_tb;
     plan_error(n, current_beat(n) + lead, lane_mask(lane));
   endtask
 
+  // SRAM ACCESSES
+  // The SRAM models count every access of their kind. Counts start once reset has acted, because
+  // a netlist's random start can access the RAMs before it.
+  longint log_reads_from = 0;
+
+  // Every log read serves one AHB read of the log window.
+  task automatic check_log_reads();
+    longint reads;
+    reads = fakeram_256x64_reads - log_reads_from;
+    if (reads < log_reads_answered || reads > log_reads_answered + log_reads_failed) begin
+      fail($sformatf("%0d log RAM reads for %0d AHB log reads answered OKAY and %0d not", reads,
+                     log_reads_answered, log_reads_failed));
+    end
+  endtask
+
   // COMMON START
   task automatic start_run();
     core_rst_n = 1'b0;
@@ -1255,6 +1279,7 @@ module whirligig_tb;
     wait (settings_ready);
     repeat (RESET_ACTS) @(negedge core_clk);
     judging = 1;
+    log_reads_from = fakeram_256x64_reads;
     fork
       begin
         repeat (HCLK_RESET_MIN) @(negedge hclk);
@@ -1276,6 +1301,8 @@ module whirligig_tb;
     longint      got [4];
     real         lowest;
     real         rate;
+    longint      ram_from [4];
+    longint      ram_expected;
 
     start_run();
     for (int c = 0; c < 4; c++) begin
@@ -1286,6 +1313,7 @@ module whirligig_tb;
 
     start_cycle = cycle;
     start_time = $realtime;
+    ram_from = '{fakeram7_256x32_reads, fakeram7_256x32_writes, fakeram_256x64_reads, fakeram_256x64_writes};
     for (int n = 0; n < 8; n++) begin
       sent[n] = tx_launched[n];
     end
@@ -1294,6 +1322,15 @@ module whirligig_tb;
     end
     wait_cycles(2000);
     window = $realtime - start_time;
+
+    // Without errors or AHB only the refresh reaches the RAMs, one read and one write in 16 cycles
+    ram_expected = 4 * (cycle - start_cycle) / 16;
+    if (fakeram7_256x32_reads - ram_from[0] != ram_expected || fakeram7_256x32_writes - ram_from[1] != ram_expected ||
+        fakeram_256x64_reads != ram_from[2] || fakeram_256x64_writes != ram_from[3]) begin
+      fail($sformatf("counter RAMs read %0d and wrote %0d times, log RAMs %0d and %0d, in %0d cycles",
+                     fakeram7_256x32_reads - ram_from[0], fakeram7_256x32_writes - ram_from[1],
+                     fakeram_256x64_reads - ram_from[2], fakeram_256x64_writes - ram_from[3], cycle - start_cycle));
+    end
     lowest = 1.0e9;
     for (int n = 0; n < 8; n++) begin
       rate = real'(tx_launched[n] - sent[n]) * 128.0 / window;
@@ -2171,6 +2208,90 @@ module whirligig_tb;
       host_mode[c] = 0;
       check_drops(c, 0, 0);
     end
+    crossings_at_once();
+  endtask
+
+  // Both groups of every channel cross on two beats running, so requests wait for their turn at
+  // the queue or find their unit's request pending. Which of them are filed depends on the slots,
+  // so the bench holds the outcome to the rule alone: a counter is marked exactly when the queue
+  // took its request, and a lane left unmarked files when its next event comes alone.
+  task automatic crossings_at_once();
+    logic [31:0] word;
+    logic [31:0] filed [$];
+    int          position [$];
+    int          group [$];
+    int          lane [$];
+    int          waiting [$];
+
+    model_counters = 0;
+    for (int n = 0; n < 8; n++) begin
+      for (int k = 0; k < 2; k++) begin
+        position.push_back(60 - 10 * k + n);
+        group.push_back(n);
+        lane.push_back(lane_of_position(60 - 10 * k + n, group_slots(rx_map[n / 2], n % 2)));
+        inject_single(n, 60 - 10 * k + n, 4 + k);
+      end
+    end
+    wait_cycles(80);
+    take_requests(filed);
+
+    for (int i = 0; i < position.size(); i++) begin
+      int c;
+      bit taken;
+      c = group[i] / 2;
+      taken = 0;
+      foreach (filed[j]) begin
+        if (filed[j][16:0] == {2'(c), 1'(group[i] % 2), 7'(lane[i]), 7'(position[i])}) begin
+          taken = 1;
+        end
+      end
+      reg_read(counter_address(c, counter_index(group[i] % 2, lane[i])), word);
+      if (word[15:0] != 16'd1 || word[28] != taken) begin
+        fail($sformatf("channel %0d group %0d lane %0d counter reads %h, its request %s taken", c, group[i] % 2,
+                       lane[i], word, taken ? "was" : "was not"));
+      end
+      if (!taken) begin
+        waiting.push_back(i);
+      end
+    end
+    if (filed.size() + waiting.size() != position.size()) begin
+      fail($sformatf("%0d requests taken, %0d of them for lanes that crossed", filed.size(), position.size() - waiting.size()));
+    end
+
+    // Lanes left unmarked ask again
+    foreach (waiting[j]) begin
+      inject_single(group[waiting[j]], position[waiting[j]], 4);
+      wait_cycles(24);
+    end
+    wait_cycles(30);
+    take_requests(filed);
+    if (filed.size() != waiting.size()) begin
+      fail($sformatf("%0d requests filed again for %0d unmarked lanes", filed.size(), waiting.size()));
+    end
+    foreach (waiting[j]) begin
+      int i;
+      i = waiting[j];
+      reg_read(counter_address(group[i] / 2, counter_index(group[i] % 2, lane[i])), word);
+      if (word[15:0] != 16'd2 || word[28] != 1'b1) begin
+        fail($sformatf("channel %0d group %0d lane %0d counter reads %h after its second crossing", group[i] / 2,
+                       group[i] % 2, lane[i], word));
+      end
+    end
+  endtask
+
+  // Pops every request, oldest first
+  task automatic take_requests(ref logic [31:0] filed [$]);
+    logic [31:0] word;
+    filed.delete();
+    for (int i = 0; i <= QUEUE_DEPTH; i++) begin
+      reg_read(16'h0014, word);
+      if (!word[31]) begin
+        return;
+      end
+      filed.push_back(word);
+      reg_write(16'h0018, word);
+    end
+    fail("the repair queue never empties");
   endtask
 
   task automatic test_leak();
@@ -2778,6 +2899,7 @@ module whirligig_tb;
       test_done = 1;
     end
     wait (test_done);
+    check_log_reads();
     wait (failures.size() == 0);
     #1;
 
