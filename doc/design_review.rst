@@ -1,7 +1,7 @@
 Whirligig-ECC design review
 ===========================
 
-The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as was the plan of release 1.2 (R13 and R14). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
+The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as were the plans of release 1.2 (R13 and R14) and release 1.3 (R15 to R17). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -175,18 +175,51 @@ Release 1.2 recovers power by an ECO on the routed databases of release 1.1. Its
      - Each SRAM wrapper gates its macro's clock with that cycle's ``ce_in``, and the padding that hold no longer needs is removed: all 296 cells of a channel and 16 of the top's 18. The SRAMs' internal power fell from 22.9 mW to 3.4 mW, the channel's power from 6.883 mW to 6.786 mW and the top's from 79.86 mW to 59.91 mW.
      - sign-off ``power`` and ``goals`` of both ECO configurations, ``make power-breakdown`` (run 13)
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to the routed databases of release 1.2 by a second ECO, so that a later functional fix needs metal and via masks only. Its plan was reviewed in the same way, including the metal-only fix that will use the spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - The plan allowed the spare flops' clock pins onto the nearest leaf nets if sign-off reported them unclocked. A clocked SDFHx1 with constant inputs still draws at least 0.89 uW at TT (0.64 uW inside the cell and 0.25 uW on its clock pin). Twenty of them add about 18 uW to a channel, where the 6.80 mW goal leaves 14 uW above release 1.2, and the top would miss 60.0 mW by a similar margin. A constraint naming the spares in the shared ``func`` and ``shift`` files would instead match nothing in releases 1.1 and 1.2, fail their ``sdc`` check and force release 1.1 to be rebuilt.
+     - medium
+     - Every spare flop's clock pin is tied low with its other inputs, and the timer takes it as a constant. No constraint names the spares, so releases 1.1 and 1.2 keep their constraint files. Should release 1.3 need a constraint for them, it goes into a file that only release 1.3's configurations read.
+     - sign-off ``constrained``, ``clocks`` and the power goal of ``channel_spares`` and ``whirligig_spares``, and releases 1.1 and 1.2 still SIGNOFF PASS with their layouts unchanged (run 14)
+   * - R16
+     - A regular-VT XOR2x1 spare reached over 25 um takes about 90 ps at SS, 69 ps in the cell and about 18 ps more on the old driver for the added wire. A fix in the SEC-DED logic needs 8 to 24 XOR2 in a channel, against 10 in the plan. The channel closed release 1.2 with 4.5 ps of worst setup slack at SS, and the plan gave no slack for the stages that such a fix enters, so the fix could be neither wired nor shown to meet timing.
+     - medium
+     - Each channel cluster also holds two SLVT XOR2x1 and one SLVT NAND2x1, which gives a channel 30 XOR2, 20 of them SLVT. The *Whirligig-ECC integration notes*, section "Spare cells", give each spare kind's delay at SS over 25 um beside the worst setup slack of the stages that a fix is most likely to enter.
+     - ``make spares-map`` (cells by kind and cluster) with its bad-input case ``tests/cases/spare_map_slvt_missing.sed``, and the delay table of run 14
+   * - R17
+     - A spare flop later wired to the nearest leaf net can land behind a clock gate (the write buffer and FIFO entries in a channel, the SRAMs at the top). It is then clocked only while that gate is enabled, and equivalence of the later fix fails on that register.
+     - low
+     - A rule for the later metal-only fix, stated in the *Whirligig-ECC integration notes*, section "Spare cells". A spare flop takes its clock from a leaf net driven by a clock buffer of its domain's tree, never from a net after a clock gate, and any enable that it needs is built from spare gates.
+     - ``equiv`` and the flat clock report of that later fix, not yet run
+
+Open weaknesses
+---------------
+
 Weaknesses that remain open, with no fix planned:
 
 * The marked bit is written a few slots after the queue accepts a request. An AHB write that clears that counter inside the window is overwritten by the mark.
 * A second hclk reset that lands while the core side is still finishing an access abandoned by the first can make the core side perform a read of ``ID``, which has no effect and is not acknowledged.
-* Five mutants survive because no sequence at the ports or registers tells them from the design. Run 05 records each one.
+* Four mutants survive because no sequence at the ports or registers tells them from the design. Run 05 records each one. A fifth, the repair entry loaded in every cycle without a pending request, is caught since run 14 by the queue phase in which every lane group crosses on the same two beats.
 
   * ``TX_STOPPED`` set before the last codeword has gone, or toggling during the drain (three mutants). They differ only in the drain, which ends within 9 core_clk cycles of the write that clears ``TX_ENABLE``. The bridge finishes that write before it starts the next access, which takes at least four hclk periods (17 core_clk cycles), and no port carries the bit. The drain cannot be held longer, because the buffer sends a beat in every cycle and ``host_wr_ready`` is already low.
   * The look-ahead limit of ``host_wr_ready`` with the accepted beat always counted. The buffer drains one beat per cycle, so it never holds more than one beat, and the limit of three queued beats is never reached with or without the accepted one. That part of the ready logic serves no function at depth 4.
-  * The repair entry loaded in every cycle without a pending request. The entry is read only while a request is offered or being marked, and the edge that offers a request loads the same value either way.
 * The channel's transmit window has 4.6 ps of setup and 3.5 ps of hold at SS. Run 10 breaks it down, and no part of it has its cause in the layout beyond 2.9 ps of clock wire between lanes.
 * The timing views' delay arcs are written without the 5% derate, and the views carry no credit for the clock path that a forwarded clock shares with its lanes. The top's sign-off reads the channel's views as given, so its slack on paths out of a channel is about 5% of the channel's arc short of the truth. Flat timing of the whole block, which derates every cell once, is the check of those paths (run 11).
 * Release 1.1 keeps the ``shift`` hold padding that the receive lanes' old budget asked for, 296 hold buffers in each channel and 18 at the top. Release 1.2 removes all of the channel's and 16 of the top's. Two top cells stay on ``wd_in[36]`` of the third event unit's log RAM, which would keep only 7.7 ps of hold at FF in both modes without them, under the flow's 10 ps margin (run 13).
-* In the mutant draw of release 1.2, one more mutant survives at the top: the log writer's RAM enable held high in every cycle without a log write or clear. Its only effect is an SRAM read on idle cycles whose data no output uses, so it costs power and nothing that a port or register shows. The sign-off command sets such mutants aside when its analysis finishes, which it did not at the top's size, and the testbench may not look inside the design (run 13).
-* Power at the top rests on the SRAMs' typical-only views and on the specification's fixed 3 mW and 2 mW per SRAM, so the figures of release 1.1 and 1.2 are estimates.
+* The SRAM models judge their accesses against the specification's slots by time. The log reads' minimum gap of 8 ns assumes the specification's 4.0 ns hclk, the counter RAM's two-cycle grid is read from "reads and writes alternating", and the counter RAMs' access counts are predicted only in the workload window (run 14).
+* Power at the top rests on the SRAMs' typical-only views and on the specification's fixed 3 mW and 2 mW per SRAM, so the figures of releases 1.1 to 1.3 are estimates.
+* The delay table of the spare cells assumes a typical driver of the level. A small inverter driving a 25 um branch to a spare loses about three times as much, and a fix must buffer it first (run 14).
 * The start rule for the first beats is checked only in simulation without delays. No run checks it with the delays of the layout.

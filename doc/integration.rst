@@ -1,7 +1,7 @@
 Whirligig-ECC integration notes
 ===============================
 
-Whirligig-ECC is a hard block that serves four channels of the TSV link. The base die carries four of them, 16 channels in all. The block contains four hardened ``channel`` partitions in a column along its west edge and the ``whirligig`` logic with eight SRAMs to the east of them. Ports and registers are specified in the *Whirligig-ECC interface* note, and the design in the *Whirligig-ECC specification*. Every figure below is measured on the layouts of release 1.0 (commit 0e41bc7) in run 09, unless another run is named, and the release run (run 11) reproduced them. Release 1.2 changes the layouts only by an ECO, and run 13 gives its figures where they differ. Figures that rest on the SRAMs' typical-only Liberty view are estimates.
+Whirligig-ECC is a hard block that serves four channels of the TSV link. The base die carries four of them, 16 channels in all. The block contains four hardened ``channel`` partitions in a column along its west edge and the ``whirligig`` logic with eight SRAMs to the east of them. Ports and registers are specified in the *Whirligig-ECC interface* note, and the design in the *Whirligig-ECC specification*. Every figure below is measured on the layouts of release 1.0 (commit 0e41bc7) in run 09, unless another run is named, and the release run (run 11) reproduced them. Release 1.2 changes the layouts only by an ECO, and run 13 gives its figures where they differ. Release 1.3 adds spare cells to the layouts of release 1.2 by a second ECO that moves no existing cell, and run 14 gives its figures where they differ. Figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
 Hand-off views
 --------------
@@ -82,7 +82,7 @@ release corner earliest (ps)   mean (ps)    latest (ps)    skew (ps)
 1.2     FF     134.5           146.1        156.4          22.0
 ======= ====== =============== ============ ============== ==========
 
-In release 1.2 the SRAMs' clock gates load two nets of the top's tree, so the top's registers are reached about 8.6 ps later on average at SS, and the mean over all registers moves 2.7 ps later (run 13). The chip's clock for the host controller should follow the row of the release that it integrates.
+In release 1.2 the SRAMs' clock gates load two nets of the top's tree, so the top's registers are reached about 8.6 ps later on average at SS, and the mean over all registers moves 2.7 ps later (run 13). Release 1.3 adds no load to any clock tree (see "Spare cells"), so the row of release 1.2 also applies to it. The chip's clock for the host controller should follow the row of the release that it integrates.
 
 The specification's limits are 595 ps of insertion and 100 ps of skew. The Liberty views carry these clock tree delays on the ``core_clk`` pin without the derate (see "Timing abstract"). ``hclk`` reaches the AHB port registers at a mean of 53.4 ps at SS and 32.9 ps at FF (run 09 sign-off).
 
@@ -161,6 +161,83 @@ chain                    clock pin in shift        flops        ``scan_in`` and 
 
 ``scan_en`` is on the south edge. On each of the two edges the ``scan_in`` pins of the top's own chains lie at the west end, the pins of the channels' chains between 102.1 and 103.5 um from the west edge and the ``scan_out`` pins of the top's own chains near 158 um. The LEF gives each position. Each chain stays in one clock domain and needs no lockup latch inside the block. A chip-level chain that joins a block chain to one in another clock domain needs a lockup latch.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry clusters of spare cells, so that a small functional fix after tape-out needs new metal and via masks only. The clusters were added to the routed layouts of release 1.2 by an ECO. Every existing cell was locked, the spares were placed in runs of fill, only their tie nets were routed and the gaps were filled again. No existing cell moved, and the channel's abstract is identical to that of release 1.2 (``make spares-abstract-check``).
+
+A channel holds ten clusters on a 5 x 2 grid over its core. The top holds sixteen in its strip east of the channels, one beside each of its units and the rest spread between them, and none in the port-buffer column. Every register of a level lies within 25 um (Manhattan) of a cluster's centre. The *Whirligig-ECC specification*, section "Floorplan", gives the places, and ``make spares-map`` lists each cluster's box and cells on the layout.
+
+Each cluster is a tie cell with the spares around it, within a few rows, all at the smallest drive that the flow allows.
+
+================================ ======= ======= ============
+cells                            kit     VT      levels
+================================ ======= ======= ============
+``tielo``                        TIELOx1 regular both
+``inv_0``, ``inv_1``             INVx1   regular both
+``buf_0``                        BUFx2   regular both
+``nand2_0``, ``nand2_1``         NAND2x1 regular both
+``nor2_0``, ``nor2_1``           NOR2x1  regular both
+``and2_0``                       AND2x2  regular both
+``or2_0``                        OR2x2   regular both
+``aoi22_0``                      AOI22x1 regular both
+``oai22_0``                      OAI22x1 regular both
+``xor2_0``                       XOR2x1  regular both
+``flop_0``, ``flop_1``           SDFHx1  regular both
+``xor2_slvt_0``, ``xor2_slvt_1`` XOR2x1  SLVT    channel only
+``nand2_slvt_0``                 NAND2x1 SLVT    channel only
+================================ ======= ======= ============
+
+A cluster therefore has 18 cells in a channel and 15 at the top, which makes 180 cells in a channel and 240 at the top. The channel's clusters carry the SLVT cells because a fix there most likely enters the encoders, the syndrome trees or the correction, which have little slack.
+
+Each cell is named ``spare_<cluster>_<cell>``, where the cluster is numbered 0 to 9 in a channel and 0 to 15 at the top (for example ``spare_3_nand2_1``). The cluster's tie net is ``spare_<cluster>_low``. Every input of a spare is on that net, driven by the TIELOx1, including the flops' clock, scan enable and scan input pins. Every output is left open. No pin has to be held high, so no cluster has a TIEHIx1. The spares and their tie nets are marked dont_touch in the routed databases, so that a later repair neither removes nor resizes them.
+
+Because the flops' clock pins are tied, no clock tree gains a load, and the trees, their skew and their power are those of release 1.2. The spare flops are on no scan chain.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix keeps every cell where it is and changes metal and vias within the level's routing layers. To use a spare:
+
+* Cut the tie net at each input that the fix uses, and connect that input to its new driver. The tie cell keeps the inputs that stay unused.
+* Connect the spare's output to its new load. SDFHx1 has only the inverting output QN, so a flop that must drive the true value costs a spare inverter as well.
+* Take a spare flop's clock from a leaf net driven by a clock buffer of its domain's tree. Never take it from a net after a clock gate, such as the write buffer and FIFO entries in a channel or the SRAMs at the top, because the flop would then be clocked only while that gate is enabled. Build any enable that the register needs from spare gates.
+* Leave SE and SI of a spare flop used as a register tied low. It then stays off the scan chains unless the fix also stitches it into one.
+* Take the spares from the clusters nearest to the change, and check the path against the figures below.
+
+The first table gives each kind's delay at SS with the 5% derate over the distance that the 25 um rule allows, from ``make spare-delay``. For a gate, each figure is the sum of what a typical driver of the level (AO21x1 in a channel, AND3x1 at the top) loses to a 25 um branch to the spare, the delay of that wire, the spare's worst arc and 25 um of wire on to one NAND2x1 input. For the flop it is the clock-to-QN delay and the wire on, since its D input belongs to the path that ends there. The wire is taken at the platform's 32.3 ohm/um and 0.173 fF/um. A weaker driver, such as the small inverters that are the most common cells, loses about three times as much to the branch, so such a driver should be buffered first. The second table gives the worst setup slack at SS in ``func`` of the stages that a fix is most likely to enter, for paths that end in the stage's registers. Both come from the sign-off runs of release 1.3 (run 14). A regular-VT XOR2 therefore fits into the syndrome and correction stage but not the encoders, where one SLVT XOR2 leaves about 4 ps.
+
+======= ======= =================== ===============
+kind    VT      channel, delay (ps) top, delay (ps)
+======= ======= =================== ===============
+INVx1   regular 104.4               106.0
+BUFx2   regular 103.3               105.3
+NAND2x1 regular 114.0               115.6
+NOR2x1  regular 112.8               115.8
+AND2x2  regular 105.0               106.9
+OR2x2   regular 107.3               109.5
+AOI22x1 regular 114.4               115.9
+OAI22x1 regular 114.6               116.1
+XOR2x1  regular 126.7               128.5
+SDFHx1  regular 123.6               125.4
+XOR2x1  SLVT    93.6                none
+NAND2x1 SLVT    92.7                none
+======= ======= =================== ===============
+
+========= ============================ ================================
+level     stage                        worst setup slack at SS (ps)
+========= ============================ ================================
+channel   SEC-DED encoders             97.7
+channel   syndrome and correction      148.0
+channel   receive unshift              167.7
+whirligig event unit counter engines   31.6
+whirligig event unit log writers       203.6
+whirligig repair queue and interrupt   61.9
+whirligig AHB slave                    1785.1
+whirligig register bridge              319.4
+whirligig control registers            133.0
+========= ============================ ================================
+
 Power
 -----
 
@@ -177,16 +254,17 @@ top        2%        1.22% on VSS and 1.21% on VDD (run 09 sign-off)
 
 The analysis takes each 256x64 at 3 mW and each 256x32 at 2 mW, so the top's figure is an estimate. Release 1.2 draws less, and its drops are 0.51% in a channel and 0.70% on VDD and 0.67% on VSS at the top (run 13).
 
-The block's power at TT on the sign-off workload, with each channel counted at its own run's figure, is given below in mW. Release 1.2 gates each SRAM's clock with its access enable and removes the ``shift`` hold padding that the receive window no longer needs. Its figures are estimates, because the SRAMs have only a typical Liberty view and the analysis adds the specification's fixed 3 mW for each 256x64 and 2 mW for each 256x32, 20 mW in all, whatever the SRAMs do.
+The block's power at TT on the sign-off workload, with each channel counted at its own run's figure, is given below in mW. Release 1.2 gates each SRAM's clock with its access enable and removes the ``shift`` hold padding that the receive window no longer needs. Its figures are estimates, because the SRAMs have only a typical Liberty view and the analysis adds the specification's fixed 3 mW for each 256x64 and 2 mW for each 256x32, 20 mW in all, whatever the SRAMs do. Release 1.3 adds only the leakage of its spare cells, because none of their inputs can switch.
 
-======= ======= ======= ===================================================================
-release channel block   of which
-======= ======= ======= ===================================================================
-1.1     6.883   79.86   channels 27.53, SRAM views 23.92, fixed SRAM figures 20.0 (run 12)
-1.2     6.786   59.91   channels 27.14, SRAM views 4.47, fixed SRAM figures 20.0 (run 13)
-======= ======= ======= ===================================================================
+======= ======== ======== =========================================================================
+release channel  block    of which
+======= ======== ======== =========================================================================
+1.1     6.883    79.86    channels 27.53, SRAM views 23.92, fixed SRAM figures 20.0 (run 12)
+1.2     6.786    59.91    channels 27.14, SRAM views 4.47, fixed SRAM figures 20.0 (run 13)
+1.3     6.787    59.92    channels 27.15, SRAM views 4.47, fixed SRAM figures 20.0 (run 14)
+======= ======== ======== =========================================================================
 
-Release 1.2 is the one to integrate. Its ports, pins and outlines are those of release 1.1, its port timing meets every budget in both modes (run 13), and its views are built by ``make eco-views``.
+Release 1.2 keeps the ports, pins and outlines of release 1.1, its port timing meets every budget in both modes (run 13), and its views are built by ``make eco-views``. Release 1.3 is the one to integrate. It keeps the ports, pins, outlines and clock trees of release 1.2, the sign-off of release 1.3 holds its port timing to the same budgets in both modes (run 14), and its views are built by ``make spares-views``.
 
 Timing abstract
 ---------------

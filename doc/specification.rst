@@ -202,6 +202,47 @@ Each channel's 256x64 and 256x32 stand side by side, the 256x32 flush with the e
 
 The core is 165.456 x 187.92 um and the die 167.184 x 190.08 um, a little taller than wide. Both levels' outlines were fixed at RTL freeze (run 08), and the layouts of run 09 keep them.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 places clusters of spare cells in the fill of release 1.2's layouts for a later metal-only fix. A cluster is a tie cell with its spares around it, within a few rows, so that a tie cell is at most 3.32 um (Manhattan) from any cell that it ties (``make spares-map``). Every register of a level must lie within 25 um (Manhattan) of a cluster's centre. The cells, their names and ties, and the rules for using them are in the *Whirligig-ECC integration notes*, section "Spare cells". Every spare input is tied low, clock pins included, so the clock trees are those of release 1.2.
+
+A channel has ten clusters on a 5 x 2 grid. The core is divided into five columns of 19.14 um and two rows of 22.41 um, and each cluster is sited at the centre of its part, at x = 10.1, 29.2, 48.4, 67.5 and 86.7 um and y = 11.5 and 33.9 um. Clusters 0 to 4 run from west to east in the southern row (lane group 0) and clusters 5 to 9 in the northern row (lane group 1). No point of the core is then more than 9.57 + 11.21, about 20.8 um, from a site. On the layout the farthest register, a FIFO entry of lane group 0, is 20.33 um from the centre of cluster 2.
+
+The top has sixteen clusters in its strip east of the channels. None stands in the port-buffer column. Eleven start beside the units named in the table, at the mean place of their registers, or in the mid-height gap between the SRAM pairs. The other five start at the registers that are farthest from every cluster so far. All sixteen then move to the middle of the registers nearest to them, the first eleven by 8 um at most, so that they stay beside their units. The table gives each cluster's centre on the layout, and for the five spread clusters the unit that holds most of their nearest registers, as ``make spares-map`` lists it.
+
+======= ======== ======== ==============================================================
+cluster x (um)   y (um)   placed beside
+======= ======== ======== ==============================================================
+0       127.9    93.6     register bridge and control registers
+1       120.0    109.1    repair queue and interrupt
+2       150.5    92.9     mid-height gap between the SRAM pairs, by the AHB slave
+3       120.4    42.7     event unit 0, counter engine
+4       130.1    45.4     event unit 0, log writer
+5       119.0    74.1     event unit 1, counter engine
+6       128.2    67.0     event unit 1, log writer
+7       116.4    116.9    event unit 2, counter engine
+8       117.9    130.8    event unit 2, log writer
+9       128.1    146.7    event unit 3, counter engine
+10      127.6    167.1    event unit 3, log writer
+11      132.4    18.2     spread, event unit 0 log writer
+12      113.0    162.4    spread, event unit 3 counter engine
+13      115.9    31.2     spread, event unit 0 log writer
+14      106.4    62.9     spread, control registers
+15      106.6    93.0     spread, control registers
+======= ======== ======== ==============================================================
+
+The farthest register of the top, in the log writer of event unit 2, is 19.30 um from the centre of cluster 9.
+
+The spares raise utilization as follows, with fill excluded, over the core in a channel and over the core less the channels at the top.
+
+========= =========== =========== =====
+level     release 1.2 release 1.3 limit
+========= =========== =========== =====
+channel   48.00%      48.55%      50%
+whirligig 51.89%      52.11%      54%
+========= =========== =========== =====
+
 Clock trees
 -----------
 
@@ -247,7 +288,7 @@ whirligig      core_clk  7      every top flop outside hclk
 whirligig      hclk      1      AHB slave and the hclk side of the bridge
 ============== ========= ====== =========================================================================
 
-A strobe chain is close to the limit, so the FIFO cannot grow without a second chain per strobe. The top's core_clk flops needed more than the three chains first planned, and the top has seven. The length of every chain, as stitched in the layouts of run 09, is listed in the *Whirligig-ECC integration notes*, section "Scan".
+A strobe chain is close to the limit, so the FIFO cannot grow without a second chain per strobe. The top's core_clk flops needed more than the three chains first planned, and the top has seven. The length of every chain, as stitched in the layouts of run 09, is listed in the *Whirligig-ECC integration notes*, section "Scan". The spare flops of release 1.3 are on no chain.
 
 Budgets
 -------

@@ -152,6 +152,11 @@ def kind_of(master):
     return f"{match.group(1)} {match.group(2)}" if match else master
 
 
+def unit_of(name):
+    parts = name.split(".")
+    return ".".join(parts[:2]) if len(parts) > 2 else parts[0]
+
+
 def manhattan(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
@@ -306,6 +311,7 @@ class SpareMap:
                      and any(pin["use"] == "CLOCK" and pin["direction"] == "INPUT"
                              for pin in self.master(name)["pins"].values())]
         self.nearest = {}
+        self.units = {}
         self.worst = None
         if not registers:
             self.fail("no placed registers to measure")
@@ -321,6 +327,9 @@ class SpareMap:
                                     key=lambda pair: pair[1])
             count, farthest = self.nearest.get(cluster, (0, 0))
             self.nearest[cluster] = (count + 1, max(farthest, distance))
+            units = self.units.setdefault(cluster, {})
+            unit = unit_of(name)
+            units[unit] = units.get(unit, 0) + 1
             if self.worst is None or distance > self.worst[1]:
                 self.worst = (name, distance, cluster, self.components[name]["master"])
             if self.um(distance) > REACH_UM:
@@ -384,7 +393,7 @@ class SpareMap:
 
         out.append("CLUSTERS")
         out.append(f"{'cluster':8} {'cells':>5} {'centre x':>9} {'centre y':>9}   {'box x0':>8} {'y0':>8} {'x1':>8} "
-                   f"{'y1':>8} {'tie span':>8} {'registers':>9} {'farthest':>8}")
+                   f"{'y1':>8} {'tie span':>8} {'registers':>9} {'farthest':>8}  most of them in")
         for number, names in self.clusters.items():
             geometry = self.geometry.get(number)
             if geometry:
@@ -395,10 +404,13 @@ class SpareMap:
                 box = " ".join(f"{'-':>8}" for _ in range(4))
             span = f"{um(self.spans[number]):8.2f}" if number in self.spans else f"{'-':>8}"
             count, farthest = self.nearest.get(number, (0, 0))
-            out.append(f"spare_{number:<2} {len(names):5} {centre}   {box} {span} {count:9} {um(farthest):8.2f}")
+            units = self.units.get(number, {})
+            most = max(units, key=lambda unit: (units[unit], unit)) if units else "-"
+            out.append(f"spare_{number:<2} {len(names):5} {centre}   {box} {span} {count:9} {um(farthest):8.2f}  {most}")
         out.append("Lengths are in um. The centre is that of the cluster's bounding box.")
         out.append("The tie span is the largest Manhattan distance from a tie cell to a cell that it ties.")
         out.append("Registers counts those nearest to the cluster, and farthest is the largest of their distances.")
+        out.append("Most of them in names the unit (the first two levels of the instance name) that holds most of them.")
         out.append("")
 
         out.append("CELLS BY KIND")
