@@ -29,6 +29,21 @@ channel_eco,setup_slack_ns,0.004485
 channel_eco,synth_cells,9864
 channel_eco,timed_endpoints,14142
 channel_eco,wire_length_um,68567.6
+channel_spares,bench_link_gbps,136.03
+channel_spares,cell_area_um2,2065.29
+channel_spares,core_area_um2,4288.74
+channel_spares,die_area_um2,4389.4
+channel_spares,excepted_endpoints,928
+channel_spares,exceptions,7
+channel_spares,hold_slack_ns,0.003544
+channel_spares,max_delays_ns,10.941
+channel_spares,multicycles,-1
+channel_spares,period_ns,0.941
+channel_spares,power_mw,6.78683
+channel_spares,setup_slack_ns,0.004486
+channel_spares,synth_cells,9864
+channel_spares,timed_endpoints,14142
+channel_spares,wire_length_um,68683.3
 whirligig,bench_link_gbps,136.03
 whirligig,cell_area_um2,2716.08
 whirligig,core_area_um2,31092.5
@@ -59,3 +74,18 @@ whirligig_eco,setup_slack_ns,0.011084
 whirligig_eco,synth_cells,14078
 whirligig_eco,timed_endpoints,21058
 whirligig_eco,wire_length_um,137101
+whirligig_spares,bench_link_gbps,136.03
+whirligig_spares,cell_area_um2,2747.81
+whirligig_spares,core_area_um2,31092.5
+whirligig_spares,die_area_um2,31778.3
+whirligig_spares,excepted_endpoints,1532
+whirligig_spares,exceptions,9
+whirligig_spares,hold_slack_ns,0.005105
+whirligig_spares,max_delays_ns,10.941
+whirligig_spares,multicycles,-1
+whirligig_spares,period_ns,0.941
+whirligig_spares,power_mw,59.9152
+whirligig_spares,setup_slack_ns,0.011084
+whirligig_spares,synth_cells,14078
+whirligig_spares,timed_endpoints,21058
+whirligig_spares,wire_length_um,137271
