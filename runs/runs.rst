@@ -21,6 +21,8 @@ run   commit   level      stage reached      WNS         TNS        hold WNS    
 12    cdeda3d  whirligig  release, PASS      +11.1 ps    0          +5.1 ps         0        0     2,716.1 um2
 13    c536c4a  channel    ECO release, PASS  +4.5 ps     0          +3.5 ps         0        0     2,041.7 um2
 13    c536c4a  whirligig  ECO release, PASS  +11.1 ps    0          +5.1 ps         0        0     2,717.0 um2
+14    24aa1d7  channel    spares, PASS       +4.5 ps     0          +3.5 ps         0        0     2,065.3 um2
+14    24aa1d7  whirligig  spares, PASS       +11.1 ps    0          +5.1 ps         0        0     2,747.8 um2
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 
 Records:
@@ -38,3 +40,4 @@ Records:
 * `Run 11 <11_release.rst>`_: hand-off views and release 1.0
 * `Run 12 <12_receive_window_shift.rst>`_: the receive window in scan shift, and release 1.1
 * `Run 13 <13_power_eco.rst>`_: power recovery by ECO, and release 1.2
+* `Run 14 <14_spare_cells.rst>`_: spare cells by a base-layer ECO, and release 1.3

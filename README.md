@@ -2,13 +2,13 @@
 
 Whirligig-ECC is the TSV-link SEC-DED and bond-error monitor for four channels of an HBM-style base die, in ASAP7 at 1.0625 GHz. Each channel moves one 128-bit beat per core cycle each way (136 Gb/s) as two (72,64) SEC-DED codewords over 74 TSV lanes per lane group, with two spare lanes per group and direction. Single-bit errors are corrected on the way in. Each error becomes an event that is logged, counted against its lane by a leaky bucket and turned into a repair request once the lane crosses its threshold. The block is four hardened `channel` partitions in a column on the west edge, behind a column of port buffers, and the `whirligig` top with the AHB-Lite registers, the event units and eight SRAMs.
 
-<img src="runs/whirligig_eco_routed.png" width="320" alt="Routed top level of release 1.2: four channels in the west column, SRAM pairs on the east edge">
+<img src="runs/whirligig_eco_routed.png" width="320" alt="Routed top level of release 1.2: four channels in the west column, SRAM pairs on the east edge"> <img src="runs/whirligig_spares_clusters.png" width="280" alt="Top level of release 1.3 with its sixteen spare clusters boxed, east of the four channels">
 
 The specification is [doc/specification.rst](doc/specification.rst), the port and register contract [doc/interface.rst](doc/interface.rst), the review table [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration [doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from release 1.2 (run 13), the release to take: the ECO on release 1.1's routed databases, built and signed off by `make eco-signoff` from a clean clone of commit c536c4a. Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Power is at TT on the sign-off workload.
+Figures come from release 1.3 (run 14), the release to take: release 1.2's ECO on release 1.1's routed databases (run 13) with spare cells added by a second ECO, built and signed off by `make signoff` from a clean clone of commit 24aa1d7. Release 1.3 moved no timing figure by more than 0.1 ps from release 1.2. Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Power is at TT on the sign-off workload.
 
 | target | required | measured | checked by |
 |---|---|---|---|
@@ -22,32 +22,45 @@ Figures come from release 1.2 (run 13), the release to take: the ECO on release 
 | strobe insertion | 200 ps | at most 158.9 ps at SS and 96.9 ps at FF | own lane-group table |
 | transmit skew, per lane group | 45 ps at SS and FF | data -9.2 to -16.9 ps from its clock at SS, -8.7 to -14.9 ps at FF | own lane-group table |
 | core_clk skew and insertion | 100 ps and 595 ps | 39.1 ps and 241.9 ps at SS, 22.0 ps and 156.4 ps at FF, over 11,671 registers of all levels and the SRAM pins | own flat clock report |
-| power | release 1.2 goals: 6.85 mW channel, 64.0 mW block | 6.786 mW and 59.91 mW (estimate: SRAMs by typical views and fixed figures); release 1.1: 6.883 and 79.86 mW | sign-off `power` and `goals` |
+| power | release 1.3 goals: 6.80 mW channel, 60.0 mW block | 6.787 mW and 59.92 mW (estimate: SRAMs by typical views and fixed figures); release 1.2: 6.786 and 59.91 mW, release 1.1: 6.883 and 79.86 mW | sign-off `power` and `goals` |
 | read latency | 7 cycles | 4.77 (offset 0) and 5.95 (offset 1) in RTL simulation, bench bound 6.0 to leave 0.4 for the trees | bench, every run |
 | write latency | 6 cycles | 3 | bench, every run |
 | throughput | 136 Gb/s each way | 136.03 Gb/s (`link_gbps`) | bench, workload run |
-| utilization | 50% channel, 54% top | 48.0% and 51.9% (top over the core less the channels) | own design figures |
+| utilization | 50% channel, 54% top | 48.6% and 52.1% with the spares (top over the core less the channels) | own design figures |
 | channel spacing | 12 um | 2.06 um | own design figures |
-| SLVT share | 35% of cells | 7.1% and 4.1% | own design figures |
+| SLVT share | 35% of cells | 7.3% and 4.1% | own design figures |
 | static IR | 3% per rail, 1% channel and 2% top | 0.51% and 0.70% (estimate: SRAMs at their stated power) | sign-off `ir` |
 | routing | M6 channel, M7 top | within both | sign-off `routing` |
 | outline | frozen at RTL freeze | channel 96.768 x 45.36 um (4,389 um2), top 167.184 x 190.08 um (31,778 um2) | sign-off `goals`, `frozen` |
-| size | 21,000 and 14,000 planned | 9,864 per channel at depth 4 and 13,971 at the top synthesized (14,078 for the patched RTL), 11,552 and 18,613 placed (run 01 gives the cause) | sign-off `size` |
-| mutants | 85% of all, 70% of control | channel 30 of 30 and 17 of 20, top 28 of 30 and 19 of 20 | sign-off `mutants` |
+| size | 21,000 and 14,000 planned | 9,864 per channel at depth 4 and 13,971 at the top synthesized (14,078 for the patched RTL), 11,732 and 18,853 placed with the spares (run 01 gives the cause) | sign-off `size` |
+| mutants | 85% of all, 70% of control | channel 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | sign-off `mutants` |
+| spare cells | a cluster within 25 um of every register | 10 clusters of 18 in a channel, 16 of 15 at the top; farthest register 20.3 um and 19.3 um | own spare map |
 
 ## Status
 
-Whirligig-ECC is **signed off** in both releases. Release 1.2 (run 13) ends SIGNOFF PASS at both ECO configurations, `channel_eco` and `whirligig_eco`, in `make eco-signoff` from a clean clone of commit c536c4a and again under `signoff run --release`, with its power goals met. Release 1.1 still ends SIGNOFF PASS at both levels in `make signoff` from the same clone, its layouts byte for byte those of run 12. `make signoff` now runs release 1.2's `make eco-signoff` after release 1.1's steps; at c536c4a the two were run one after the other. `signoff/pending` is empty.
+Whirligig-ECC is **signed off** in all three releases. Release 1.3 (run 14) ends SIGNOFF PASS at both spare configurations, `channel_spares` and `whirligig_spares`, in `make signoff` from a clean clone of commit 24aa1d7 and again under `signoff run --release`, with its power goals met and the spare map passing at both levels. In the same run releases 1.1 and 1.2 ended SIGNOFF PASS at all four of their configurations with their layouts byte for byte those of runs 12 and 13. `signoff/pending` is empty.
 
-* Closed: every check of the sign-off command at both levels of both releases, `goals` and `frozen` included.
-* Own checks: on the layouts of either release six pass, and the seventh, clock-path slew, is not applicable, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit.
-* Weaknesses: five mutants of release 1.1's draw that no port or register can tell from the design (run 05), and one more in release 1.2's draw, an SRAM enable held high on idle cycles, which only power shows (run 13); the thin transmit window inside the channel (+4.5 ps and +3.5 ps at SS, broken down in run 10); the timing views' delay arcs, which are written without the 5% derate (run 11); two of the top's `shift` padding cells that hold still needs (run 13). The full list is in the review table.
+* Closed: every check of the sign-off command at both levels of every release, `goals` and `frozen` included.
+* Own checks: on the layouts of each release six pass, and the seventh, clock-path slew, is not applicable, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit. The spare map passes at both levels of release 1.3.
+* Weaknesses: four mutants that no port or register can tell from the design (run 05; mutant 93 and release 1.2's mutant 15 are caught since run 14); the thin transmit window inside the channel (+4.5 ps and +3.5 ps at SS, broken down in run 10); the timing views' delay arcs, which are written without the 5% derate (run 11); two of the top's `shift` padding cells that hold still needs (run 13); the router's own second pass, which reworked 1,438 neighbouring nets at the top in release 1.3 (run 14). The full list is in the review table.
 * Power figures rest on the SRAMs' typical-only views and the specification's fixed SRAM figures, and are estimates.
-* The RTL of release 1.1 is frozen at commit 1108552 (run 08). Release 1.2 changes it only by the patch in `eco/`, which make applies to a copy.
+* The RTL of release 1.1 is frozen at commit 1108552 (run 08). Release 1.2 changes it only by the patch in `eco/`, which make applies to a copy, and release 1.3 changes no RTL.
+
+## Release 1.3
+
+Release 1.3 is commit 24aa1d7, and the release to take. It adds spare cells to release 1.2's routed databases by a base-layer ECO (flow/spares.tcl): ten clusters in each channel on a 5 x 2 grid and sixteen in the top's strip, each a TIELOx1 with 14 regular-VT spares (gates at the smallest allowed drive and two SDFHx1), and in a channel also two SLVT XOR2x1 and an SLVT NAND2x1. Every input is tied low, the flops' clock pins included, and every output is open. No existing cell moved, only the tie nets were routed, and the channel's abstract is byte for byte release 1.2's. The integration notes say where the clusters are and how a metal-only fix uses them.
+
+* Signed off: `channel_spares` SIGNOFF PASS (29 checks) and `whirligig_spares` SIGNOFF PASS (31 checks), each with a `[frozen]` table against release 1.2's routed DEF (180 and 240 cells added, none removed, resized or moved) and its power goal, in `make signoff THREADS=10` (65 minutes 14 seconds for all three releases, about 23 of them for release 1.3), and again under `signoff run --release` at each level.
+* Power at TT on the workload: a channel 6.787 mW (goal 6.80), the block 59.92 mW (goal 60.0), both estimates.
+* Spare map (`make spares-map`): every register within 20.3 um of a cluster's centre in the channel and 19.3 um at the top, against 25 um; utilization 48.55% and 52.11%.
+* Timing: `make spares-timing-table` finds no figure at either level or flat that moved by more than 0.1 ps from release 1.2. `make spare-delay` gives each spare kind's delay at SS over 25 um beside the worst setup slack of the stages that a fix is most likely to enter: an SLVT XOR2 costs 93.6 ps against 97.7 ps at the channel's encoders.
+* Testbench: the SRAM models now hold each access to the specification's slots, and a queue phase crosses every lane group at once. Mutants at the top: 29 of 30 and 20 of 20.
+* Views: `make spares-views` builds the hand-off views of release 1.3 in `build/views_spares/`.
+* CI (`.ci/run`) from a fresh clone of 24aa1d7 with an empty HOME took 12 minutes 58 seconds and ended `8 passed, 0 failed`. Later commits add the run record, its excerpts and this README, and change no build or CI step.
 
 ## Release 1.2
 
-Release 1.2 is commit c536c4a. It is an ECO on release 1.1's routed databases, and the release to take. Each SRAM wrapper gates its macro's clock with that cycle's `ce_in` (the patch `eco/sram_clock_gates.patch`), and the `shift` hold padding that the receive window of release 1.1 no longer needs is removed, all 296 cells of a channel and 16 of the top's 18. Ports, pins, pin order and outlines are unchanged, and the channel's abstract is byte for byte release 1.1's. Later commits add the records, documents, a bad-input case for the abstract comparison and one reason text of the top's ECO configuration, and change no build.
+Release 1.2 is commit c536c4a. It is an ECO on release 1.1's routed databases. Each SRAM wrapper gates its macro's clock with that cycle's `ce_in` (the patch `eco/sram_clock_gates.patch`), and the `shift` hold padding that the receive window of release 1.1 no longer needs is removed, all 296 cells of a channel and 16 of the top's 18. Ports, pins, pin order and outlines are unchanged, and the channel's abstract is byte for byte release 1.1's. Later commits add the records, documents, a bad-input case for the abstract comparison and one reason text of the top's ECO configuration, and change no build.
 
 * Signed off: `channel_eco` SIGNOFF PASS (29 checks) and `whirligig_eco` SIGNOFF PASS (31 checks), each with a `[frozen]` table against release 1.1's routed DEF and its power goal, in one `make eco-signoff THREADS=12` (30 minutes 2 seconds, after 34 minutes 3 seconds of `make signoff`, which rebuilt release 1.1 byte for byte and signed it off), and again under `signoff run --release` at each level (29 and 31 checks). The own checks on the ECO layouts ended `6 passed, 0 failed, 1 not applicable`.
 * Power at TT on the workload: the block from 79.86 mW to 59.91 mW, a channel from 6.883 mW to 6.786 mW, both estimates (run 13 has the breakdown by group and SRAM).
@@ -71,13 +84,13 @@ Release 1.0 was commit 0e41bc7 (run 11). It signed off the channel and left the 
 
 ## Use
 
-The test command is `make ci`. It runs the sign-off command's function checks at both levels, the testbench on release 1.2's patched RTL, the channel flow through global placement with its constraint and supply checks, equivalence of that netlist with the RTL, the early constraint runs and the floorplan and scan check, and ends with a line `N passed, M failed`.
+The test command is `make ci`. It runs the sign-off command's function checks at both levels, the testbench on release 1.2's patched RTL (which release 1.3 keeps), the channel flow through global placement with its constraint and supply checks, equivalence of that netlist with the RTL, the early constraint runs and the floorplan and scan check, and ends with a line `N passed, M failed`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the checks that CI runs on every landing (about 15 minutes) |
 | `make synth`, `make place`, `make route` | a level's stages, each saved as a database and DEF under `build/LEVEL/` |
-| `make signoff` | rebuilds every level of release 1.1 from the RTL to GDS, the flow's own ECO stages included, runs the sign-off command at each level and the project's own checks, then does the same for release 1.2 (`make eco-signoff`) |
+| `make signoff` | rebuilds every level of release 1.1 from the RTL to GDS, the flow's own ECO stages included, runs the sign-off command at each level and the project's own checks, then does the same for release 1.2 (`make eco-signoff`) and release 1.3 (`make spares-signoff`) |
 | `make views` | the hand-off views of both levels under `build/views/`: GDS, LEF, Liberty per mode and corner, netlist, SPEF at SS and FF, and SDC for `func` and `shift`, listed with size and SHA-256 |
 | `make views-compare` | the top's Liberty views of each mode beside flat timing of the same layout in that mode at SS and FF |
 | `make own-checks` | flat timing, clock skew and insertion, the lane-group table, utilization and SLVT share, the reset and scan-shift simulations, and the clock-path slew check; the last line counts the checks passed, failed and not applicable |
@@ -85,6 +98,9 @@ The test command is `make ci`. It runs the sign-off command's function checks at
 | `make eco-signoff` | release 1.2: builds release 1.1's databases where they are missing, applies the patch and both ECOs, signs off `channel_eco` and `whirligig_eco` and runs the own checks on the ECO layouts |
 | `make eco-checks`, `make eco-views`, `make eco-views-compare`, `make eco-receive-hold` | the own checks, hand-off views, view comparison and receive record of release 1.2 (`build/checks_eco/`, `build/views_eco/`); `make cases-eco-abstract` shows the ECO's abstract comparison failing on an edited copy |
 | `make power-breakdown`, `make timing-table`, `make sram-timing` | release 1.2 against release 1.1: power by group and SRAM, worst setup and hold by level, mode and corner, and the SRAMs' paths |
+| `make spares-signoff` | release 1.3: builds release 1.2 where it is missing, adds the spares at both levels, signs off `channel_spares` and `whirligig_spares`, and runs the own checks and the spare map on the spare layouts |
+| `make spares-map`, `make spare-delay`, `make spares-timing-table` | release 1.3's spare map (`runs/spare_map_*.txt`), the delay of each spare kind beside the stages' slack, and worst setup and hold against release 1.2; `make cases-spare-map`, `make cases-spare-delay` and `make cases-spares-abstract` show their checks failing on bad inputs |
+| `make spares-checks`, `make spares-views`, `make spares-views-compare` | the own checks, hand-off views and view comparison of release 1.3 (`build/checks_spares/`, `build/views_spares/`) |
 
 A stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
 
