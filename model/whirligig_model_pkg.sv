@@ -22,6 +22,15 @@ package whirligig_model_pkg;
   localparam int FILL_MAX = 4;
   localparam int REFRESH_PERIOD = 4096;
 
+  // COUNTER ENGINE SLOTS
+  // An AHB access to the counter window is timed from the edge that raises its RAM request to the
+  // issue edge of its slot, and its answer leaves the engine 4 cycles after that edge.
+  localparam int SLOT_CYCLES = 2;
+  localparam int REFRESH_SLOTS = 8;
+  localparam int AHB_ANSWER_CYCLES = 4;
+  localparam int AHB_WAIT_MAX = 2;
+  localparam int AHB_HELD_WRITE_WAIT_MAX = 18;
+
   // CONSTANTS
   localparam logic [63:0] TRAINING_PATTERN = 64'hC3A5_5A3C_0FF0_96E1;
   localparam logic [31:0] BLOCK_ID = 32'h57EC_0001;
@@ -354,6 +363,20 @@ package whirligig_model_pkg;
     return group * 128 + lane;
   endfunction
 
+  // SLOT ORDER
+  // With the write hold, a counter write waits while an update is in flight or a repair request is
+  // held, which is two slots to drain, the queue's answer after three other units, a refresh and
+  // the mark. Reads are never held.
+  function automatic int ahb_wait_max(bit write, bit write_hold);
+    return write && write_hold ? AHB_HELD_WRITE_WAIT_MAX : AHB_WAIT_MAX;
+  endfunction
+
+  // A waiting access keeps events out of every slot until its own, in either release. An event goes
+  // ahead of the access only if its slot was issued no later than the edge that raised the request.
+  function automatic bit event_before_access(longint event_issue, longint request_edge);
+    return event_issue <= request_edge;
+  endfunction
+
   // REPAIR REQUESTS
   typedef struct {
     int channel;
@@ -410,6 +433,7 @@ package whirligig_model_pkg;
     request_t entries [$];
     bit       overflow;
     int       refused;
+    int       last_grant;              // unit offered to last, accepted or refused
 
     function new();
       clear();
@@ -419,9 +443,11 @@ package whirligig_model_pkg;
       entries.delete();
       overflow = 0;
       refused = 0;
+      last_grant = 0;
     endfunction
 
     function bit push(request_t value);
+      last_grant = value.channel;
       if (entries.size() >= QUEUE_DEPTH) begin
         overflow = 1;
         if (refused < 16'hFFFF) begin
@@ -450,6 +476,16 @@ package whirligig_model_pkg;
 
     function logic [31:0] status();
       return {16'(refused), 7'b0, overflow, 3'b0, 5'(entries.size())};
+    endfunction
+
+    // Units that offer in the same cycle are taken in turn, starting after the one offered to last.
+    function int next_in_turn(bit [3:0] offering);
+      for (int step = 1; step <= 4; step++) begin
+        if (offering[(last_grant + step) % 4]) begin
+          return (last_grant + step) % 4;
+        end
+      end
+      return -1;
     endfunction
 
     function bit irq(logic [1:0] enable);

@@ -11,6 +11,7 @@ module whirligig_tb;
   real    core_high;
   real    core_low;
   real    watchdog_ns;
+  bit     write_sweep = 0;           // the AHB run's counter write sweep, on RTL with the write hold
   bit     settings_ready = 0;
 
   // DUT PORTS
@@ -2636,7 +2637,648 @@ module whirligig_tb;
       fail($sformatf("the access after an hclk reset ended %0d cycles after the core reset, before the abandoned read", cycle - release_cycle));
     end
     settle_after_reset();
+
+    if (write_sweep) begin
+      sweep_counter_writes();
+    end
   endtask
+
+  // COUNTER WRITE SWEEP
+  // A lane counter crosses its threshold in slot k, and an AHB write to that counter has its RAM
+  // request raised a chosen number of cycles after slot k's issue edge, so that every slot from k+1
+  // to past the mark is hit. Slots are found from the bus ports and the counter RAM models' access
+  // counts, which a netlist has as well.
+  localparam real         HCLK_PERIOD = 4.0;
+  localparam int          SWEEP_KINDS = 6;
+  localparam int          CALIBRATION_POSITION = 71;
+  localparam logic [31:0] SWEEP_VALUES [3] = '{32'h0000_0000, 32'h0000_01A5, 32'h1000_0007};
+
+  typedef enum int {
+    PLAIN,
+    LANE_NEXT,                         // a same-lane event in slot k+1
+    LANE_SECOND,                       // a same-lane event in slot k+2
+    REFRESH_MARK,                      // a refresh in the first slot the mark could take
+    FOUR_UNITS,                        // every unit crosses in slot k, the written one offered to last
+    QUEUE_FULL                         // the request is refused
+  } sweep_kind_t;
+
+  bit          ram_watch = 0;
+  longint      ram_reads_seen;
+  longint      ram_writes_seen;
+  int          ram_reads_at [1024];    // counter RAM reads of all units at each core_clk edge, by edge modulo 1024
+  int          ram_writes_at [1024];
+  real         hclk_rise = 0.0;
+  real         ready_rise = 0.0;       // last rise of HREADYOUT
+  longint      refresh_edge;           // issue edge of a refresh slot, common to every engine
+  longint      event_lead [8];         // issue edge of a lone event, less its beat and one
+  int          free_counters [4][$];   // unmarked counters whose words the model holds
+
+  // Results by unit and kind
+  int          sweep_writes [4];
+  int          longest_hold [4];
+  real         longest_access [4];
+  bit [15:0]   offsets_hit [4][SWEEP_KINDS];
+  bit [15:0]   offsets_failed [4][SWEEP_KINDS];
+  bit [15:0]   requests_failed [4][SWEEP_KINDS];
+  string       first_failure [4][SWEEP_KINDS];
+  int          kind_hold [4][SWEEP_KINDS];
+  int          mark_first [4][SWEEP_KINDS];
+  int          mark_last [4][SWEEP_KINDS];
+
+  always @(posedge hclk) begin
+    hclk_rise = $realtime;
+  end
+
+  always @(posedge ahb_hreadyout) begin
+    ready_rise = $realtime;
+  end
+
+  // The RAM models count at the edge, so the counts have settled by the falling edge.
+  always @(negedge core_clk) begin
+    if (ram_watch) begin
+      ram_reads_at[int'(cycle % 1024)] = int'(fakeram7_256x32_reads - ram_reads_seen);
+      ram_writes_at[int'(cycle % 1024)] = int'(fakeram7_256x32_writes - ram_writes_seen);
+      ram_reads_seen = fakeram7_256x32_reads;
+      ram_writes_seen = fakeram7_256x32_writes;
+    end
+  end
+
+  function automatic string kind_name(sweep_kind_t kind);
+    case (kind)
+      PLAIN: return "plain";
+      LANE_NEXT: return "lane-next";
+      LANE_SECOND: return "lane-second";
+      REFRESH_MARK: return "refresh";
+      FOUR_UNITS: return "four-units";
+      default: return "queue-full";
+    endcase
+  endfunction
+
+  function automatic string value_name(int index);
+    case (index)
+      0: return "zero";
+      1: return "count";
+      default: return "marked";
+    endcase
+  endfunction
+
+  // Last delay of each kind, three slots past its latest mark
+  function automatic int last_delay(sweep_kind_t kind);
+    case (kind)
+      REFRESH_MARK: return 15;
+      FOUR_UNITS: return 17;
+      default: return 13;
+    endcase
+  endfunction
+
+  // EDGES AND TIMES
+  function automatic longint picoseconds(real value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // Time of the core_clk edge at which cycle became n
+  function automatic real edge_time(longint n);
+    return last_rise + real'(n - cycle) * period;
+  endfunction
+
+  // First core_clk edge after time t, or -1 for an edge at t, where the simulator decides the order
+  function automatic longint edge_after(real t);
+    longint offset;
+    longint steps;
+    offset = picoseconds(t) - picoseconds(last_rise);
+    if (offset % picoseconds(period) == 0) begin
+      return -1;
+    end
+    steps = offset / picoseconds(period);
+    if (offset < 0) begin
+      steps--;
+    end
+    return cycle + steps + 1;
+  endfunction
+
+  // First hclk rise after time t, or -1.0 for a rise at t
+  function automatic real hclk_after(real t);
+    longint offset;
+    longint steps;
+    offset = picoseconds(t) - picoseconds(hclk_rise);
+    if (offset % picoseconds(HCLK_PERIOD) == 0) begin
+      return -1.0;
+    end
+    steps = offset / picoseconds(HCLK_PERIOD);
+    if (offset < 0) begin
+      steps--;
+    end
+    return hclk_rise + real'(steps + 1) * HCLK_PERIOD;
+  endfunction
+
+  function automatic bit issue_edge(longint at);
+    return ((at - refresh_edge) & 1) == 0;
+  endfunction
+
+  function automatic bit refresh_at(longint at);
+    return ((at - refresh_edge) & (2 * REFRESH_SLOTS - 1)) == 0;
+  endfunction
+
+  // The access's slot without a hold
+  function automatic longint first_issue(longint request_edge);
+    return issue_edge(request_edge + 1) ? request_edge + 1 : request_edge + 2;
+  endfunction
+
+  function automatic int reads_at(longint at);
+    return ram_reads_at[int'(at % 1024)];
+  endfunction
+
+  function automatic int writes_at(longint at);
+    return ram_writes_at[int'(at % 1024)];
+  endfunction
+
+  // The bridge raises the RAM request four core_clk edges after its request, which it raises one
+  // hclk cycle after the address phase.
+  function automatic longint request_edge_of(real address_phase);
+    longint at;
+    at = edge_after(address_phase + HCLK_PERIOD);
+    return at < 0 ? -1 : at + 4;
+  endfunction
+
+  // HREADYOUT rises three hclk cycles after the first hclk edge that follows the acknowledge, which
+  // comes six core_clk edges after the slot's issue edge. An acknowledge on an hclk edge may be
+  // taken at that edge or the next.
+  function automatic bit answers_at(longint slot, real ready);
+    real acknowledge;
+    real first;
+    acknowledge = edge_time(slot + AHB_ANSWER_CYCLES + 2);
+    first = hclk_after(acknowledge);
+    if (first < 0.0) begin
+      return picoseconds(ready) == picoseconds(acknowledge + 3.0 * HCLK_PERIOD) ||
+             picoseconds(ready) == picoseconds(acknowledge + 4.0 * HCLK_PERIOD);
+    end
+    return picoseconds(ready) == picoseconds(first + 3.0 * HCLK_PERIOD);
+  endfunction
+
+  // From the address phase to HREADYOUT: one hclk cycle to the bridge request, up to one core_clk
+  // cycle to meet an edge, 4 cycles to the RAM request, the wait, 6 cycles to the acknowledge, up to
+  // one hclk cycle to meet an edge and 3 hclk cycles back.
+  function automatic real access_bound(bit write);
+    return 5.0 * HCLK_PERIOD + real'(11 + ahb_wait_max(write, write_sweep)) * period;
+  endfunction
+
+  // The access's slot: the first one of the unit from its unheld slot on whose answer comes when
+  // HREADYOUT rose. Other units read the RAM only in refresh slots and in `crowded`.
+  function automatic longint access_slot(longint request_edge, real ready, longint crowded, int others);
+    for (longint slot = first_issue(request_edge); slot < request_edge + 40 && slot + 1 < cycle; slot += SLOT_CYCLES) begin
+      int own;
+      own = reads_at(slot + 1) - (refresh_at(slot) ? 3 : 0) - (slot == crowded ? others : 0);
+      if (own > 0 && answers_at(slot, ready)) begin
+        return slot;
+      end
+    end
+    return -1;
+  endfunction
+
+  // CALIBRATION
+  // The engines left the RAM clear together, so every one refreshes in the same slots. A lone event
+  // on each lane group gives the delay from its beat to its slot.
+  task automatic sweep_calibrate(output bit ready);
+    bit found;
+
+    ready = 0;
+    ram_reads_seen = fakeram7_256x32_reads;
+    ram_writes_seen = fakeram7_256x32_writes;
+    ram_watch = 1;
+    wait_cycles(40);
+    found = 0;
+    for (longint at = cycle - 4; at > cycle - 36 && !found; at--) begin
+      if (reads_at(at) == 4 && writes_at(at + 3) == 4) begin
+        refresh_edge = at - 1;
+        found = 1;
+      end
+    end
+    if (!found) begin
+      fail("write sweep finds no refresh slot that all four counter RAMs share");
+      return;
+    end
+
+    for (int n = 0; n < 8; n++) begin
+      found = 0;
+      for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+        int     beat;
+        longint from;
+        beat = current_beat(n) + 4;
+        from = cycle;
+        plan_error(n, beat, lane_mask(CALIBRATION_POSITION));
+        wait_cycles(40);
+        for (longint at = from; at < cycle - 1 && !found; at++) begin
+          if (writes_at(at) == 1 && issue_edge(at - 4) && !refresh_at(at - 4) && !refresh_at(at - 6)) begin
+            event_lead[n] = at - 4 - 1 - beat;
+            found = 1;
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("write sweep finds no counter update of lane group %0d", n));
+        return;
+      end
+    end
+    ready = 1;
+  endtask
+
+  // PLANNING
+  function automatic bit refresh_fits(sweep_kind_t kind, longint slot_edge);
+    int refresh_slot;
+    refresh_slot = -1;
+    for (int i = 0; i < REFRESH_SLOTS; i++) begin
+      if (refresh_at(slot_edge + SLOT_CYCLES * i)) begin
+        refresh_slot = i;
+      end
+    end
+    case (kind)
+      PLAIN: return refresh_slot inside {1, 2, 3};
+      LANE_NEXT: return refresh_slot inside {2, 3};
+      LANE_SECOND: return refresh_slot inside {1, 3};
+      REFRESH_MARK: return refresh_slot == 4;
+      FOUR_UNITS: return refresh_slot == 5;
+      default: return refresh_slot inside {1, 5, 6, 7};
+    endcase
+  endfunction
+
+  // Next address phase whose RAM request rises `delay` cycles after the issue edge of slot k, and
+  // the beats of the crossing events. Refreshes are kept out of the slots just before a held
+  // write's own, where they would share its answer time.
+  task automatic sweep_plan(sweep_kind_t kind, int delay, int counters [4], bit [3:0] crossing,
+                            output real start, output longint request_edge, output longint slot_edge,
+                            output int beats [4]);
+    start = -1.0;
+    for (int attempt = 0; attempt < 250; attempt++) begin
+      @(negedge hclk);
+      for (int j = 2; j < 26; j++) begin
+        bit fits;
+        start = $realtime + real'(j) * HCLK_PERIOD;
+        request_edge = request_edge_of(start + 0.5 * HCLK_PERIOD);
+        slot_edge = request_edge - delay;
+        fits = request_edge >= 0 && issue_edge(slot_edge) && refresh_fits(kind, slot_edge);
+        fits = fits && epoch_steady(cycle - 20, slot_edge + 600);
+        for (int c = 0; c < 4 && fits; c++) begin
+          if (crossing[c]) begin
+            int n;
+            n = 2 * c + counters[c] / 128;
+            beats[c] = int'(slot_edge - 1 - event_lead[n]);
+            fits = beats[c] >= current_beat(n) + 3;
+          end
+        end
+        if (fits) begin
+          return;
+        end
+      end
+    end
+    start = -1.0;
+    fail($sformatf("write sweep finds no start for a %s write at delay %0d", kind_name(kind), delay));
+  endtask
+
+  // The model's leak epochs start a few cycles before the RAM's, so no update is placed near one.
+  function automatic bit epoch_steady(longint from, longint to);
+    return epoch_at(from - release_cycle, leak_interval) == epoch_at(to - release_cycle, leak_interval);
+  endfunction
+
+  // First issue edge from `from` on, clear of refreshes and leak epochs for `slots` slots
+  function automatic longint quiet_slot(longint from, int slots);
+    longint at;
+    bit     fits;
+    at = from;
+    fits = 0;
+    while (!fits) begin
+      at++;
+      fits = issue_edge(at) && epoch_steady(at - 40, at + 40);
+      for (int i = 0; i < slots; i++) begin
+        fits = fits && !refresh_at(at + SLOT_CYCLES * i);
+      end
+    end
+    return at;
+  endfunction
+
+  // MODEL
+  function automatic request_t request_of(int c, int counter);
+    request_t request;
+    request.channel = c;
+    request.group = counter / 128;
+    request.lane = counter % 128;
+    request.position = counter % 128;
+    return request;
+  endfunction
+
+  // One event in the model
+  function automatic void model_event(int c, int counter, longint at);
+    if (units[c].counter_update(counter, epoch_at(at - release_cycle, leak_interval))) begin
+      if (requests.push(request_of(c, counter))) begin
+        units[c].mark(counter);
+      end
+    end
+  endfunction
+
+  task automatic check_requests(string where, output bit wrong);
+    logic [31:0] status;
+    reg_read(16'h001C, status);
+    wrong = status !== requests.status();
+    if (wrong) begin
+      fail($sformatf("write sweep %s: REPAIR_STATUS %h, expected %h", where, status, requests.status()));
+    end
+  endtask
+
+  task automatic pop_requests();
+    while (requests.entries.size() != 0) begin
+      reg_write(16'h0018, requests.head());
+      void'(requests.pop(requests.head()));
+    end
+  endtask
+
+  // Queue fill, one unit after the other
+  task automatic sweep_fill(int rounds);
+    bit wrong;
+    for (int round = 0; round < rounds; round++) begin
+      longint slot_edge;
+      int     counter [4];
+      int     beat [4];
+      slot_edge = quiet_slot(cycle + 60, 4);
+      for (int c = 0; c < 4; c++) begin
+        counter[c] = free_counters[c].pop_front();
+        beat[c] = int'(slot_edge + SLOT_CYCLES * c - 1 - event_lead[2 * c + counter[c] / 128]);
+        plan_error(2 * c + counter[c] / 128, beat[c], lane_mask(counter[c] % 128));
+        model_event(c, counter[c], slot_edge + SLOT_CYCLES * c);
+      end
+      wait_cycles(int'(slot_edge - cycle) + 30);
+    end
+    check_requests("queue filled", wrong);
+  endtask
+
+  // Lone crossing, so that unit c is offered to last
+  task automatic offer_last(int c);
+    longint slot_edge;
+    int     counter;
+    bit     wrong;
+    slot_edge = quiet_slot(cycle + 60, 1);
+    counter = free_counters[c].pop_front();
+    plan_error(2 * c + counter / 128, int'(slot_edge - 1 - event_lead[2 * c + counter / 128]), lane_mask(counter % 128));
+    model_event(c, counter, slot_edge);
+    wait_cycles(int'(slot_edge - cycle) + 30);
+    check_requests($sformatf("lone crossing in unit %0d", c), wrong);
+    pop_requests();
+  endtask
+
+  // ONE CASE
+  task automatic sweep_case(sweep_kind_t kind, int c, int delay, int value_index);
+    int          counter [4];
+    int          beats [4];
+    bit [3:0]    crossing;
+    real         start;
+    real         address_phase;
+    real         access_time;
+    longint      request_edge;
+    longint      slot_edge;
+    longint      lane_event;
+    longint      write_slot;
+    longint      read_slot;
+    longint      read_request;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] word;
+    logic [31:0] expected;
+    int          response;
+    int          offset;
+    int          hold;
+    bit          wrong;
+    string       where;
+
+    value = SWEEP_VALUES[value_index];
+    crossing = kind == FOUR_UNITS ? 4'b1111 : 4'b0001 << c;
+    for (int u = 0; u < 4; u++) begin
+      if (crossing[u]) begin
+        if (free_counters[u].size() == 0) begin
+          fail($sformatf("write sweep has no free counter left in unit %0d", u));
+          return;
+        end
+        counter[u] = free_counters[u].pop_front();
+      end
+    end
+
+    sweep_plan(kind, delay, counter, crossing, start, request_edge, slot_edge, beats);
+    if (start < 0.0) begin
+      return;
+    end
+    offset = int'(first_issue(request_edge) - slot_edge) / SLOT_CYCLES;
+    where = $sformatf("%s unit %0d offset k+%0d writing %s", kind_name(kind), c, offset, value_name(value_index));
+
+    // Crossing and lane events
+    lane_event = -1;
+    if (kind == LANE_NEXT || kind == LANE_SECOND) begin
+      lane_event = slot_edge + (kind == LANE_NEXT ? 2 : 4);
+    end
+    for (int u = 0; u < 4; u++) begin
+      if (crossing[u]) begin
+        plan_error(2 * u + counter[u] / 128, beats[u], lane_mask(counter[u] % 128));
+      end
+    end
+    if (lane_event >= 0) begin
+      plan_error(2 * c + counter[c] / 128, beats[c] + int'(lane_event - slot_edge), lane_mask(counter[c] % 128));
+    end
+
+    // Write at the planned address phase
+    while ($realtime < start - 0.001) begin
+      @(negedge hclk);
+    end
+    address_phase = $realtime + 0.5 * HCLK_PERIOD;
+    ahb_transfer(1, counter_address(c, counter[c]), value, 3'd2, data, response, 1);
+    if (response != OKAY) begin
+      fail($sformatf("write sweep %s: write answered %0d", where, response));
+    end
+    access_time = ready_rise - address_phase;
+    wait_cycles(16);
+
+    // Slots from the RAM access counts
+    if (writes_at(slot_edge + 4) != (kind == FOUR_UNITS ? 4 : 1)) begin
+      fail($sformatf("write sweep %s: %0d counter RAM writes of slot k, expected %0d", where,
+                     writes_at(slot_edge + 4), kind == FOUR_UNITS ? 4 : 1));
+    end
+    write_slot = access_slot(request_edge, ready_rise, slot_edge, kind == FOUR_UNITS ? 3 : 0);
+    if (write_slot < 0) begin
+      fail($sformatf("write sweep %s: no slot of the unit answers when HREADYOUT rose", where));
+      hold = 0;
+    end else begin
+      hold = int'(write_slot - request_edge);
+    end
+    if (hold > ahb_wait_max(1, write_sweep)) begin
+      fail($sformatf("write sweep %s: write waited %0d cycles from its RAM request to its slot, more than %0d",
+                     where, hold, ahb_wait_max(1, write_sweep)));
+    end
+    if (access_time > access_bound(1)) begin
+      fail($sformatf("write sweep %s: write took %0.2f ns from its address phase, more than %0.2f ns",
+                     where, access_time, access_bound(1)));
+    end
+
+    // Mark slot, where it can be told apart
+    if (kind != FOUR_UNITS && kind != QUEUE_FULL) begin
+      for (longint slot = slot_edge + 4 * SLOT_CYCLES; slot < slot_edge + 20 * SLOT_CYCLES; slot += SLOT_CYCLES) begin
+        if (slot != write_slot && !refresh_at(slot) && reads_at(slot + 1) > 0) begin
+          int mark;
+          mark = int'(slot - slot_edge) / SLOT_CYCLES;
+          mark_first[c][kind] = mark_first[c][kind] < 0 || mark < mark_first[c][kind] ? mark : mark_first[c][kind];
+          mark_last[c][kind] = mark > mark_last[c][kind] ? mark : mark_last[c][kind];
+          break;
+        end
+      end
+    end
+
+    // Expected words, with the write final
+    while (crossing != 0) begin
+      int u;
+      u = requests.next_in_turn(crossing);
+      model_event(u, counter[u], slot_edge);
+      crossing[u] = 1'b0;
+    end
+    if (lane_event >= 0 && event_before_access(lane_event, request_edge)) begin
+      model_event(c, counter[c], lane_event);
+    end
+    units[c].counters[counter[c]] = counter_write(value, epoch_at(request_edge - release_cycle, leak_interval));
+    if (lane_event >= 0 && !event_before_access(lane_event, request_edge)) begin
+      model_event(c, counter[c], lane_event);
+    end
+
+    // Read back at a placed address phase
+    repeat (2) @(negedge hclk);
+    while (request_edge_of($realtime + 0.5 * HCLK_PERIOD) < 0) begin
+      @(negedge hclk);
+    end
+    address_phase = $realtime + 0.5 * HCLK_PERIOD;
+    read_request = request_edge_of(address_phase);
+    ahb_transfer(0, counter_address(c, counter[c]), '0, 3'd2, word, response, 1);
+    wait_cycles(2);
+    expected = counter_read(units[c].counters[counter[c]], epoch_at(cycle - release_cycle, leak_interval));
+    if (response != OKAY || word[15:0] !== expected[15:0] || word[28] !== expected[28] || word[31:29] !== 3'b000) begin
+      fail($sformatf("write sweep %s %h: counter %0d reads %h, expected %h", where, value, counter[c], word, expected));
+      if (offsets_failed[c][kind] == 0) begin
+        first_failure[c][kind] = $sformatf("writing %s at k+%0d, counter %0d reads %h, expected %h",
+                                           value_name(value_index), offset, counter[c], word, expected);
+      end
+      offsets_failed[c][kind][offset] = 1'b1;
+    end
+    read_slot = access_slot(read_request, ready_rise, -1, 0);
+    if (read_slot < 0 || read_slot - read_request > ahb_wait_max(0, write_sweep)) begin
+      fail($sformatf("write sweep %s: read back with its RAM request at edge %0d found in slot %0d", where,
+                     read_request, read_slot));
+    end
+    if (ready_rise - address_phase > access_bound(0)) begin
+      fail($sformatf("write sweep %s: read back took %0.2f ns, more than %0.2f ns", where,
+                     ready_rise - address_phase, access_bound(0)));
+    end
+
+    // Requests filed
+    check_requests(where, wrong);
+    requests_failed[c][kind][offset] = requests_failed[c][kind][offset] | wrong;
+    if (kind != QUEUE_FULL) begin
+      pop_requests();
+    end
+
+    // A counter that the write left unmarked crosses again in the unit's next case, which shows
+    // that the write cleared it.
+    if (!units[c].counters[counter[c]][28] && !offsets_failed[c][kind][offset]) begin
+      free_counters[c].push_front(counter[c]);
+    end
+
+    sweep_writes[c]++;
+    offsets_hit[c][kind][offset] = 1'b1;
+    kind_hold[c][kind] = hold > kind_hold[c][kind] ? hold : kind_hold[c][kind];
+    longest_hold[c] = hold > longest_hold[c] ? hold : longest_hold[c];
+    longest_access[c] = access_time / period > longest_access[c] ? access_time / period : longest_access[c];
+  endtask
+
+  // THE SWEEP
+  task automatic sweep_counter_writes();
+    bit ready;
+    bit wrong;
+
+    set_leak_interval(12'hFFF);
+    sweep_calibrate(ready);
+    if (!ready) begin
+      return;
+    end
+    for (int c = 0; c < 4; c++) begin
+      set_threshold(c, 1);
+      free_counters[c].delete();
+      for (int i = 0; i < 142; i++) begin
+        free_counters[c].push_back(counter_index(i % 2, i / 2));
+      end
+      sweep_writes[c] = 0;
+      longest_hold[c] = 0;
+      longest_access[c] = 0.0;
+      for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+        offsets_hit[c][kind] = '0;
+        offsets_failed[c][kind] = '0;
+        requests_failed[c][kind] = '0;
+        kind_hold[c][kind] = 0;
+        mark_first[c][kind] = -1;
+        mark_last[c][kind] = -1;
+      end
+    end
+
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      if (kind == QUEUE_FULL) begin
+        sweep_fill(QUEUE_DEPTH / 4);
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (kind == FOUR_UNITS && requests.last_grant != c) begin
+          offer_last(c);
+        end
+        for (int delay = 0; delay <= last_delay(sweep_kind_t'(kind)); delay++) begin
+          if (kind == PLAIN) begin
+            for (int value = 0; value < 3; value++) begin
+              sweep_case(sweep_kind_t'(kind), c, delay, value);
+            end
+          end else begin
+            sweep_case(sweep_kind_t'(kind), c, delay, (delay + c + kind) % 3);
+          end
+        end
+      end
+      if (kind == QUEUE_FULL) begin
+        pop_requests();
+        reg_write(16'h001C, 32'h100);
+        requests.overflow = 0;
+        check_requests("queue emptied", wrong);
+      end
+    end
+    ram_watch = 0;
+    sweep_report();
+  endtask
+
+  function automatic string offset_list(bit [15:0] offsets);
+    string text;
+    int    first;
+    text = "";
+    for (int n = 0; n < 16; n++) begin
+      if (offsets[n] && (n == 0 || !offsets[n - 1])) begin
+        first = n;
+      end
+      if (offsets[n] && (n == 15 || !offsets[n + 1])) begin
+        text = {text, text.len() ? ", " : "", first == n ? $sformatf("k+%0d", n) : $sformatf("k+%0d to k+%0d", first, n)};
+      end
+    end
+    return text.len() ? text : "none";
+  endfunction
+
+  function automatic void sweep_report();
+    for (int c = 0; c < 4; c++) begin
+      $display("write sweep unit %0d: %0d writes, longest hold %0d cycles from RAM request to slot, longest write %0.1f core cycles from address phase to HREADYOUT (bound %0.1f)",
+               c, sweep_writes[c], longest_hold[c], longest_access[c], access_bound(1) / period);
+      for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+        $display("write sweep unit %0d %s: offsets %s, %s, longest hold %0d%s%s", c, kind_name(sweep_kind_t'(kind)),
+                 offset_list(offsets_hit[c][kind]),
+                 mark_first[c][kind] < 0 ? "mark not told apart" :
+                 mark_first[c][kind] == mark_last[c][kind] ? $sformatf("mark at k+%0d", mark_first[c][kind]) :
+                 $sformatf("mark at k+%0d to k+%0d", mark_first[c][kind], mark_last[c][kind]),
+                 kind_hold[c][kind],
+                 offsets_failed[c][kind] != 0 ? {", counter wrong after writes at ", offset_list(offsets_failed[c][kind]),
+                                                 " (first ", first_failure[c][kind], ")"} : "",
+                 requests_failed[c][kind] != 0 ? {", requests wrong after writes at ", offset_list(requests_failed[c][kind])} : "");
+      end
+    end
+  endfunction
 
   // TEST SELECTION
   // Each test starts from its own process, which keeps the compiled processes small.
@@ -2750,6 +3392,7 @@ module whirligig_tb;
     if (!$value$plusargs("period_ns=%f", period)) begin
       period = 0.941;
     end
+    write_sweep = $test$plusargs("write_sweep");
     begin
       int period_ps;
       int high_ps;
