@@ -248,6 +248,7 @@ runs/%_routed.png: $(BUILD)/%/final.odb FORCE
 include views.mk
 include eco.mk
 include spares.mk
+include metal.mk
 
 # SIGN-OFF
 # Both levels are built to GDS, ECOs included, then each is signed off whole, one at a time, and
