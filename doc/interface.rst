@@ -222,7 +222,7 @@ bits   field
 
 The epoch E is a 12-bit counter that advances every 16 x (``LEAK_INTERVAL`` + 1) cycles and restarts at 0 on a core reset. Every corrected event on lane i of group g updates counter {g, i}: the stored count, less the epochs elapsed since its write ((E - epoch) mod 4096) and not below 0, plus 1. The word is written back with the new count and the current epoch, so each elapsed epoch removes one count. An AHB read of a counter returns the leaked count, the current epoch and the marked bit, without changing the word. An AHB write stores the written count and marked bit with the current epoch.
 
-The counter engine does one read-modify-write every two cycles. Every eighth slot is a refresh, which rewrites the next counter in address order with its leaked count, the current epoch and the marked bit unchanged, so that every counter is rewritten about every 4,096 cycles (an AHB access can delay a refresh by one slot), long before its epoch can wrap. AHB accesses to the counter window take the next slot ahead of a refresh, and a refresh goes ahead of events. Corrected events wait for a slot in a queue of 8 entries. Each corrected event that finds the queue full is dropped and counted in ``COUNT_DROPS``, so it can grow by 2 in one cycle. An AHB access and an event update of the same counter take effect in slot order, each on the other's result.
+The counter engine does one read-modify-write every two cycles. Every eighth slot is a refresh, which rewrites the next counter in address order with its leaked count, the current epoch and the marked bit unchanged, so that every counter is rewritten about every 4,096 cycles (an AHB access can delay a refresh by one slot), long before its epoch can wrap. AHB reads of the counter window take the next slot ahead of a refresh, and a refresh goes ahead of events. An AHB write takes the next slot in which no event update is in flight and no repair request is pending, after the mark of that request, so a write is final: the counter holds the written word until the next event or refresh updates it. A counter write waits at most 18 core cycles for its slot (22 cycles from the request to the answer), against 2 for a read. Corrected events wait for a slot in a queue of 8 entries. Each corrected event that finds the queue full is dropped and counted in ``COUNT_DROPS``, so it can grow by 2 in one cycle. An AHB access and an event update of the same counter take effect in slot order, each on the other's result.
 
 An update whose new count is at least ``THRESHOLD`` (non-zero), on a counter whose marked bit is 0, files a repair request with the group, lane and codeword position of that event. Each event unit holds one pending request. The counter is marked only when the queue accepts the request. While a request is pending, another crossing in the same event unit files nothing and leaves its counter unmarked, so that lane asks again at its next update.
 
@@ -264,7 +264,8 @@ Where requests meet
 ============================================ ========================================================================
 case                                         outcome
 ============================================ ========================================================================
-AHB access and event update, same counter    slot order, each sees the other's result, AHB first when both wait
+AHB access and event update, same counter    slot order, each sees the other's result, the access first when both wait
+AHB write and a mark, same counter           the mark first, the written word stays
 AHB access during the RAM clear              wait states until the clear ends, then served
 AHB log read and a log write, same cycle     AHB first, the log entry waits in the writer's queue
 repair push and pop, same cycle              both take effect

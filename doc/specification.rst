@@ -132,14 +132,18 @@ Top level
 Counter engine
 ~~~~~~~~~~~~~~
 
-The engine does one read-modify-write every two cycles, with reads and writes alternating on the RAM. The read data is registered before the leak subtraction, the increment and the saturation, because the RAM's read data arrives about 240 ps into the cycle at SS with its derate. The next slot's read is issued before the previous slot's write, so a slot that reads the counter just updated takes the updated word from a forwarding path at that register. The threshold compare works on the word being written, and its result is registered as the event unit's pending request. When the queue accepts the request, a separate mark slot writes the marked bit, after AHB and refresh slots and ahead of events. The pending request stays occupied until that write is done, so an update already in flight cannot file a second request.
+The engine does one read-modify-write every two cycles, with reads and writes alternating on the RAM. The read data is registered before the leak subtraction, the increment and the saturation, because the RAM's read data arrives about 240 ps into the cycle at SS with its derate. The next slot's read is issued before the previous slot's write, so a slot that reads the counter just updated takes the updated word from a forwarding path at that register. The threshold compare works on the word being written, and its result is registered as the event unit's pending request. When the queue accepts the request, a separate mark slot writes the marked bit, after refresh slots and ahead of events. The pending request stays occupied until that write is done, so an update already in flight cannot file a second request.
 
 Slots are assigned in this order of priority:
 
-#. an AHB access to the counter window
+#. an AHB access to the counter window, unless it is a held write
 #. a refresh, in every eighth slot
 #. marking a counter whose repair request the queue has accepted
-#. the oldest corrected event in the 8-entry queue
+#. the oldest corrected event in the 8-entry queue, while no AHB access waits
+
+An AHB write to a counter is final. A waiting write takes no slot while an event update is in flight (issued, being read or being written) or while the engine holds a repair request (offered, waiting for its mark, or marking). A waiting access of either kind still stops new events, so the pipeline drains, and the order for a held write becomes refresh, mark, write. Without the hold, a write issued between an event's slot and the mark of the request that the event files would be overwritten by the mark, and the counter would keep the written count with the marked bit set, so its lane would file no further request. The hold needs no address compare. AHB reads are never held. Releases 1.1 to 1.3 lack the hold.
+
+The hold is bounded. An event issued in slot k is written and checked for a crossing at edge 2k+4, counted from the edge that issues slot 0. A request filed then is answered by the queue at edge 2k+8 at the latest, when the other three event units are served first, and the engine waits for its mark from edge 2k+9. The mark takes the next slot unless a refresh does, so it is issued at edge 2k+12 at the latest and written at edge 2k+16, and the held write is issued at edge 2k+18. The latest event that a waiting write lets through is the one issued on the edge that raises the engine's request. A counter write is therefore issued at most 18 core cycles after its request and answered 4 cycles later, 22 cycles in all, where any other access is issued within 2 cycles and answered within 6. Each access still pushes back at most one refresh, so every counter is still rewritten within 4,098 cycles.
 
 A refresh rewrites the next counter in address order with its leaked count and the current epoch. At one refresh per 16 cycles, the 256 counters are all rewritten within 4,096 cycles. An AHB access can push a refresh back by one slot, because AHB accesses arrive far apart (each needs a full round trip through the bridge). The gap between two rewrites of a counter is therefore at most 4,098 cycles. The 12-bit epoch advances every 16 x (L + 1) cycles, so it needs at least 65,536 cycles to wrap, and the elapsed-epoch arithmetic stays exact. Because the refresh slot is reserved, a lane fault that fills every event slot cannot starve the refresh.
 
