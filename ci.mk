@@ -1,10 +1,10 @@
-.PHONY: ci ci-eco-bench ci-equivalence ci-early-channel ci-early-whirligig ci-floorplan check-floorplan-selftest
+.PHONY: ci ci-eco-bench ci-metal-bench ci-equivalence ci-early-channel ci-early-whirligig ci-floorplan check-floorplan-selftest
 
 # CONTINUOUS INTEGRATION
 # Every step runs, even after a failure, and the last line counts them.
 CI = $(BUILD)/ci
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = function-channel function-whirligig eco-bench flow equivalence early-channel early-whirligig floorplan
+CI_STEPS = function-channel function-whirligig eco-bench metal-bench flow equivalence early-channel early-whirligig floorplan
 
 ci:
 	@mkdir -p $(CI); \
@@ -30,6 +30,11 @@ ci-function-%:
 # The ECO's patch applied to a copy of the RTL, and the testbench on it.
 ci-eco-bench: eco-rtl
 	signoff run signoff/whirligig_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI)/whirligig_eco_bench
+
+# RELEASE 1.4 METAL-ONLY ECO
+# Both patches applied to a copy of the RTL, and the testbench on it with the AHB write sweep.
+ci-metal-bench: metal-rtl
+	signoff run signoff/whirligig_metal.toml --only lock,design,bench -j $(THREADS) --out $(CI)/whirligig_metal_bench
 
 # EQUIVALENCE
 design_clocks = $(shell python3 -c 'import json, sys; print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' designs/$(1).json)

@@ -191,6 +191,20 @@ class SpareMap:
                 self.fail(f"{name} does not follow spare_<cluster>_<cell>")
         self.clusters = dict(sorted(self.clusters.items()))
         self.cluster_of = {name: number for number, names in self.clusters.items() for name in names}
+        self.used = set()
+        if arguments.used:
+            with open(arguments.used) as changes:
+                rows = [line.rstrip("\n").split("\t") for line in changes if line.strip()]
+            if not rows or rows[0][:3] != ["unit", "cluster", "instance"]:
+                raise Unreadable(f"{arguments.used} is no change list")
+            for row in rows[1:]:
+                if len(row) != 6:
+                    raise Unreadable(f"{arguments.used}: unparsed line {chr(9).join(row)}")
+                if row[2].startswith("spare_"):
+                    self.used.add(row[2])
+            missing = sorted(self.used - self.spares)
+            if missing:
+                raise Unreadable(f"{arguments.used} names spares that the layout lacks: {', '.join(missing[:5])}")
         self.pin_net = {}
         for net, connections in self.design["nets"].items():
             for connection in connections:
@@ -259,8 +273,24 @@ class SpareMap:
         self.spans = {}
         off_tie = []
         driving = []
+        still_tied = []
+        idle = []
+        for name in sorted(self.used):
+            cluster = self.cluster_of[name]
+            for pin in self.pins(name, "INPUT"):
+                net = self.pin_net.get((name, pin))
+                drivers = [instance for instance, driver_pin in self.design["nets"].get(net, [])
+                           if instance in self.components and driver_pin in self.pins(instance, "OUTPUT")]
+                if net is None or not drivers or any(self.is_tie(driver) for driver in drivers):
+                    still_tied.append(f"{name}/{pin} is on {net or 'no net'}")
+            for pin in self.pins(name, "OUTPUT"):
+                net = self.pin_net.get((name, pin))
+                if net is None or not [load for load in self.design["nets"][net] if load[0] != name]:
+                    idle.append(f"{name}/{pin} drives nothing")
+        self.fail_list("used spare input left tied or open", still_tied)
+        self.fail_list("used spare drives nothing", idle)
         for name in sorted(self.spares):
-            if name not in self.cluster_of or self.is_tie(name):
+            if name not in self.cluster_of or self.is_tie(name) or name in self.used:
                 continue
             cluster = self.cluster_of[name]
             for pin in self.pins(name, "INPUT"):
@@ -431,6 +461,23 @@ class SpareMap:
         out.append(f"{'all':14} {sum(kit.values()):3} {cluster_sizes} {len(self.spares):6} {self.area['spares']:9.3f}")
         out.append("")
 
+        if self.used:
+            out.append("SPARES USED AND LEFT")
+            for number, names in self.clusters.items():
+                used = [name for name in names if name in self.used]
+                if not used:
+                    continue
+                left = [name for name in names if name not in self.used and not self.is_tie(name)]
+                out.append(f"spare_{number}: {len(used)} used, {len(left)} left")
+                for name in used:
+                    nets = [self.pin_net.get((name, pin)) for pin in self.pins(name, "OUTPUT")]
+                    out.append(f"  used  {name:22} {self.components[name]['master']:22} drives {', '.join(map(str, nets))}")
+                out.append(f"  left  {', '.join(name[len(f'spare_{number}_'):] for name in left)}")
+            clusters_used = sum(1 for names in self.clusters.values() if any(name in self.used for name in names))
+            gates = sum(1 for name in self.spares if not self.is_tie(name))
+            out.append(f"{len(self.used)} of {gates} spare cells used, in {clusters_used} of {len(self.clusters)} clusters.")
+            out.append("")
+
         out.append("UTILIZATION")
         region = self.area["region"]
         before = self.area["cells"]
@@ -468,6 +515,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", action="append", default=[], required=True)
     parser.add_argument("--clusters", type=int, required=True, help="clusters expected at this level")
+    parser.add_argument("--used", help="change list of a metal fix, whose spares may be connected")
     parser.add_argument("--out", help="file that receives the same text")
     arguments = parser.parse_args()
 
