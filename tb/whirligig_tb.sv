@@ -1854,6 +1854,7 @@ module whirligig_tb;
       begin
         repeat (RESET_ACTS) @(negedge core_clk);
         judging = 1;
+        log_reads_from = fakeram_256x64_reads;
         repeat (CORE_RESET_MIN - RESET_ACTS) @(negedge core_clk);
         core_reset_release();
       end
