@@ -60,6 +60,10 @@ $(WM)/final.gds: $(WM)/final.odb $(channel_gds) $(CS)/final.gds FORCE
 	$(call hashed,$(WM)/final.def $(channel_gds) $(CS)/final.gds flow/merge_gds.py,\
 		$(call merge_gds,whirligig,$(WM),$(channel_gds) $(CS)/final.gds,$(whirligig_metal_lefs)))
 
+$(WM)/whirligig.lef: $(WM)/final.odb FORCE
+	$(call hashed,$< $(FLOW_COMMON) flow/abstract.tcl,\
+		$(whirligig_metal_env) $(call layout,$(WM)/abstract.log,flow/abstract.tcl))
+
 # The top with the used clusters boxed, beside one event unit's area with its used spares and the
 # wires of its changed nets, drawn from the GDS and DEF.
 runs/whirligig_metal_unit.png: $(WM)/final.gds FORCE

@@ -74,6 +74,21 @@ whirligig_eco,setup_slack_ns,0.011084
 whirligig_eco,synth_cells,14078
 whirligig_eco,timed_endpoints,21058
 whirligig_eco,wire_length_um,137101
+whirligig_metal,bench_link_gbps,136.03
+whirligig_metal,cell_area_um2,2747.81
+whirligig_metal,core_area_um2,31092.5
+whirligig_metal,die_area_um2,31778.3
+whirligig_metal,excepted_endpoints,1532
+whirligig_metal,exceptions,9
+whirligig_metal,hold_slack_ns,0.005105
+whirligig_metal,max_delays_ns,10.941
+whirligig_metal,multicycles,-1
+whirligig_metal,period_ns,0.941
+whirligig_metal,power_mw,59.9238
+whirligig_metal,setup_slack_ns,0.011084
+whirligig_metal,synth_cells,14034
+whirligig_metal,timed_endpoints,21058
+whirligig_metal,wire_length_um,137665
 whirligig_spares,bench_link_gbps,136.03
 whirligig_spares,cell_area_um2,2747.81
 whirligig_spares,core_area_um2,31092.5
