@@ -1,6 +1,6 @@
 .PHONY: metal metal-rtl metal-synth metal-whirligig metal-picture metal-changes cases-metal-changes cases-metal-wiring metal-slack metal-slack-release13 \
 	cases-metal-slack metal-spare-map cases-metal-spare-map metal-masks cases-metal-masks metal-checks metal-views \
-	metal-views-compare metal-paths metal-timing-table metal-signoff
+	metal-views-compare metal-views-against cases-metal-views-against metal-paths metal-timing-table metal-signoff
 
 # RELEASE 1.4 METAL-ONLY ECO
 # Release 1.3 stays as it is. The counter engines' AHB write hold is added to the RTL by a second
@@ -198,6 +198,39 @@ metal-checks: metal-rtl
 
 metal-views metal-views-compare: metal-%:
 	$(MAKE) --no-print-directory $* $(metal_layouts) VIEWS=$(BUILD)/views_metal
+
+# VIEWS AGAINST RELEASE 1.3
+# The metal-only ECO keeps the top's ports, pins and outline, so release 1.4's abstract and timing
+# views must match release 1.3's within the comparison's tolerances, the 0.5 ps or 1% that sign-off allows a rebuilt
+# view, and 0.05 fF or 1% of a capacitance.
+VIEWS_RELEASE13 = $(BUILD)/views_spares
+VIEWS_RELEASE14 = $(BUILD)/views_metal
+views_against = python3 scripts/views_against.py --jobs $(THREADS)
+
+metal-views-against:
+	$(views_against) $(VIEWS_RELEASE13) $(VIEWS_RELEASE14) whirligig --out runs/metal_views_against.txt
+
+# Each case edits the view named in its 'view:' line, in a copy of release 1.3's top views, and the
+# comparison with release 1.3 must fail with the case's 'expect:' line. Release 1.3 against itself
+# must pass.
+cases-metal-views-against:
+	@mkdir -p $(METAL_CASES)
+	@$(views_against) $(VIEWS_RELEASE13) $(VIEWS_RELEASE13) whirligig > $(METAL_CASES)/views_against_same.log \
+		|| { grep '^FAIL' $(METAL_CASES)/views_against_same.log; echo "release 1.3 against itself: failed"; exit 1; }
+	@echo "release 1.3 against itself: passed"
+	@for case in tests/cases/metal_views_*.sed; do \
+		copy=$(METAL_CASES)/$$(basename $$case .sed); \
+		view=$$(sed -n 's/^# view: //p' $$case); expect="$$(sed -n 's/^# expect: //p' $$case)"; \
+		test -n "$$view" && test -n "$$expect" || { echo "$$case: no view or expect line"; exit 1; }; \
+		rm -rf $$copy && mkdir -p $$copy/whirligig && \
+		cp -s $(abspath $(VIEWS_RELEASE13))/whirligig/* $$copy/whirligig/ && rm -f $$copy/whirligig/$$view && \
+		sed -f $$case $(VIEWS_RELEASE13)/whirligig/$$view > $$copy/whirligig/$$view || exit 1; \
+		if cmp -s $$copy/whirligig/$$view $(VIEWS_RELEASE13)/whirligig/$$view; then echo "$$case: changed nothing"; exit 1; fi; \
+		if $(views_against) $(VIEWS_RELEASE13) $$copy whirligig > $$copy.log; \
+		then echo "$$case: the comparison passed on a bad input"; exit 1; fi; \
+		grep '^FAIL' $$copy.log | grep -F -- "$$expect" || { echo "$$case: failed, but not with '$$expect'"; exit 1; }; \
+		echo "$$case: failed, as it must"; \
+	done
 
 # Worst setup path at SS and hold path at FF through each used spare, on the sign-off run's netlist
 # and parasitics.
