@@ -1,7 +1,7 @@
 Whirligig-ECC design review
 ===========================
 
-The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as were the plans of release 1.2 (R13 and R14) and release 1.3 (R15 to R17). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
+The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as were the plans of release 1.2 (R13 and R14), release 1.3 (R15 to R17) and release 1.4 (R18 to R22). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -203,14 +203,53 @@ Release 1.3 adds spare cells to the routed databases of release 1.2 by a second 
      - A spare flop later wired to the nearest leaf net can land behind a clock gate (the write buffer and FIFO entries in a channel, the SRAMs at the top). It is then clocked only while that gate is enabled, and equivalence of the later fix fails on that register.
      - low
      - A rule for the later metal-only fix, stated in the *Whirligig-ECC integration notes*, section "Spare cells". A spare flop takes its clock from a leaf net driven by a clock buffer of its domain's tree, never from a net after a clock gate, and any enable that it needs is built from spare gates.
-     - ``equiv`` and the flat clock report of that later fix, not yet run
+     - ``equiv`` and the flat clock report of that later fix. Release 1.4 uses no spare flop, so the rule is still untested (run 15).
+
+Release 1.4
+-----------
+
+Release 1.4 fixes the marked-bit race of the counter engine in the RTL and, by a metal-only ECO on release 1.3's spares, in release 1.3's top. Its plan was reviewed in the same way before the RTL was written. The sweep named below is the phase of the ``ahb`` run that ``+write_sweep`` turns on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - An event in slot k is written and checked for a crossing at edge 2k+4, and the mark is slot k+4 at the earliest. A write issued in slot k+1 (before the event's read data is registered) or k+2 (while the repair state is still idle) escapes a fix keyed on the repair state or the repair entry and still ends as the written count with the marked bit set. A fix that cancels the mark and returns the state to idle lets a same-lane event issued at k+2 file a second request.
+     - high
+     - A compare-free rule: a waiting AHB write takes no slot while an event or mark is in the first two pipeline stages or the engine holds a request, and the raw waiting term still stops new events.
+     - the sweep in all four units over offsets k+1 to three slots past the latest mark, with same-lane events at k+1 and k+2, a refresh, four units at once and a full queue: fails on release 1.3's RTL and its layout netlist, passes on the fixed RTL, its synthesis and the layout's netlist (sign-off ``bench`` and ``gatesim``), and the ``[[fault]]`` that takes the hold out fails ``bench`` (run 15)
+   * - R19
+     - The mark advances only when no access waits, and ``pop`` is blocked by the same term. If the held write also blocked the mark, each would wait for the other, ``HREADYOUT`` would stay low and every later event would be dropped. Gating only the slot choice would issue a mark in every free slot without the state moving.
+     - high
+     - The mark advances on the gated term and events stay blocked by the raw one, so a held write goes after refresh and mark. The specification and the register contract give the bound, 18 core cycles from request to issue and 22 to the answer, against 2 and 6 before, and change the priority lines.
+     - the sweep's bound on every access (18 reached in every unit with four units crossing and a refresh), the ``ahb`` run, mutants at the top on the fixed RTL (run 15)
+   * - R20
+     - An address compare needs about six clusters an engine, is five or more spares deep and starts on registers tens of microns away. The plan also quoted the event arithmetic's 31.6 ps as the constraint, while no run gave the slack of the endpoints that the fix drives.
+     - high
+     - The compare-free hold, 7 or 8 spares in the cluster nearest each engine. The endpoints' slack was read from release 1.3's sign-off before the RTL was written (worst 104.6 ps of setup, unit 0's event count). Decodes come from the flops' outputs. The gated term drives two to five gate inputs in the layout's netlist, so the AND2x2 drives it without the BUFx2.
+     - the change list, sign-off ``slack`` and ``electrical`` on ``whirligig_metal``, the paths through the used spares and the timing table against release 1.3 (run 15)
+   * - R21
+     - A cancel made by gating the RAM enables leaves the marked word in the write register, and forwarding hands it to a same-lane event in the next slot, which writes it back marked. The enables also feed release 1.2's SRAM clock gates and the SRAM pins.
+     - medium
+     - The fix touches neither the RAM enables nor the leak and threshold arithmetic, and adds no register.
+     - ``equiv`` against the fixed RTL's synthesis, the sweep's same-lane cases, sign-off ``slack`` (run 15)
+   * - R22
+     - The bench has the twelve runs that ``function`` allows, so a thirteenth fails ``design``, and an ``[[extra_bench]]`` does not count at a release, so the fault would not be caught there.
+     - low
+     - The sweep is a phase of the ``ahb`` run. It reads nothing inside the design, since ``design`` refuses a bench that does, and finds the slots from the SRAM models' access counts.
+     - ``signoff run --release`` on ``whirligig_metal`` with its ``faults`` check (run 15)
 
 Open weaknesses
 ---------------
 
 Weaknesses that remain open, with no fix planned:
 
-* The marked bit is written a few slots after the queue accepts a request. An AHB write that clears that counter inside the window is overwritten by the mark.
 * A second hclk reset that lands while the core side is still finishing an access abandoned by the first can make the core side perform a read of ``ID``, which has no effect and is not acknowledged.
 * Four mutants survive because no sequence at the ports or registers tells them from the design. Run 05 records each one. A fifth, the repair entry loaded in every cycle without a pending request, is caught since run 14 by the queue phase in which every lane group crosses on the same two beats.
 

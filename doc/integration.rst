@@ -1,7 +1,7 @@
 Whirligig-ECC integration notes
 ===============================
 
-Whirligig-ECC is a hard block that serves four channels of the TSV link. The base die carries four of them, 16 channels in all. The block contains four hardened ``channel`` partitions in a column along its west edge and the ``whirligig`` logic with eight SRAMs to the east of them. Ports and registers are specified in the *Whirligig-ECC interface* note, and the design in the *Whirligig-ECC specification*. Every figure below is measured on the layouts of release 1.0 (commit 0e41bc7) in run 09, unless another run is named, and the release run (run 11) reproduced them. Release 1.2 changes the layouts only by an ECO, and run 13 gives its figures where they differ. Release 1.3 adds spare cells to the layouts of release 1.2 by a second ECO that moves no existing cell, and run 14 gives its figures where they differ. Figures that rest on the SRAMs' typical-only Liberty view are estimates.
+Whirligig-ECC is a hard block that serves four channels of the TSV link. The base die carries four of them, 16 channels in all. The block contains four hardened ``channel`` partitions in a column along its west edge and the ``whirligig`` logic with eight SRAMs to the east of them. Ports and registers are specified in the *Whirligig-ECC interface* note, and the design in the *Whirligig-ECC specification*. Every figure below is measured on the layouts of release 1.0 (commit 0e41bc7) in run 09, unless another run is named, and the release run (run 11) reproduced them. Release 1.2 changes the layouts only by an ECO, and run 13 gives its figures where they differ. Release 1.3 adds spare cells to the layouts of release 1.2 by a second ECO that moves no existing cell, and run 14 gives its figures where they differ. Release 1.4 changes only metal and vias of release 1.3's top, and run 15 gives its figures where they differ. Figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
 Hand-off views
 --------------
@@ -238,6 +238,29 @@ whirligig register bridge              319.4
 whirligig control registers            133.0
 ========= ============================ ================================
 
+Release 1.4
+-----------
+
+Release 1.4 makes an AHB write to a counter final. Before it, a write issued after an event that crossed the threshold but before that request's mark was overwritten by the mark: the counter kept the written count with the marked bit set, and the lane filed no further request until software wrote it again. Step 7 of "Lane repair" above could therefore leave a lane that was never offered for repair again. From release 1.4 the counter engine holds a waiting write while an event update is in flight or a repair request is pending, and lets the mark go first. Software sees the following:
+
+* A counter write always leaves the word that it wrote (with the current epoch). The next event or refresh updates it from there.
+* A counter write waits for its slot for up to 18 core cycles, and is answered at most 22 core cycles after the register bridge passes it on, against 2 and 6 before, so it can take 16 core cycles (about 15 ns) longer. At the AHB port, from the address phase to ``HREADYOUT``, a counter write takes at most 47.3 ns and a read 32.2 ns at the specified clocks. The testbench holds every access to these bounds, and the longest write it saw took 44.0 ns. Reads of the counter window and every access to the log window are not held.
+* A lane whose counter is written while its request is pending files its next request when it crosses again, as for any other lane.
+
+The channel is that of release 1.3. At the top only metal and vias changed: 28 spares of four clusters, one beside each event unit's counter engine, now carry the fix, and every other spare is still tied and idle. No cell moved, and the ports, pins, outline, clock trees and port timing are those of release 1.3 (run 15).
+
+======= ======== ====================================== ==================================
+unit    cluster  spares used                            spares left
+======= ======== ====================================== ==================================
+0       spare_3  INV, 2 NAND2, OAI22, AND2, OR2, AOI22  BUF, INV, 2 NOR2, XOR2, 2 SDFH
+1       spare_5  INV, 2 NAND2, OAI22, AND2, NOR2, AOI22 BUF, INV, NOR2, OR2, XOR2, 2 SDFH
+2       spare_7  INV, 2 NAND2, OAI22, AND2, NOR2, OR2,  BUF, INV, NOR2, XOR2, 2 SDFH
+                 AOI22
+3       spare_9  2 NAND2, OAI22, AND2, OR2, AOI22       BUF, 2 INV, 2 NOR2, XOR2, 2 SDFH
+======= ======== ====================================== ==================================
+
+The other twelve clusters of the top and every cluster of the channels are unused. The fix changes thirteen masks of the top, M1 to M7 and V1 to V6. No base layer, V0, V7, M8, V8 or M9 changes (``make metal-masks``). A metal-only fix after tape-out of release 1.4 would therefore need those thirteen masks again in the layers it touches, and a fix of release 1.3's silicon needs the same thirteen.
+
 Power
 -----
 
@@ -262,9 +285,10 @@ release channel  block    of which
 1.1     6.883    79.86    channels 27.53, SRAM views 23.92, fixed SRAM figures 20.0 (run 12)
 1.2     6.786    59.91    channels 27.14, SRAM views 4.47, fixed SRAM figures 20.0 (run 13)
 1.3     6.787    59.92    channels 27.15, SRAM views 4.47, fixed SRAM figures 20.0 (run 14)
+1.4     6.787    59.92    as release 1.3, and 9 uW more at the top (run 15)
 ======= ======== ======== =========================================================================
 
-Release 1.2 keeps the ports, pins and outlines of release 1.1, its port timing meets every budget in both modes (run 13), and its views are built by ``make eco-views``. Release 1.3 is the one to integrate. It keeps the ports, pins, outlines and clock trees of release 1.2, the sign-off of release 1.3 holds its port timing to the same budgets in both modes (run 14), and its views are built by ``make spares-views``.
+Release 1.2 keeps the ports, pins and outlines of release 1.1, its port timing meets every budget in both modes (run 13), and its views are built by ``make eco-views``. Release 1.3 keeps the ports, pins, outlines and clock trees of release 1.2, the sign-off of release 1.3 holds its port timing to the same budgets in both modes (run 14), and its views are built by ``make spares-views``. Release 1.4 is the one to integrate. It keeps the ports, pins, outlines and clock trees of release 1.3, its top's views match release 1.3's within 0.42 ps and 0.06 fF (``make metal-views-against``), and they are built by ``make metal-views``.
 
 Timing abstract
 ---------------
