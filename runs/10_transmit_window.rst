@@ -7,9 +7,9 @@ Data and forwarded clock leave on the same core_clk edge. The transmit flops and
 
 Worst setup (lane 69, late data against early clock) and worst hold (lane 37, early data against late clock) after the common point, at SS:
 
-================================ ============== ==============
+================================ =============== ==============
 path after the leaf              setup (lane 69) hold (lane 37)
-================================ ============== ==============
+================================ =============== ==============
 leaf to flop clock pin           4.5 ps          1.6 ps
 flop clock to QN (SDFHx4 SLVT)   50.6 ps fall    44.9 ps rise
 lane inverter and wire           20.0 ps rise    13.9 ps fall
@@ -18,7 +18,7 @@ forwarding inverter (INVx5)      25.8 ps         31.0 ps
 matched delay (BUFx2 LVT), wire  47.0 ps         52.8 ps
 forwarded clock, total           72.8 ps         83.8 ps
 data less clock                  +2.3 ps         -23.5 ps
-================================ ============== ==============
+================================ =============== ==============
 
 .. code-block:: text
 

@@ -70,12 +70,12 @@ Timing
 
 ``make timing-table`` (runs/excerpts/timing_table.txt) sets the worst setup and hold of release 1.2 against release 1.1, at each level from sign-off and flat from the own check, in each mode at SS and FF. Setup in ``shift`` gained 31 to 64 ps everywhere, where the receive lanes were the worst paths and lost their padding. Every other figure is within 0.6 ps of release 1.1, but for flat hold at FF:
 
-======== ====== ====== ====== ========== ========= ======== =================================================
-level    mode   corner check  release 1.1 release 1.2 change  worst path of release 1.2
-======== ====== ====== ====== ========== ========= ======== =================================================
-flat     func   FF     hold   +9.7       +7.4      -2.3     ``scan_in[0]`` to ``u_event_unit_0.u_counter_engine.read_word[7]`` (SI)
-flat     shift  FF     hold   +9.7       +8.1      -1.6     the same class of scan input paths
-======== ====== ====== ====== ========== ========= ======== =================================================
+======== ====== ====== ====== =========== =========== ======== =================================================
+level    mode   corner check  release 1.1 release 1.2 change   worst path of release 1.2
+======== ====== ====== ====== =========== =========== ======== =================================================
+flat     func   FF     hold   +9.7        +7.4        -2.3     ``scan_in[0]`` to ``u_event_unit_0.u_counter_engine.read_word[7]`` (SI)
+flat     shift  FF     hold   +9.7        +8.1        -1.6     the same class of scan input paths
+======== ====== ====== ====== =========== =========== ======== =================================================
 
 The cause is the two gates of event units 0 and 1, which take their clock from ``clknet_4_1_0_core_clk``. Their pins and wire raise that net's slew at FF from 10.3 to 16.8 ps, so the level-5 buffer below it is 5.3 ps slower, and the capture flop's clock arrives 6.5 ps later (147.2 to 153.8 ps) while the scan input's reference, the mean arrival, moves 1.5 ps. The path's slack falls from +12.4 to +7.4 ps. It still meets hold.
 
