@@ -232,7 +232,7 @@ Release 1.4 fixes the marked-bit race of the counter engine in the RTL and, by a
    * - R20
      - An address compare needs about six clusters an engine, is five or more spares deep and starts on registers tens of microns away. The plan also quoted the event arithmetic's 31.6 ps as the constraint, while no run gave the slack of the endpoints that the fix drives.
      - high
-     - The compare-free hold, 7 or 8 spares in the cluster nearest each engine. The endpoints' slack was read from release 1.3's sign-off before the RTL was written (worst 104.6 ps of setup, unit 0's event count). Decodes come from the flops' outputs. The gated term drives two to five gate inputs in the layout's netlist, so the AND2x2 drives it without the BUFx2.
+     - The compare-free hold, 6 to 8 spares in the cluster nearest each engine. The endpoints' slack was read from release 1.3's sign-off before the RTL was written (worst 104.6 ps of setup, unit 0's event count). Decodes come from the flops' outputs. The gated term drives two to five gate inputs in the layout's netlist, so the AND2x2 drives it without the BUFx2.
      - the change list, sign-off ``slack`` and ``electrical`` on ``whirligig_metal``, the paths through the used spares and the timing table against release 1.3 (run 15)
    * - R21
      - A cancel made by gating the RAM enables leaves the marked word in the write register, and forwarding hands it to a same-lane event in the next slot, which writes it back marked. The enables also feed release 1.2's SRAM clock gates and the SRAM pins.
@@ -262,3 +262,7 @@ Weaknesses that remain open, with no fix planned:
 * Power at the top rests on the SRAMs' typical-only views and on the specification's fixed 3 mW and 2 mW per SRAM, so the figures of releases 1.1 to 1.3 are estimates.
 * The delay table of the spare cells assumes a typical driver of the level. A small inverter driving a 25 um branch to a spare loses about three times as much, and a fix must buffer it first (run 14).
 * The start rule for the first beats is checked only in simulation without delays. No run checks it with the delays of the layout.
+* Release 1.4's metal fix changes thirteen masks, M1 to M7 and V1 to V6. The router routes every net that gains or loses a pin again whole, and the long branches of the write flag and two other long nets climb to M7. A fix that kept their wiring would change seven (run 15).
+* After a metal ECO the router's own second pass patches some 1,500 nets all over the top. Release 1.4's flow gives those nets their old wiring back and checks the result with the router's own checker, keeping the 9 nets that the route moved beside its markers (run 15). The flow depends on that checker finding every conflict that the second pass would have mended, and sign-off's ``drc`` is the final check.
+* The write sweep finds the slots from the SRAM models' access counts, so it depends on those models, and it avoids leak-epoch boundaries inside a case (run 15).
+* The table of paths through the used spares (``make metal-paths``) is a record with no limit and no bad-input case.

@@ -23,6 +23,7 @@ run   commit   level      stage reached      WNS         TNS        hold WNS    
 13    c536c4a  whirligig  ECO release, PASS  +11.1 ps    0          +5.1 ps         0        0     2,717.0 um2
 14    24aa1d7  channel    spares, PASS       +4.5 ps     0          +3.5 ps         0        0     2,065.3 um2
 14    24aa1d7  whirligig  spares, PASS       +11.1 ps    0          +5.1 ps         0        0     2,747.8 um2
+15    1f6506f  whirligig  metal ECO, PASS    +11.1 ps    0          +5.1 ps         0        0     2,747.8 um2
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 
 Records:
@@ -41,3 +42,4 @@ Records:
 * `Run 12 <12_receive_window_shift.rst>`_: the receive window in scan shift, and release 1.1
 * `Run 13 <13_power_eco.rst>`_: power recovery by ECO, and release 1.2
 * `Run 14 <14_spare_cells.rst>`_: spare cells by a base-layer ECO, and release 1.3
+* `Run 15 <15_metal_eco.rst>`_: the marked-bit race fixed by a metal-only ECO, and release 1.4

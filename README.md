@@ -4,11 +4,13 @@ Whirligig-ECC is the TSV-link SEC-DED and bond-error monitor for four channels o
 
 <img src="runs/whirligig_eco_routed.png" width="320" alt="Routed top level of release 1.2: four channels in the west column, SRAM pairs on the east edge"> <img src="runs/whirligig_spares_clusters.png" width="280" alt="Top level of release 1.3 with its sixteen spare clusters boxed, east of the four channels">
 
+<img src="runs/whirligig_metal_unit.png" width="600" alt="Release 1.4: the top with the four used spare clusters boxed, beside event unit 0's area with its used spares and the wires of its changed nets">
+
 The specification is [doc/specification.rst](doc/specification.rst), the port and register contract [doc/interface.rst](doc/interface.rst), the review table [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration [doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from release 1.3 (run 14), the release to take: release 1.2's ECO on release 1.1's routed databases (run 13) with spare cells added by a second ECO, built and signed off by `make signoff` from a clean clone of commit 24aa1d7. Release 1.3 moved no timing figure by more than 0.1 ps from release 1.2. Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Power is at TT on the sign-off workload.
+Figures come from release 1.4 (run 15), the release to take: release 1.3's layouts (run 14) with the AHB write hold of the counter engines wired from release 1.3's spare cells by a metal-only ECO on the top, built and signed off by `make signoff` from a clean clone of commit 1f6506f. The channel is release 1.3's. Release 1.4 moved no timing figure of the top or flat by more than 0.3 ps from release 1.3. Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Power is at TT on the sign-off workload.
 
 | target | required | measured | checked by |
 |---|---|---|---|
@@ -22,7 +24,7 @@ Figures come from release 1.3 (run 14), the release to take: release 1.2's ECO o
 | strobe insertion | 200 ps | at most 158.9 ps at SS and 96.9 ps at FF | own lane-group table |
 | transmit skew, per lane group | 45 ps at SS and FF | data -9.2 to -16.9 ps from its clock at SS, -8.7 to -14.9 ps at FF | own lane-group table |
 | core_clk skew and insertion | 100 ps and 595 ps | 39.1 ps and 241.9 ps at SS, 22.0 ps and 156.4 ps at FF, over 11,671 registers of all levels and the SRAM pins | own flat clock report |
-| power | release 1.3 goals: 6.80 mW channel, 60.0 mW block | 6.787 mW and 59.92 mW (estimate: SRAMs by typical views and fixed figures); release 1.2: 6.786 and 59.91 mW, release 1.1: 6.883 and 79.86 mW | sign-off `power` and `goals` |
+| power | release 1.3 and 1.4 goals: 6.80 mW channel, 60.0 mW block | 6.787 mW and 59.92 mW (estimate: SRAMs by typical views and fixed figures); release 1.3: the same to 9 uW, release 1.2: 6.786 and 59.91 mW, release 1.1: 6.883 and 79.86 mW | sign-off `power` and `goals` |
 | read latency | 7 cycles | 4.77 (offset 0) and 5.95 (offset 1) in RTL simulation, bench bound 6.0 to leave 0.4 for the trees | bench, every run |
 | write latency | 6 cycles | 3 | bench, every run |
 | throughput | 136 Gb/s each way | 136.03 Gb/s (`link_gbps`) | bench, workload run |
@@ -32,23 +34,37 @@ Figures come from release 1.3 (run 14), the release to take: release 1.2's ECO o
 | static IR | 3% per rail, 1% channel and 2% top | 0.51% and 0.70% (estimate: SRAMs at their stated power) | sign-off `ir` |
 | routing | M6 channel, M7 top | within both | sign-off `routing` |
 | outline | frozen at RTL freeze | channel 96.768 x 45.36 um (4,389 um2), top 167.184 x 190.08 um (31,778 um2) | sign-off `goals`, `frozen` |
-| size | 21,000 and 14,000 planned | 9,864 per channel at depth 4 and 13,971 at the top synthesized (14,078 for the patched RTL), 11,732 and 18,853 placed with the spares (run 01 gives the cause) | sign-off `size` |
-| mutants | 85% of all, 70% of control | channel 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | sign-off `mutants` |
-| spare cells | a cluster within 25 um of every register | 10 clusters of 18 in a channel, 16 of 15 at the top; farthest register 20.3 um and 19.3 um | own spare map |
+| size | 21,000 and 14,000 planned | 9,864 per channel at depth 4 and 13,971 at the top synthesized (14,078 for release 1.2's patched RTL, 14,034 for release 1.4's), 11,732 and 18,853 placed with the spares (run 01 gives the cause) | sign-off `size` |
+| mutants | 85% of all, 70% of control | channel 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 on release 1.4's RTL | sign-off `mutants` |
+| spare cells | a cluster within 25 um of every register | 10 clusters of 18 in a channel, 16 of 15 at the top; farthest register 20.3 um and 19.3 um; release 1.4 uses 28 of the top's 224 spare gates and flops | own spare map |
+| AHB counter writes | final, with a bounded wait | held at most 18 core cycles for the slot (22 to the answer), 47.3 ns at the port; the sweep reaches 18 in every unit | bench, `ahb` run with `+write_sweep` |
 
 ## Status
 
-Whirligig-ECC is **signed off** in all three releases. Release 1.3 (run 14) ends SIGNOFF PASS at both spare configurations, `channel_spares` and `whirligig_spares`, in `make signoff` from a clean clone of commit 24aa1d7 and again under `signoff run --release`, with its power goals met and the spare map passing at both levels. In the same run releases 1.1 and 1.2 ended SIGNOFF PASS at all four of their configurations with their layouts byte for byte those of runs 12 and 13. `signoff/pending` is empty.
+Whirligig-ECC is **signed off** in all four releases. Release 1.4 (run 15) ends SIGNOFF PASS at `whirligig_metal` in `make signoff` from a clean clone of commit 1f6506f and again under `signoff run --release`, with its power goal met, its fault caught, no base layer changed and every own check passing on its layout. In the same run releases 1.1 to 1.3 ended SIGNOFF PASS at all six of their configurations with their layouts byte for byte those of runs 12 to 14. `signoff/pending` is empty.
 
-* Closed: every check of the sign-off command at both levels of every release, `goals` and `frozen` included.
-* Own checks: on the layouts of each release six pass, and the seventh, clock-path slew, is not applicable, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit. The spare map passes at both levels of release 1.3.
-* Weaknesses: four mutants that no port or register can tell from the design (run 05; mutant 93 and release 1.2's mutant 15 are caught since run 14); the thin transmit window inside the channel (+4.5 ps and +3.5 ps at SS, broken down in run 10); the timing views' delay arcs, which are written without the 5% derate (run 11); two of the top's `shift` padding cells that hold still needs (run 13); the router's own second pass, which reworked 1,438 neighbouring nets at the top in release 1.3 (run 14). The full list is in the review table.
+* Closed: every check of the sign-off command at both levels of every release, `goals`, `frozen` and `faults` included; the marked-bit race of the counter engines, open since the first full pass (run 15).
+* Own checks: on the layouts of each release six pass, and the seventh, clock-path slew, is not applicable, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit. The spare map passes at both levels of release 1.3 and at the top of release 1.4, the change list matches release 1.4's layout, and the mask comparison finds no base layer changed.
+* Weaknesses: one mutant that no port or register can tell from the design at the top and three in the channel (run 05); the thin transmit window inside the channel (+4.5 ps and +3.5 ps at SS, broken down in run 10); the timing views' delay arcs, which are written without the 5% derate (run 11); two of the top's `shift` padding cells that hold still needs (run 13); the router's own second pass, which reworked 1,438 neighbouring nets at the top in release 1.3 (run 14) and whose rework release 1.4's flow gives back to 1,532 nets (run 15); release 1.4's fix changes thirteen masks, because the router routes the long nets that gain or lose a pin again whole. The full list is in the review table.
 * Power figures rest on the SRAMs' typical-only views and the specification's fixed SRAM figures, and are estimates.
-* The RTL of release 1.1 is frozen at commit 1108552 (run 08). Release 1.2 changes it only by the patch in `eco/`, which make applies to a copy, and release 1.3 changes no RTL.
+* The RTL of release 1.1 is frozen at commit 1108552 (run 08). Releases 1.2 and 1.4 change it only by the patches in `eco/`, which make applies to a copy, and release 1.3 changes no RTL.
+
+## Release 1.4
+
+Release 1.4 is commit 1f6506f, and the release to take. It makes an AHB write to a counter final: the counter engines hold a waiting write while an event update is in flight or a repair request is pending, so that a repair request's mark can no longer overwrite a counter that software has just cleared (`eco/ahb_write_hold.patch`, on top of release 1.2's patch). The fix is wired into release 1.3's routed top by a metal-only ECO on 28 of its spares, six to eight in the cluster nearest each event unit's counter engine (`eco/metal_changes.tsv`, flow/metal.tcl). No cell was added, removed, moved or resized, the fill stayed, and the channel is release 1.3's.
+
+* Signed off: `whirligig_metal` SIGNOFF PASS (32 checks, `faults` and `record` among them), with a `[frozen]` table against release 1.3's routed DEF that keeps ports, pins, pin order, outline, clock tree and base layers (0 cells added, removed, resized or moved, 76 nets rerouted) and its power goal, in `make signoff THREADS=10` (89 minutes 38 seconds for all four releases) and again under `signoff run --release` with its own output folder (SIGNOFF PASS, 13 minutes 33 seconds). Every final DEF of the clean clone, release 1.4's included, equals the working tree's, and releases 1.1 to 1.3 ended SIGNOFF PASS in the same run.
+* Behaviour: a counter write waits at most 18 core cycles for its slot and is answered within 22 (47.3 ns at the AHB port), against 2 and 6 before; reads are not held. The testbench's sweep of writes across the marked-bit window fails on release 1.3's RTL (165 errors) and passes on release 1.4's RTL, its synthesis and its layout's netlist.
+* Power at TT on the workload: the block 59.92 mW (goal 60.0), 9 uW over release 1.3, an estimate.
+* Timing: the fix's worst path has 45.3 ps of setup at SS and 71.1 ps of hold at FF, against the level's worst of 11.1 ps and 5.1 ps, which are unchanged. `make metal-timing-table` finds no figure at the channel, the top or flat that moved by more than 0.3 ps, and the endpoints that the fix drives keep at least 45.3 ps (`make metal-slack`).
+* Masks: `make metal-masks` finds no base layer changed, and thirteen masks (M1 to M7, V1 to V6) with differing shapes.
+* Views: `make metal-views` builds the hand-off views of release 1.4 in `build/views_metal/`, and `make metal-views-against` finds the top's abstract equal to release 1.3's and every timing arc within 0.42 ps.
+* Picture: `runs/whirligig_metal_unit.png`, drawn by scripts/metal_picture.py from release 1.4's GDS and DEF (`make metal-picture`), shows the top with the four used clusters and event unit 0's area with its used spares and the wires of its changed nets.
+* CI (`.ci/run`) from a fresh clone of 1f6506f with an empty HOME took 13 minutes 53 seconds and ended `9 passed, 0 failed`, the bench with the sweep on the fixed RTL among them (`metal-bench`, 42 s). Later commits add the run record, its excerpts, this README and two table fixes in older run records, and change no build or CI step.
 
 ## Release 1.3
 
-Release 1.3 is commit 24aa1d7, and the release to take. It adds spare cells to release 1.2's routed databases by a base-layer ECO (flow/spares.tcl): ten clusters in each channel on a 5 x 2 grid and sixteen in the top's strip, each a TIELOx1 with 14 regular-VT spares (gates at the smallest allowed drive and two SDFHx1), and in a channel also two SLVT XOR2x1 and an SLVT NAND2x1. Every input is tied low, the flops' clock pins included, and every output is open. No existing cell moved, only the tie nets were routed, and the channel's abstract is byte for byte release 1.2's. The integration notes say where the clusters are and how a metal-only fix uses them.
+Release 1.3 is commit 24aa1d7. It adds spare cells to release 1.2's routed databases by a base-layer ECO (flow/spares.tcl): ten clusters in each channel on a 5 x 2 grid and sixteen in the top's strip, each a TIELOx1 with 14 regular-VT spares (gates at the smallest allowed drive and two SDFHx1), and in a channel also two SLVT XOR2x1 and an SLVT NAND2x1. Every input is tied low, the flops' clock pins included, and every output is open. No existing cell moved, only the tie nets were routed, and the channel's abstract is byte for byte release 1.2's. The integration notes say where the clusters are and how a metal-only fix uses them.
 
 * Signed off: `channel_spares` SIGNOFF PASS (29 checks) and `whirligig_spares` SIGNOFF PASS (31 checks), each with a `[frozen]` table against release 1.2's routed DEF (180 and 240 cells added, none removed, resized or moved) and its power goal, in `make signoff THREADS=10` (65 minutes 14 seconds for all three releases, about 23 of them for release 1.3), and again under `signoff run --release` at each level.
 * Power at TT on the workload: a channel 6.787 mW (goal 6.80), the block 59.92 mW (goal 60.0), both estimates.
@@ -84,13 +100,13 @@ Release 1.0 was commit 0e41bc7 (run 11). It signed off the channel and left the 
 
 ## Use
 
-The test command is `make ci`. It runs the sign-off command's function checks at both levels, the testbench on release 1.2's patched RTL (which release 1.3 keeps), the channel flow through global placement with its constraint and supply checks, equivalence of that netlist with the RTL, the early constraint runs and the floorplan and scan check, and ends with a line `N passed, M failed`.
+The test command is `make ci`. It runs the sign-off command's function checks at both levels, the testbench on release 1.2's patched RTL (which release 1.3 keeps) and on release 1.4's with the AHB write sweep, the channel flow through global placement with its constraint and supply checks, equivalence of that netlist with the RTL, the early constraint runs and the floorplan and scan check, and ends with a line `N passed, M failed`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the checks that CI runs on every landing (about 15 minutes) |
 | `make synth`, `make place`, `make route` | a level's stages, each saved as a database and DEF under `build/LEVEL/` |
-| `make signoff` | rebuilds every level of release 1.1 from the RTL to GDS, the flow's own ECO stages included, runs the sign-off command at each level and the project's own checks, then does the same for release 1.2 (`make eco-signoff`) and release 1.3 (`make spares-signoff`) |
+| `make signoff` | rebuilds every level of release 1.1 from the RTL to GDS, the flow's own ECO stages included, runs the sign-off command at each level and the project's own checks, then does the same for release 1.2 (`make eco-signoff`), release 1.3 (`make spares-signoff`) and release 1.4 (`make metal-signoff`) |
 | `make views` | the hand-off views of both levels under `build/views/`: GDS, LEF, Liberty per mode and corner, netlist, SPEF at SS and FF, and SDC for `func` and `shift`, listed with size and SHA-256 |
 | `make views-compare` | the top's Liberty views of each mode beside flat timing of the same layout in that mode at SS and FF |
 | `make own-checks` | flat timing, clock skew and insertion, the lane-group table, utilization and SLVT share, the reset and scan-shift simulations, and the clock-path slew check; the last line counts the checks passed, failed and not applicable |
@@ -101,6 +117,9 @@ The test command is `make ci`. It runs the sign-off command's function checks at
 | `make spares-signoff` | release 1.3: builds release 1.2 where it is missing, adds the spares at both levels, signs off `channel_spares` and `whirligig_spares`, and runs the own checks and the spare map on the spare layouts |
 | `make spares-map`, `make spare-delay`, `make spares-timing-table` | release 1.3's spare map (`runs/spare_map_*.txt`), the delay of each spare kind beside the stages' slack, and worst setup and hold against release 1.2; `make cases-spare-map`, `make cases-spare-delay` and `make cases-spares-abstract` show their checks failing on bad inputs |
 | `make spares-checks`, `make spares-views`, `make spares-views-compare` | the own checks, hand-off views and view comparison of release 1.3 (`build/checks_spares/`, `build/views_spares/`) |
+| `make metal-signoff` | release 1.4: builds release 1.3 where it is missing, applies the metal ECO of `eco/metal_changes.tsv` to its top, signs off `whirligig_metal`, and runs the own checks, the spare map, the change list against the layout and the layer-by-layer mask comparison |
+| `make metal-changes`, `make metal-masks`, `make metal-spare-map`, `make metal-slack`, `make metal-paths`, `make metal-timing-table` | release 1.4's change list with routed lengths, its masks against release 1.3, the spares used and left, the slack of the endpoints that the fix drives, the paths through the used spares, and worst setup and hold against release 1.3; `make cases-metal-changes`, `cases-metal-masks`, `cases-metal-spare-map`, `cases-metal-slack` and `cases-metal-wiring` show their checks failing on bad inputs |
+| `make metal-checks`, `make metal-views`, `make metal-views-compare`, `make metal-views-against` | the own checks, hand-off views, view comparison of release 1.4, and its top's views against release 1.3's (`cases-metal-views-against` shows that comparison failing on bad inputs) |
 
 A stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
 
