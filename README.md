@@ -60,7 +60,7 @@ Release 1.4 is commit 1f6506f, and the release to take. It makes an AHB write to
 * Masks: `make metal-masks` finds no base layer changed, and thirteen masks (M1 to M7, V1 to V6) with differing shapes.
 * Views: `make metal-views` builds the hand-off views of release 1.4 in `build/views_metal/`, and `make metal-views-against` finds the top's abstract equal to release 1.3's and every timing arc within 0.42 ps.
 * Picture: `runs/whirligig_metal_unit.png`, drawn by scripts/metal_picture.py from release 1.4's GDS and DEF (`make metal-picture`), shows the top with the four used clusters and event unit 0's area with its used spares and the wires of its changed nets.
-* CI (`.ci/run`) from a fresh clone of 1f6506f with an empty HOME took 13 minutes 53 seconds and ended `9 passed, 0 failed`, the bench with the sweep on the fixed RTL among them (`metal-bench`, 42 s). Later commits add the run record, its excerpts, this README and two table fixes in older run records, and change no build or CI step.
+* CI (`.ci/run`) from a fresh clone of 1f6506f with an empty HOME took 13 minutes 53 seconds and ended `9 passed, 0 failed`, the bench with the sweep on the fixed RTL among them (`metal-bench`, 42 s). Later commits add the run record, its excerpts, this README and two table fixes in older run records, and change no build or CI step. CI from a fresh clone of b2b7f6a, which holds them, took 15 minutes 47 seconds and ended `9 passed, 0 failed`.
 
 ## Release 1.3
 
