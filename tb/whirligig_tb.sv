@@ -1260,6 +1260,16 @@ module whirligig_tb;
   // The SRAM models count every access of their kind. Counts start once reset has acted, because
   // a netlist's random start can access the RAMs before it.
   longint log_reads_from = 0;
+  bit     ram_watch = 0;
+  longint ram_reads_seen;
+  longint ram_writes_seen;
+  int     ram_reads_at [1024];       // counter RAM reads of all units at each core_clk edge, by edge modulo 1024
+  int     ram_writes_at [1024];
+
+  typedef struct {
+    longint earliest;
+    longint latest;
+  } ram_read_t;                      // edges at which an AHB access can have read the counter RAM
 
   // Every log read serves one AHB read of the log window.
   task automatic check_log_reads();
@@ -1270,6 +1280,79 @@ module whirligig_tb;
                      log_reads_answered, log_reads_failed));
     end
   endtask
+
+  // The RAM models count at the edge, so the counts have settled by the falling edge.
+  always @(negedge core_clk) begin
+    if (ram_watch) begin
+      ram_reads_at[int'(cycle % 1024)] = int'(fakeram7_256x32_reads - ram_reads_seen);
+      ram_writes_at[int'(cycle % 1024)] = int'(fakeram7_256x32_writes - ram_writes_seen);
+      ram_reads_seen = fakeram7_256x32_reads;
+      ram_writes_seen = fakeram7_256x32_writes;
+    end
+  end
+
+  function automatic int reads_at(longint at);
+    return ram_reads_at[int'(at % 1024)];
+  endfunction
+
+  function automatic int writes_at(longint at);
+    return ram_writes_at[int'(at % 1024)];
+  endfunction
+
+  task automatic watch_counter_ram();
+    if (!ram_watch) begin
+      ram_reads_seen = fakeram7_256x32_reads;
+      ram_writes_seen = fakeram7_256x32_writes;
+      ram_watch = 1;
+      @(negedge core_clk);
+    end
+  endtask
+
+  // COUNTER ACCESS TIMES
+  // An AHB access of a counter reads the counter RAM once, and its epoch is taken a fixed number of
+  // edges later. Without event traffic every other read is a refresh, which the four engines make
+  // at the same edge, so the access is the one read that stands apart. An access in a refresh slot
+  // moves its own unit's refresh to the next slot, which then stands apart instead, so the access
+  // is at that edge or the slot before.
+  task automatic timed_counter_access(bit write, int c, int index, logic [31:0] data, output logic [31:0] word,
+                                      output ram_read_t edges);
+    longint from;
+    longint apart;
+    int     found;
+
+    watch_counter_ram();
+    from = cycle;
+    if (write) begin
+      reg_write(counter_address(c, index), data);
+      word = data;
+    end else begin
+      reg_read(counter_address(c, index), word);
+    end
+
+    found = 0;
+    apart = cycle;
+    for (longint at = from + 1; at < cycle; at++) begin
+      if (reads_at(at) != 0 && reads_at(at) != 4) begin
+        apart = at;
+        found++;
+      end
+    end
+    if (found != 1) begin
+      fail($sformatf("%0d counter RAM reads stand apart from the refreshes during the %s of counter %0d in unit %0d",
+                     found, write ? string'("write") : string'("read"), index, c));
+    end
+    edges.earliest = reads_at(apart - SLOT_CYCLES) == 4 ? apart - SLOT_CYCLES : apart;
+    edges.latest = apart;
+  endtask
+
+  // Leak epochs between the epochs that two counter accesses took. Epochs begin every
+  // 16 x (LEAK_INTERVAL + 1) cycles at a phase that is not assumed.
+  function automatic void epochs_between(ram_read_t first, ram_read_t second, output int least, output int most);
+    longint length;
+    length = 16 * (longint'(leak_interval) + 1);
+    least = int'((second.earliest - first.latest) / length);
+    most = int'((second.latest - first.earliest + length - 1) / length);
+  endfunction
 
   // COMMON START
   task automatic start_run();
@@ -2300,6 +2383,12 @@ module whirligig_tb;
     logic [31:0] word;
     logic [31:0] previous_value;
     longint      written;
+    ram_read_t   full_write;
+    ram_read_t   full_read;
+    ram_read_t   partial_write;
+    ram_read_t   partial_read;
+    int          least;
+    int          most;
     int          stuck [8];
     int          healthy [8];
     int          next_healthy;
@@ -2316,8 +2405,8 @@ module whirligig_tb;
     reg_write(16'h0004, 32'h1);
 
     // Counters left alone for a whole epoch wrap
-    reg_write(counter_address(0, 100), 32'hFFFF);
-    reg_write(counter_address(1, counter_index(1, 73)), 32'd5000);
+    timed_counter_access(1, 0, 100, 32'hFFFF, word, full_write);
+    timed_counter_access(1, 1, counter_index(1, 73), 32'd5000, word, partial_write);
     written = cycle;
 
     for (int n = 0; n < 8; n++) begin
@@ -2344,14 +2433,19 @@ module whirligig_tb;
     end
     wait_cycles(40);
 
-    reg_read(counter_address(0, 100), word);
-    epochs = (cycle - written) / 16;
-    if (int'(word[15:0]) < 16'hFFFF - epochs - 3 || int'(word[15:0]) > 16'hFFFF - epochs + 3) begin
-      fail($sformatf("an idle counter reads %0d after %0d epochs from 65535", word[15:0], epochs));
+    // Epochs are counted between the RAM accesses themselves, because the transfers around them
+    // span more core cycles at a shorter core_clk period.
+    timed_counter_access(0, 0, 100, '0, word, full_read);
+    epochs_between(full_write, full_read, least, most);
+    $display("idle counter written with 65535 reads %0d, %0d to %0d epochs after its write", word[15:0], least, most);
+    if (int'(word[15:0]) < 65535 - most || int'(word[15:0]) > 65535 - least) begin
+      fail($sformatf("an idle counter reads %0d after %0d to %0d epochs from 65535", word[15:0], least, most));
     end
-    reg_read(counter_address(1, counter_index(1, 73)), word);
-    if (int'(word[15:0]) < 5000 - epochs - 3 || int'(word[15:0]) > 5000 - epochs + 3) begin
-      fail($sformatf("an idle counter reads %0d after %0d epochs from 5000", word[15:0], epochs));
+    timed_counter_access(0, 1, counter_index(1, 73), '0, word, partial_read);
+    epochs_between(partial_write, partial_read, least, most);
+    $display("idle counter written with 5000 reads %0d, %0d to %0d epochs after its write", word[15:0], least, most);
+    if (int'(word[15:0]) < 5000 - most || int'(word[15:0]) > 5000 - least) begin
+      fail($sformatf("an idle counter reads %0d after %0d to %0d epochs from 5000", word[15:0], least, most));
     end
 
     // Requests name stuck lanes only, once each. The two groups share free event slots in
@@ -2449,7 +2543,11 @@ module whirligig_tb;
     logic [15:0] unmapped [10];
     logic [31:0] word;
     logic [31:0] first_word;
-    int          elapsed;
+    ram_read_t   written;
+    ram_read_t   first_read;
+    ram_read_t   second_read;
+    int          least;
+    int          most;
 
     start_run();
     settle_after_reset();
@@ -2548,20 +2646,25 @@ module whirligig_tb;
 
     // Counter words with leak
     set_leak_interval(0);
-    reg_write(counter_address(2, 10), 32'h1000_03E8);
-    started = cycle;
-    reg_read(counter_address(2, 10), first_word);
-    if (first_word[28] !== 1'b1 || first_word[15:0] > 1000 || first_word[15:0] < 990) begin
-      fail($sformatf("counter read back %h after writing 1000 marked", first_word));
+    timed_counter_access(1, 2, 10, 32'h1000_03E8, word, written);
+    timed_counter_access(0, 2, 10, '0, first_word, first_read);
+    epochs_between(written, first_read, least, most);
+    if (first_word[28] !== 1'b1 || int'(first_word[15:0]) > 1000 - least || int'(first_word[15:0]) < 1000 - most) begin
+      fail($sformatf("counter read back %h after writing 1000 marked, %0d to %0d epochs before", first_word, least, most));
     end
     wait_cycles(800);
-    reg_read(counter_address(2, 10), word);
-    elapsed = int'((cycle - started) / 16);
-    if (int'(word[15:0]) > 1000 - elapsed + 3 || int'(word[15:0]) < 1000 - elapsed - 3) begin
-      fail($sformatf("counter reads %0d after %0d cycles at LEAK_INTERVAL 0", word[15:0], cycle - started));
+    timed_counter_access(0, 2, 10, '0, word, second_read);
+    epochs_between(written, second_read, least, most);
+    $display("counter written with 1000 reads %0d, %0d to %0d epochs after its write", word[15:0], least, most);
+    if (int'(word[15:0]) > 1000 - least || int'(word[15:0]) < 1000 - most) begin
+      fail($sformatf("counter reads %0d after %0d to %0d epochs at LEAK_INTERVAL 0", word[15:0], least, most));
     end
-    if (int'(12'(word[27:16] - first_word[27:16])) > elapsed + 2 || int'(12'(word[27:16] - first_word[27:16])) < elapsed - 2) begin
-      fail($sformatf("epoch moved from %0d to %0d in %0d cycles", first_word[27:16], word[27:16], cycle - started));
+    epochs_between(first_read, second_read, least, most);
+    $display("epoch field moved from %0d to %0d between reads %0d to %0d epochs apart", first_word[27:16], word[27:16],
+             least, most);
+    if (int'(12'(word[27:16] - first_word[27:16])) > most || int'(12'(word[27:16] - first_word[27:16])) < least) begin
+      fail($sformatf("epoch moved from %0d to %0d between reads %0d to %0d epochs apart", first_word[27:16], word[27:16],
+                     least, most));
     end
     set_leak_interval(12'hFFF);
     reg_write(counter_address(3, 200), 32'h0000_0007);
@@ -2651,6 +2754,9 @@ module whirligig_tb;
   // counts, which a netlist has as well.
   localparam real         HCLK_PERIOD = 4.0;
   localparam int          SWEEP_KINDS = 6;
+  localparam int          SWEEP_DELAYS = 18;       // above every last_delay
+  localparam int          SWEEP_HORIZON = 40;      // hclk cycles searched for a start on all but the last grid
+  localparam int          SWEEP_GRIDS = 4;
   localparam int          CALIBRATION_POSITION = 71;
   localparam logic [31:0] SWEEP_VALUES [3] = '{32'h0000_0000, 32'h0000_01A5, 32'h1000_0007};
 
@@ -2663,16 +2769,15 @@ module whirligig_tb;
     QUEUE_FULL                         // the request is refused
   } sweep_kind_t;
 
-  bit          ram_watch = 0;
-  longint      ram_reads_seen;
-  longint      ram_writes_seen;
-  int          ram_reads_at [1024];    // counter RAM reads of all units at each core_clk edge, by edge modulo 1024
-  int          ram_writes_at [1024];
   real         hclk_rise = 0.0;
   real         ready_rise = 0.0;       // last rise of HREADYOUT
   longint      refresh_edge;           // issue edge of a refresh slot, common to every engine
   longint      event_lead [8];         // issue edge of a lone event, less its beat and one
   int          free_counters [4][$];   // unmarked counters whose words the model holds
+  int          recross [4];            // counter that waits to cross again, or -1
+  longint      first_release;          // release_cycle of the first slot grid
+  int          grids_used;
+  int          recrossed;              // counters crossed again at the end of a grid
 
   // Results by unit and kind
   int          sweep_writes [4];
@@ -2692,16 +2797,6 @@ module whirligig_tb;
 
   always @(posedge ahb_hreadyout) begin
     ready_rise = $realtime;
-  end
-
-  // The RAM models count at the edge, so the counts have settled by the falling edge.
-  always @(negedge core_clk) begin
-    if (ram_watch) begin
-      ram_reads_at[int'(cycle % 1024)] = int'(fakeram7_256x32_reads - ram_reads_seen);
-      ram_writes_at[int'(cycle % 1024)] = int'(fakeram7_256x32_writes - ram_writes_seen);
-      ram_reads_seen = fakeram7_256x32_reads;
-      ram_writes_seen = fakeram7_256x32_writes;
-    end
   end
 
   function automatic string kind_name(sweep_kind_t kind);
@@ -2783,14 +2878,6 @@ module whirligig_tb;
   // The access's slot without a hold
   function automatic longint first_issue(longint request_edge);
     return issue_edge(request_edge + 1) ? request_edge + 1 : request_edge + 2;
-  endfunction
-
-  function automatic int reads_at(longint at);
-    return ram_reads_at[int'(at % 1024)];
-  endfunction
-
-  function automatic int writes_at(longint at);
-    return ram_writes_at[int'(at % 1024)];
   endfunction
 
   // The bridge raises the RAM request four core_clk edges after its request, which it raises one
@@ -2902,37 +2989,63 @@ module whirligig_tb;
     endcase
   endfunction
 
-  // Next address phase whose RAM request rises `delay` cycles after the issue edge of slot k, and
-  // the beats of the crossing events. Refreshes are kept out of the slots just before a held
-  // write's own, where they would share its answer time.
-  task automatic sweep_plan(sweep_kind_t kind, int delay, int counters [4], bit [3:0] crossing,
-                            output real start, output longint request_edge, output longint slot_edge,
-                            output int beats [4]);
-    start = -1.0;
-    for (int attempt = 0; attempt < 250; attempt++) begin
-      @(negedge hclk);
-      for (int j = 2; j < 26; j++) begin
-        bit fits;
-        start = $realtime + real'(j) * HCLK_PERIOD;
-        request_edge = request_edge_of(start + 0.5 * HCLK_PERIOD);
-        slot_edge = request_edge - delay;
-        fits = request_edge >= 0 && issue_edge(slot_edge) && refresh_fits(kind, slot_edge);
-        fits = fits && epoch_steady(cycle - 20, slot_edge + 600);
-        for (int c = 0; c < 4 && fits; c++) begin
-          if (crossing[c]) begin
-            int n;
-            n = 2 * c + counters[c] / 128;
-            beats[c] = int'(slot_edge - 1 - event_lead[n]);
-            fits = beats[c] >= current_beat(n) + 3;
-          end
-        end
-        if (fits) begin
-          return;
-        end
+  // Whether the address phase j hclk cycles on raises the RAM request `delay` cycles after the
+  // issue edge of slot k, and the beats of the crossing events. Refreshes are kept out of the slots
+  // just before a held write's own, where they would share its answer time.
+  function automatic bit start_fits(sweep_kind_t kind, int delay, int counters [4], bit [3:0] crossing, int j,
+                                    output real start, output longint request_edge, output longint slot_edge,
+                                    output int beats [4]);
+    bit     fits;
+    longint from;
+    start = $realtime + real'(j) * HCLK_PERIOD;
+    request_edge = request_edge_of(start + 0.5 * HCLK_PERIOD);
+    slot_edge = request_edge - delay;
+    fits = request_edge >= 0 && issue_edge(slot_edge) && refresh_fits(kind, slot_edge);
+
+    // The window kept clear of leak epoch boundaries opens shortly before slot k, so that a distant
+    // start is not held to the present.
+    from = slot_edge - 100 > cycle ? slot_edge - 100 : cycle;
+    fits = fits && epoch_steady(from - 20, slot_edge + 600);
+    for (int c = 0; c < 4 && fits; c++) begin
+      if (crossing[c]) begin
+        int n;
+        n = 2 * c + counters[c] / 128;
+        beats[c] = int'(slot_edge - 1 - event_lead[n]);
+        fits = beats[c] >= current_beat(n) + 3;
       end
     end
-    start = -1.0;
-    fail($sformatf("write sweep finds no start for a %s write at delay %0d", kind_name(kind), delay));
+    return fits;
+  endfunction
+
+  // First start within `reach` hclk cycles, or a negative start if there is none
+  task automatic sweep_plan(sweep_kind_t kind, int delay, int counters [4], bit [3:0] crossing, int reach,
+                            output real start, output longint request_edge, output longint slot_edge,
+                            output int beats [4]);
+    bit found;
+
+    // A leak epoch boundary close ahead can keep every start out, and is waited for.
+    found = 0;
+    @(negedge hclk);
+    forever begin
+      for (int j = 2; j < reach && !found; j++) begin
+        found = start_fits(kind, delay, counters, crossing, j, start, request_edge, slot_edge, beats);
+      end
+      if (found || epoch_steady(cycle - 20, cycle + longint'(real'(SWEEP_HORIZON) * HCLK_PERIOD / period) + 600)) begin
+        break;
+      end
+      wait_cycles(16);
+      @(negedge hclk);
+    end
+    if (!found) begin
+      start = -1.0;
+      return;
+    end
+
+    // A distant start is waited for, so that its events are planned well inside the stack model's
+    // 1024 beats.
+    while (start - $realtime > real'(SWEEP_HORIZON) * HCLK_PERIOD) begin
+      @(negedge hclk);
+    end
   endtask
 
   // The model's leak epochs start a few cycles before the RAM's, so no update is placed near one.
@@ -3025,7 +3138,7 @@ module whirligig_tb;
   endtask
 
   // ONE CASE
-  task automatic sweep_case(sweep_kind_t kind, int c, int delay, int value_index);
+  task automatic sweep_case(sweep_kind_t kind, int c, int delay, int value_index, int reach, output bit placed);
     int          counter [4];
     int          beats [4];
     bit [3:0]    crossing;
@@ -3048,6 +3161,7 @@ module whirligig_tb;
     bit          wrong;
     string       where;
 
+    placed = 0;
     value = SWEEP_VALUES[value_index];
     crossing = kind == FOUR_UNITS ? 4'b1111 : 4'b0001 << c;
     for (int u = 0; u < 4; u++) begin
@@ -3060,10 +3174,16 @@ module whirligig_tb;
       end
     end
 
-    sweep_plan(kind, delay, counter, crossing, start, request_edge, slot_edge, beats);
+    sweep_plan(kind, delay, counter, crossing, reach, start, request_edge, slot_edge, beats);
     if (start < 0.0) begin
+      for (int u = 0; u < 4; u++) begin
+        if (crossing[u]) begin
+          free_counters[u].push_front(counter[u]);
+        end
+      end
       return;
     end
+    placed = 1;
     offset = int'(first_issue(request_edge) - slot_edge) / SLOT_CYCLES;
     where = $sformatf("%s unit %0d offset k+%0d writing %s", kind_name(kind), c, offset, value_name(value_index));
 
@@ -3181,6 +3301,7 @@ module whirligig_tb;
     // that the write cleared it.
     if (!units[c].counters[counter[c]][28] && !offsets_failed[c][kind][offset]) begin
       free_counters[c].push_front(counter[c]);
+      recross[c] = counter[c];
     end
 
     sweep_writes[c]++;
@@ -3190,22 +3311,88 @@ module whirligig_tb;
     longest_access[c] = access_time / period > longest_access[c] ? access_time / period : longest_access[c];
   endtask
 
+  // SLOT GRIDS
+  // The engines' slot grid starts from the core reset's release. At some core_clk periods the
+  // request edges that hclk gives drift slowly against the refresh interval, or keep to a few of its
+  // cycles (four of sixteen at 1.00 ns). A case with no start nearby is therefore run again on a
+  // grid that a core reset moves by one to three cycles. The last grid searches until the phase
+  // between hclk and the refresh interval has come round, which takes at most as many hclk cycles
+  // as the period has picoseconds.
+  task automatic sweep_arm();
+    for (int c = 0; c < 4; c++) begin
+      set_threshold(c, 1);
+      recross[c] = -1;
+      free_counters[c].delete();
+      for (int i = 0; i < 142; i++) begin
+        free_counters[c].push_back(counter_index(i % 2, i / 2));
+      end
+    end
+  endtask
+
+  // The core reset that moves the grid clears every counter, and no case follows the last grid, so
+  // a counter that still waits to cross again crosses here. The units cross one slot apart.
+  task automatic sweep_recross();
+    longint slot_edge;
+    bit     crossed;
+    bit     wrong;
+
+    crossed = 0;
+    slot_edge = quiet_slot(cycle + 60, 4);
+    for (int c = 0; c < 4; c++) begin
+      if (recross[c] >= 0 && free_counters[c].size() != 0 && free_counters[c][0] == recross[c]) begin
+        int counter;
+        int n;
+        counter = free_counters[c].pop_front();
+        n = 2 * c + counter / 128;
+        plan_error(n, int'(slot_edge + SLOT_CYCLES * c - 1 - event_lead[n]), lane_mask(counter % 128));
+        model_event(c, counter, slot_edge + SLOT_CYCLES * c);
+        crossed = 1;
+        recrossed++;
+      end
+      recross[c] = -1;
+    end
+    if (crossed) begin
+      wait_cycles(int'(slot_edge - cycle) + 30);
+      check_requests($sformatf("crossing again at the end of slot grid %0d", grids_used), wrong);
+      pop_requests();
+    end
+  endtask
+
+  task automatic sweep_move_grid(int shift, output bit ready);
+    core_reset_assert();
+    repeat (CORE_RESET_MIN - 1) @(negedge core_clk);
+
+    // core_reset_release waits for the next falling edge, so release_cycle becomes cycle + 2.
+    while ((cycle + 2 - first_release - shift) % (REFRESH_SLOTS * SLOT_CYCLES) != 0) begin
+      @(negedge core_clk);
+    end
+    core_reset_release();
+    settle_after_reset();
+    set_leak_interval(12'hFFF);
+    sweep_calibrate(ready);
+    if (ready) begin
+      sweep_arm();
+    end
+  endtask
+
   // THE SWEEP
   task automatic sweep_counter_writes();
-    bit ready;
-    bit wrong;
+    bit       ready;
+    bit       wrong;
+    bit       placed;
+    bit [2:0] pending [4][SWEEP_KINDS][SWEEP_DELAYS];   // values still to write, by unit, kind and delay
+    int       left;
 
     set_leak_interval(12'hFFF);
     sweep_calibrate(ready);
     if (!ready) begin
       return;
     end
+    first_release = release_cycle;
+    sweep_arm();
+    recrossed = 0;
+    left = 0;
     for (int c = 0; c < 4; c++) begin
-      set_threshold(c, 1);
-      free_counters[c].delete();
-      for (int i = 0; i < 142; i++) begin
-        free_counters[c].push_back(counter_index(i % 2, i / 2));
-      end
       sweep_writes[c] = 0;
       longest_hold[c] = 0;
       longest_access[c] = 0.0;
@@ -3216,32 +3403,77 @@ module whirligig_tb;
         kind_hold[c][kind] = 0;
         mark_first[c][kind] = -1;
         mark_last[c][kind] = -1;
-      end
-    end
-
-    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
-      if (kind == QUEUE_FULL) begin
-        sweep_fill(QUEUE_DEPTH / 4);
-      end
-      for (int c = 0; c < 4; c++) begin
-        if (kind == FOUR_UNITS && requests.last_grant != c) begin
-          offer_last(c);
-        end
-        for (int delay = 0; delay <= last_delay(sweep_kind_t'(kind)); delay++) begin
-          if (kind == PLAIN) begin
-            for (int value = 0; value < 3; value++) begin
-              sweep_case(sweep_kind_t'(kind), c, delay, value);
-            end
-          end else begin
-            sweep_case(sweep_kind_t'(kind), c, delay, (delay + c + kind) % 3);
+        for (int delay = 0; delay < SWEEP_DELAYS; delay++) begin
+          pending[c][kind][delay] = '0;
+          if (delay <= last_delay(sweep_kind_t'(kind))) begin
+            pending[c][kind][delay] = kind == PLAIN ? 3'b111 : 3'b001 << ((delay + c + kind) % 3);
+            left += kind == PLAIN ? 3 : 1;
           end
         end
       end
-      if (kind == QUEUE_FULL) begin
-        pop_requests();
-        reg_write(16'h001C, 32'h100);
-        requests.overflow = 0;
-        check_requests("queue emptied", wrong);
+    end
+
+    for (grids_used = 1; left != 0 && grids_used <= SWEEP_GRIDS; grids_used++) begin
+      int reach;
+      reach = grids_used < SWEEP_GRIDS ? SWEEP_HORIZON : int'(picoseconds(period)) + SWEEP_HORIZON;
+      if (grids_used > 1) begin
+        sweep_move_grid(grids_used - 1, ready);
+        if (!ready) begin
+          return;
+        end
+      end
+      for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+        bit [3:0] units_left;
+        units_left = '0;
+        for (int c = 0; c < 4; c++) begin
+          for (int delay = 0; delay < SWEEP_DELAYS; delay++) begin
+            units_left[c] = units_left[c] || pending[c][kind][delay] != 0;
+          end
+        end
+        if (units_left == 0) begin
+          continue;
+        end
+        if (kind == QUEUE_FULL) begin
+          sweep_fill(QUEUE_DEPTH / 4);
+        end
+        for (int c = 0; c < 4; c++) begin
+          if (!units_left[c]) begin
+            continue;
+          end
+          if (kind == FOUR_UNITS && requests.last_grant != c) begin
+            offer_last(c);
+          end
+          for (int delay = 0; delay <= last_delay(sweep_kind_t'(kind)); delay++) begin
+            for (int value = 0; value < 3; value++) begin
+              if (pending[c][kind][delay][value]) begin
+                sweep_case(sweep_kind_t'(kind), c, delay, value, reach, placed);
+                if (placed) begin
+                  pending[c][kind][delay][value] = 1'b0;
+                  left--;
+                end
+              end
+            end
+          end
+        end
+        if (kind == QUEUE_FULL) begin
+          pop_requests();
+          reg_write(16'h001C, 32'h100);
+          requests.overflow = 0;
+          check_requests("queue emptied", wrong);
+        end
+      end
+      sweep_recross();
+    end
+    grids_used--;
+
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int delay = 0; delay < SWEEP_DELAYS; delay++) begin
+          if (pending[c][kind][delay] != 0) begin
+            fail($sformatf("write sweep finds no start for a %s write at delay %0d in unit %0d on %0d slot grids",
+                           kind_name(sweep_kind_t'(kind)), delay, c, grids_used));
+          end
+        end
       end
     end
     ram_watch = 0;
@@ -3264,6 +3496,8 @@ module whirligig_tb;
   endfunction
 
   function automatic void sweep_report();
+    $display("write sweep ran on %0d slot grid%s, %0d counters crossed again at the end of a grid", grids_used,
+             grids_used == 1 ? string'("") : string'("s"), recrossed);
     for (int c = 0; c < 4; c++) begin
       $display("write sweep unit %0d: %0d writes, longest hold %0d cycles from RAM request to slot, longest write %0.1f core cycles from address phase to HREADYOUT (bound %0.1f)",
                c, sweep_writes[c], longest_hold[c], longest_access[c], access_bound(1) / period);
