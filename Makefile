@@ -1,6 +1,7 @@
 include tools/tools.mk
 include ci.mk
 include checks.mk
+include periods.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_HOME ?= /opt/signoff
