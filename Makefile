@@ -250,6 +250,7 @@ include views.mk
 include eco.mk
 include spares.mk
 include metal.mk
+include grade.mk
 
 # SIGN-OFF
 # Both levels are built to GDS, ECOs included, then each is signed off whole, one at a time, and

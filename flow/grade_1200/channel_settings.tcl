@@ -1,0 +1,1 @@
+source $::env(RELEASE_FLOW_DIR)/channel_settings.tcl

@@ -1,0 +1,1 @@
+source $::env(RELEASE_FLOW_DIR)/whirligig_settings.tcl

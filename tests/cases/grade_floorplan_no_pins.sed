@@ -1,0 +1,2 @@
+# expect: no pins
+/^PINS /d

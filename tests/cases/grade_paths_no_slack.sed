@@ -1,0 +1,3 @@
+# expect: no complete path
+/slack (MET)/d
+/slack (VIOLATED)/d

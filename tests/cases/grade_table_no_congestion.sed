@@ -1,0 +1,2 @@
+# expect: no congestion report
+s/Final congestion report/Congestion/
