@@ -26,15 +26,15 @@ $(GRADE_RTL)/patched: FORCE
 		$(foreach patch,$(GRADE_PATCHES),patch -s -p1 -d $(GRADE_RTL) < $(patch) &&) touch $@)
 
 # FLOW
-# The release flow with the grade's own scripts and settings laid over it. The grade's settings
-# source the release's and then change what the grade needs.
+# The release flow with the grade's own scripts and settings laid over it. The grade's setup and
+# settings source the release's and then change what the grade needs.
 $(GRADE_FLOW)/ready: FORCE
 	$(call hashed,$(wildcard flow/*.tcl flow/grade_1200/*.tcl),\
 		rm -rf $(GRADE_FLOW) && mkdir -p $(GRADE_FLOW) && cp flow/*.tcl $(GRADE_FLOW)/ && \
 		cp flow/grade_1200/*.tcl $(GRADE_FLOW)/ && touch $@)
 
 grade_targets = $(foreach level,channel whirligig,$(BUILD)/$(level)_1200/$(1))
-grade_files = $(addprefix $(GRADE_FLOW)/,setup.tcl floorplan_common.tcl reports.tcl $(1)_settings.tcl $(2)) flow/$(1)_settings.tcl
+grade_files = $(addprefix $(GRADE_FLOW)/,setup.tcl floorplan_common.tcl reports.tcl $(1)_settings.tcl $(2)) flow/setup.tcl flow/$(1)_settings.tcl
 
 # LEVELS
 channel_1200_rtl = $(call design_files,channel_1200)
@@ -95,26 +95,29 @@ $(call grade_targets,6_stitched.odb): $(BUILD)/%_1200/6_stitched.odb: $(BUILD)/%
 	$(call hashed,$< $($*_1200_blocks) $(call grade_files,$*,scan_stitch.tcl),\
 		$($*_1200_env) $(call layout,$(@D)/stitch.log,$(GRADE_FLOW)/scan_stitch.tcl))
 
-# Release 1.3's spare clusters join on their own sites once the logic is placed.
+# Release 1.3's spare clusters join on their own sites once the logic is placed, and cells whose
+# paths keep a margin go back to a higher threshold.
 $(call grade_targets,7_placed.odb): $(BUILD)/%_1200/7_placed.odb: $(BUILD)/%_1200/6_stitched.odb $$($$*_spares_def) FORCE
-	$(call hashed,$< $($*_1200_blocks) $($*_spares_def) $($*_1200_sdc) $(call grade_files,$*,place.tcl place_spares.tcl),\
+	$(call hashed,$< $($*_1200_blocks) $($*_spares_def) $($*_1200_sdc) $(call grade_files,$*,place.tcl place_spares.tcl threshold.tcl),\
 		$($*_1200_env) $(call layout,$(@D)/place.log,$(GRADE_FLOW)/place.tcl) && \
-		$($*_1200_env) $(call layout,$(@D)/spares.log,$(GRADE_FLOW)/place_spares.tcl))
+		$($*_1200_env) $(call layout,$(@D)/spares.log,$(GRADE_FLOW)/place_spares.tcl) && \
+		$($*_1200_env) $(call layout,$(@D)/threshold.log,$(GRADE_FLOW)/threshold.tcl))
 
 channel_spares_def = $(CS)/final.def
 whirligig_spares_def = $(WS)/final.def
 
 # CLOCK TREE
 # Shift hold is padded against the shift constraints themselves (see shift_hold.tcl of the grade).
+# From here on hold repair may take the kit's delay cells (see setup.tcl of the grade).
 $(call grade_targets,8_tree.odb): $(BUILD)/%_1200/8_tree.odb: $(BUILD)/%_1200/7_placed.odb FORCE
 	$(call hashed,$< $($*_1200_blocks) $($*_1200_sdc) $(call grade_files,$*,$*_clock_tree.tcl shift_hold.tcl),\
-		$($*_1200_env) $($*_1200_corners) $(call layout,$(@D)/tree.log,$(GRADE_FLOW)/$*_clock_tree.tcl) && \
-		$($*_1200_env) $($*_1200_corners) $(call layout,$(@D)/shift_hold.log,$(GRADE_FLOW)/shift_hold.tcl))
+		$($*_1200_env) $($*_1200_corners) HOLD_DELAY_CELLS=1 $(call layout,$(@D)/tree.log,$(GRADE_FLOW)/$*_clock_tree.tcl) && \
+		$($*_1200_env) $($*_1200_corners) HOLD_DELAY_CELLS=1 $(call layout,$(@D)/shift_hold.log,$(GRADE_FLOW)/shift_hold.tcl))
 
 # GLOBAL ROUTE
 $(call grade_targets,9_groute.odb): $(BUILD)/%_1200/9_groute.odb: $(BUILD)/%_1200/8_tree.odb FORCE
 	$(call hashed,$< $($*_1200_blocks) $($*_1200_sdc) $(call grade_files,$*,global_route.tcl),\
-		$($*_1200_env) $($*_1200_corners) $(call layout,$(@D)/groute.log,$(GRADE_FLOW)/global_route.tcl))
+		$($*_1200_env) $($*_1200_corners) HOLD_DELAY_CELLS=1 $(call layout,$(@D)/groute.log,$(GRADE_FLOW)/global_route.tcl))
 
 # MATCHED DELAY
 # Sized on global routes, one corner a session, as in the release flow.
@@ -191,7 +194,7 @@ $(call reference_targets,figures): $(GRADE_REFERENCE)/%/stages_figures.tsv: $(BU
 		mkdir -p $(@D) && $($*_env) DATABASE=$($*_groute_database) OUT=$@ $(call layout,$(@D)/figures_groute.log,scripts/grade_figures.tcl))
 
 # TRIAL TABLE
-GRADE_TRIAL = 1
+GRADE_TRIAL = 2
 grade_tables = $(foreach level,channel whirligig,$(foreach table,stages_placed.tsv stages_groute.tsv figures_groute.tsv,$(BUILD)/$(level)_1200/$(table)))
 
 grade-table: $(grade_tables) grade-reference
