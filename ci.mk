@@ -1,10 +1,14 @@
-.PHONY: ci ci-eco-bench ci-metal-bench ci-equivalence ci-early-channel ci-early-whirligig ci-floorplan check-floorplan-selftest
+.PHONY: ci ci-eco-bench ci-metal-bench ci-grade-bench ci-equivalence ci-early-channel ci-early-whirligig ci-early-channel-1200 \
+	ci-early-whirligig-1200 ci-floorplan check-floorplan-selftest
 
 # CONTINUOUS INTEGRATION
 # Every step runs, even after a failure, and the last line counts them.
 CI = $(BUILD)/ci
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = function-channel function-whirligig eco-bench metal-bench flow equivalence early-channel early-whirligig floorplan
+# Release 1.2's bench left CI with release 2.0: its RTL is frozen and the testbench is locked from
+# then on, so it would repeat the same result at every landing (make ci-eco-bench still runs it).
+CI_STEPS = function-channel function-whirligig metal-bench grade-bench flow equivalence early-channel early-whirligig \
+	early-channel-1200 early-whirligig-1200 floorplan
 
 ci:
 	@mkdir -p $(CI); \
@@ -36,6 +40,11 @@ ci-eco-bench: eco-rtl
 ci-metal-bench: metal-rtl
 	signoff run signoff/whirligig_metal.toml --only lock,design,bench -j $(THREADS) --out $(CI)/whirligig_metal_bench
 
+# RELEASE 2.0 AT 1.2 GHZ
+# Release 1.4's RTL at 0.833 ns, and the testbench on it with the AHB write sweep.
+ci-grade-bench: grade-rtl
+	signoff run signoff/whirligig_1200.toml --only lock,design,bench -j $(THREADS) --out $(CI)/whirligig_1200_bench
+
 # EQUIVALENCE
 design_clocks = $(shell python3 -c 'import json, sys; print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' designs/$(1).json)
 
@@ -48,6 +57,12 @@ ci-early-channel: channel-stitch
 
 ci-early-whirligig: whirligig-synth
 	signoff run signoff/whirligig.toml --early $(W)/synth.v -j $(THREADS) --out $(CI)/whirligig_early
+
+ci-early-channel-1200: grade-channel-stitch
+	signoff run signoff/channel_1200.toml --early $(C12)/6_stitched.def -j $(THREADS) --out $(CI)/channel_1200_early
+
+ci-early-whirligig-1200: grade-whirligig-synth
+	signoff run signoff/whirligig_1200.toml --early $(W12)/synth.v -j $(THREADS) --out $(CI)/whirligig_1200_early
 
 # FLOORPLAN AND SCAN
 cell_lefs = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
