@@ -1,7 +1,7 @@
 Whirligig-ECC design review
 ===========================
 
-The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as were the plans of release 1.2 (R13 and R14), release 1.3 (R15 to R17) and release 1.4 (R18 to R22). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
+The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as were the plans of release 1.2 (R13 and R14), release 1.3 (R15 to R17), release 1.4 (R18 to R22) and release 2.0 (R23 to R26). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +245,41 @@ Release 1.4 fixes the marked-bit race of the counter engine in the RTL and, by a
      - The sweep is a phase of the ``ahb`` run. It reads nothing inside the design, since ``design`` refuses a bench that does, and finds the slots from the SRAM models' access counts.
      - ``signoff run --release`` on ``whirligig_metal`` with its ``faults`` check (run 15)
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade: release 1.4's RTL built anew at 0.833 ns in release 1.4's outlines, pins and floorplan, as configurations ``channel_1200`` and ``whirligig_1200``. Its plan was reviewed in the same way before the testbench was locked and the layout started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - Values that follow the period are typed for 0.941 ns in files that releases 1.1 to 1.4 share: the channel's east and scan port budgets, the top's scan port budgets in ``func``, the channel's receive far edge and the design files' periods. Kept, they move 54 ps of every east path to the top and halve the channel's receive setup; derived inside the shared files, they change release 1.4's handed-off constraints. Included common parts cannot be loosened by another file.
+     - medium
+     - The grade has its own ``func`` constraints (``constraints/grade_1200/``), common configuration parts and design files, in which every such value is derived from the period. Shared files keep their typed values.
+     - ``signoff run --early`` on both grade configurations (``lock``, ``sdc``, ``constrained``, ``exceptions``), ``make release-inputs-check`` with 57 release stages unchanged (run 16); the grade's whole sign-off and the release run are part 2
+   * - R24
+     - A new build through the flow's ``shift`` hold step, which resets the receive lanes to release 1.1's tester budget, puts back the 296 padding cells a channel that release 1.2 removed, leaving less area headroom than the plan quoted.
+     - medium
+     - The grade's ``shift`` hold step pads against the ``shift`` constraints as they stand, through the grade's own script in its flow folder, so release 1.1 is untouched. Area headroom is stated from the grade's trials.
+     - the trials' padding count (0 cells at both levels) and utilization (channel 50.23% in trial 1, 49.69% in trial 2 against 50%; top 52.32% and 52.15% against 54%) in run 16; ``goals`` and the own design figures are part 2
+   * - R25
+     - The clusters kept for a metal-only fix of the grade cost 92.7 ps (channel) and 105.3 ps (top) over 25 um at 0.941 ns, more than the slack that the plan expected the grade's thin stages to keep.
+     - low
+     - The promise is narrowed to paths with at least a spare's delay of slack. The grade's record gives the spare delay table at 0.833 ns beside its closed stage slacks.
+     - part 2's record; release 1.3's 26 clusters are on their sites in both trials (run 16)
+   * - R26
+     - The write sweep's start search ties the hclk phase, the refresh slot and the issue edge together in a way that holds at 0.941 ns only, so the bench at 0.833 ns finds no start for two writes and could never pass once locked.
+     - medium
+     - The sweep keeps a list of every case, offset and value and runs them on up to four slot grids, moved by a core reset, the last searching a full turn of the hclk phase. Each counter that waits to cross again does so before each move. Two further checks that counted epochs from the AHB transfers (``leak`` and the ``ahb`` run's epoch field) now time the counter accesses at their RAM reads.
+     - ``make bench-periods``: release 1.4's RTL passes all twelve runs at 0.80, 0.833, 0.941 and 1.00 ns, release 1.3's fails the sweep with 165 errors at 0.833 and 0.941 ns (run 16)
+
 Open weaknesses
 ---------------
 
@@ -266,3 +301,7 @@ Weaknesses that remain open, with no fix planned:
 * After a metal ECO the router's own second pass patches some 1,500 nets all over the top. Release 1.4's flow gives those nets their old wiring back and checks the result with the router's own checker, keeping the 9 nets that the route moved beside its markers (run 15). The flow depends on that checker finding every conflict that the second pass would have mended, and sign-off's ``drc`` is the final check.
 * The write sweep finds the slots from the SRAM models' access counts, so it depends on those models, and it avoids leak-epoch boundaries inside a case (run 15).
 * The table of paths through the used spares (``make metal-paths``) is a record with no limit and no bad-input case.
+* The testbench times counter accesses at their RAM reads, found from the SRAM models' access counts, so the ``leak`` and ``ahb`` runs need the counter RAMs free of event traffic during those accesses (they fail, not pass, otherwise), and an access that takes a refresh slot widens its window by one epoch. The ``leak`` run's check that it is shorter than an epoch wrap still counts from the transfers (run 16).
+* At 0.833 and 1.00 ns the write sweep moves the slot grid with up to three further core resets, each with the same settle and calibration as its start (run 16).
+* The 1.2 GHz grade's figures are the flow's estimates at global route, and the top's trials read the channel through views written from global routes. In trial 2 a hold delay cell sits on the first net of the counter engines' worst setup path, where it costs about 50 ps (run 16).
+* The grade's ``shift`` hold script repeats release 1.1's, whose file must keep its content so that release 1.1 rebuilds unchanged.

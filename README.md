@@ -49,6 +49,13 @@ Whirligig-ECC is **signed off** in all four releases. Release 1.4 (run 15) ends 
 * Power figures rest on the SRAMs' typical-only views and the specification's fixed SRAM figures, and are estimates.
 * The RTL of release 1.1 is frozen at commit 1108552 (run 08). Releases 1.2 and 1.4 change it only by the patches in `eco/`, which make applies to a copy, and release 1.3 changes no RTL.
 
+## Release 2.0 (in progress)
+
+Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and every forwarded clock), built anew from release 1.4's RTL in release 1.4's outlines, pins and floorplan, as configurations `channel_1200` and `whirligig_1200` on their own locked limits. It is not signed off, and **release 1.4 stays the part to take**.
+
+* Done (run 16): the testbench finds the write sweep's starts at any core period and times counter epochs at the RAM accesses, so all twelve runs pass on release 1.4's RTL at 0.80, 0.833, 0.941 and 1.00 ns while the sweep still fails on release 1.3's (`make bench-periods`), and it is locked for the grade; the grade's constraints, design files, configurations and flow (`grade.mk`), with no stage of releases 1.1 to 1.4 redone (`make release-inputs-check`); two trials of both levels through placement, the clock tree and global route with no RTL change, in which no stage fails setup at SS (worst +20.5 ps in the channel and +8.9 ps at the top, both the transmit window), with the channel at 49.69% utilization and 6.3% SLVT and the top at 52.15% and 4.1% after trial 2 (`runs/grade_trial1.txt`, `runs/grade_trial2.txt`). Its placed levels are drawn in `runs/channel_1200_placed.png` and `runs/whirligig_1200_placed.png`.
+* Open: detailed routing, extraction and sign-off of both levels, their power, IR, views, own checks and the spare delay table at 0.833 ns. The figures above are the flow's estimates at global route, not sign-off's.
+
 ## Release 1.4
 
 Release 1.4 is commit 1f6506f, and the release to take. It makes an AHB write to a counter final: the counter engines hold a waiting write while an event update is in flight or a repair request is pending, so that a repair request's mark can no longer overwrite a counter that software has just cleared (`eco/ahb_write_hold.patch`, on top of release 1.2's patch). The fix is wired into release 1.3's routed top by a metal-only ECO on 28 of its spares, six to eight in the cluster nearest each event unit's counter engine (`eco/metal_changes.tsv`, flow/metal.tcl). No cell was added, removed, moved or resized, the fill stayed, and the channel is release 1.3's.
@@ -100,11 +107,11 @@ Release 1.0 was commit 0e41bc7 (run 11). It signed off the channel and left the 
 
 ## Use
 
-The test command is `make ci`. It runs the sign-off command's function checks at both levels, the testbench on release 1.2's patched RTL (which release 1.3 keeps) and on release 1.4's with the AHB write sweep, the channel flow through global placement with its constraint and supply checks, equivalence of that netlist with the RTL, the early constraint runs and the floorplan and scan check, and ends with a line `N passed, M failed`.
+The test command is `make ci`. It runs the sign-off command's function checks at both levels, the testbench with the AHB write sweep on release 1.4's RTL at 0.941 ns and at the 1.2 GHz grade's 0.833 ns, the channel flow through global placement with its constraint and supply checks, equivalence of that netlist with the RTL, the early constraint runs of both grades and the floorplan and scan check, and ends with a line `N passed, M failed`. The bench on release 1.2's RTL left CI with release 2.0, because that RTL is frozen and the testbench is locked, so it would repeat the same result at every landing (`make ci-eco-bench` still runs it).
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks that CI runs on every landing (about 15 minutes) |
+| `make ci` | the checks that CI runs on every landing (about 17 minutes) |
 | `make synth`, `make place`, `make route` | a level's stages, each saved as a database and DEF under `build/LEVEL/` |
 | `make signoff` | rebuilds every level of release 1.1 from the RTL to GDS, the flow's own ECO stages included, runs the sign-off command at each level and the project's own checks, then does the same for release 1.2 (`make eco-signoff`), release 1.3 (`make spares-signoff`) and release 1.4 (`make metal-signoff`) |
 | `make views` | the hand-off views of both levels under `build/views/`: GDS, LEF, Liberty per mode and corner, netlist, SPEF at SS and FF, and SDC for `func` and `shift`, listed with size and SHA-256 |
@@ -119,6 +126,10 @@ The test command is `make ci`. It runs the sign-off command's function checks at
 | `make spares-checks`, `make spares-views`, `make spares-views-compare` | the own checks, hand-off views and view comparison of release 1.3 (`build/checks_spares/`, `build/views_spares/`) |
 | `make metal-signoff` | release 1.4: builds release 1.3 where it is missing, applies the metal ECO of `eco/metal_changes.tsv` to its top, signs off `whirligig_metal`, and runs the own checks, the spare map, the change list against the layout and the layer-by-layer mask comparison |
 | `make metal-changes`, `make metal-masks`, `make metal-spare-map`, `make metal-slack`, `make metal-paths`, `make metal-timing-table` | release 1.4's change list with routed lengths, its masks against release 1.3, the spares used and left, the slack of the endpoints that the fix drives, the paths through the used spares, and worst setup and hold against release 1.3; `make cases-metal-changes`, `cases-metal-masks`, `cases-metal-spare-map`, `cases-metal-slack` and `cases-metal-wiring` show their checks failing on bad inputs |
+| `make grade-channel`, `make grade-views`, `make grade-whirligig` | release 2.0: the grade's channel through global route and matched delay, its trial views, and the top through global route, under `build/channel_1200/` and `build/whirligig_1200/` |
+| `make grade-table`, `make grade-pictures`, `make grade-reference` | the grade's stage tables, design figures and worst paths (`runs/grade_trialN.txt`), its placed pictures, and the same tables on release 1.1's databases; `make cases-grade` shows their scripts failing on bad inputs |
+| `make release-inputs-check` | runs every stage target of releases 1.1 to 1.4 and fails if any is redone (`make cases-release-inputs` shows it failing) |
+| `make bench-periods` | the testbench on release 1.4's RTL at 0.80, 0.833, 0.941 and 1.00 ns, and on release 1.3's with the write sweep, which must fail in the sweep (`make cases-bench-periods` shows the summary failing) |
 | `make metal-checks`, `make metal-views`, `make metal-views-compare`, `make metal-views-against` | the own checks, hand-off views, view comparison of release 1.4, and its top's views against release 1.3's (`cases-metal-views-against` shows that comparison failing on bad inputs) |
 
 A stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
