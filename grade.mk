@@ -1,4 +1,4 @@
-.PHONY: grade-rtl grade-flow grade-channel grade-whirligig grade-views grade-channel-stitch grade-whirligig-synth grade-reference grade-pictures grade-table cases-grade release-inputs-check release-inputs-log cases-release-inputs
+.PHONY: grade-flat grade-rtl grade-flow grade-channel grade-whirligig grade-views grade-channel-stitch grade-whirligig-synth grade-reference grade-pictures grade-table cases-grade release-inputs-check release-inputs-log cases-release-inputs
 
 # RELEASE 2.0: THE 1.2 GHZ GRADE
 # A new implementation of release 1.4's RTL at 0.833 ns, in release 1.4's outlines, pins and
@@ -256,3 +256,11 @@ cases-release-inputs: $(RELEASE_INPUTS_LOG)
 	if $(MAKE) --no-print-directory release-inputs-log RELEASE_INPUTS_LOG=$$copy > $$copy.out 2>&1; \
 	then echo "$$case: passed on a bad input"; exit 1; fi; \
 	grep -F -- $(call case_expect,$$case) $$copy.out && echo "$$case: failed, as it must"
+
+# FLAT TIMING
+# The own flat timing check on the grade's layouts as they stand, each level written out from its
+# latest DEF with parasitics estimated from placement. Its shift constraints are the releases'.
+GRADE_CHECKS = $(BUILD)/checks_1200
+grade-flat:
+	$(MAKE) --no-print-directory check-flat-timing LAYOUT_channel=$(C12) LAYOUT_whirligig=$(W12) \
+		RUN_channel=channel_1200 RUN_whirligig=whirligig_1200 CHECKS=$(GRADE_CHECKS) CONSTRAINTS=constraints/grade_1200

@@ -142,6 +142,11 @@ global route overflow 0                   0                   0
 
 At global route the channel is at 49.69% (0.31% of headroom, about 13 um2) with 6.3% SLVT and 2.9% LVT, and the top at 52.15% with 4.1% SLVT and 3.7% LVT. The threshold recovery gave back slack the channel did not need (encoders 156.5 to 58.0 ps, syndrome and correction 102.3 to 40.1 ps) and the top kept its thin stages within 3 ps of trial 1. Hold after the tree: the channel's only hold misses are the transmit lanes (-17.7 ps at FF), which the matched delay sizes next, as in every release; the top +10.1 ps at FF. Hold repair added 513 cells in the channel (35.2 um2, 341 at the tree and 172 at global route, against 669 and 56.9 um2 in trial 1) and 547 at the top (33.7 um2, against 728 and 56.4 um2). No ``shift`` padding is needed at either level. Global route ends with no overflow at either level.
 
+Host ports flat
+~~~~~~~~~~~~~~~
+
+``make grade-flat`` runs the own flat timing check on trial 2's layouts as they stand, both netlists linked at the top with parasitics estimated from placement (runs/excerpts/grade_flat_trial2.txt). The host inputs keep +103.3 ps of setup at SS and +28.9 ps of hold at FF, against the prediction of +88.4 ps, and the host outputs +150.1 ps and +45.7 ps. The transmit lanes read -9.8 ps of hold at SS there: the channel's matched delay is sized on global routes and sized again on the routed layout, as in every release, so that figure is not judged before routing, and the check fails on it.
+
 What is left for the RTL
 ------------------------
 
