@@ -2,26 +2,37 @@
 	ci-early-whirligig-1200 ci-floorplan check-floorplan-selftest
 
 # CONTINUOUS INTEGRATION
-# Every step runs, even after a failure, and the last line counts them.
+# Every step runs, even after a failure, and the last line counts them. The top's function checks
+# build nothing and take longest, so they run beside the other steps, which run in turn.
 CI = $(BUILD)/ci
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 # Release 1.2's bench left CI with release 2.0: its RTL is frozen and the testbench is locked from
 # then on, so it would repeat the same result at every landing (make ci-eco-bench still runs it).
 CI_STEPS = function-channel function-whirligig metal-bench grade-bench flow equivalence early-channel early-whirligig \
 	early-channel-1200 early-whirligig-1200 floorplan
+CI_BESIDE = function-whirligig
 
 ci:
-	@mkdir -p $(CI); \
+	@mkdir -p $(CI) && rm -f $(CI)/*.verdict; \
+	for lane in "$(CI_BESIDE)" "$(filter-out $(CI_BESIDE),$(CI_STEPS))"; do \
+		for step in $$lane; do \
+			start=$$(date +%s); \
+			if $(MAKE) --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+			echo "$$verdict $$(($$(date +%s) - start))" > $(CI)/$$step.verdict; \
+		done & \
+	done; \
+	wait; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then \
-			passed=$$((passed + 1)); verdict=passed; \
+		verdict=FAILED; seconds=0; \
+		test -s $(CI)/$$step.verdict && read verdict seconds < $(CI)/$$step.verdict; \
+		if [ "$$verdict" = passed ]; then \
+			passed=$$((passed + 1)); \
 		else \
 			failed=$$((failed + 1)); verdict=FAILED; \
 			tail -n 25 $(CI)/$$step.log | sed 's/^/    /'; \
 		fi; \
-		echo "$$step: $$verdict in $$(($$(date +%s) - start)) s"; \
+		echo "$$step: $$verdict in $$seconds s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
