@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is the worst at SS in ``func`` unless noted, with propagated clocks from the tree stage on. Area is the placed standard-cell area, SRAMs aside. Rows of the 1.2 GHz grade (ch. 1200, top 1200) are at 0.833 ns and global route, where "tx" marks hold misses on the transmit lanes that the matched delay sizes next.
+One row per run that decided something. Slack is the worst at SS in ``func`` unless noted, with propagated clocks from the tree stage on. Area is the placed standard-cell area, SRAMs aside. Rows of the 1.2 GHz grade (ch. 1200, top 1200) are at 0.833 ns and global route, the channel's setup after its matched delay and its hold before it, where "tx" marks hold misses on the transmit lanes that the matched delay sizes.
 
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 run   commit   level      stage reached      WNS         TNS        hold WNS        overflow DRC   cell area
@@ -24,9 +24,9 @@ run   commit   level      stage reached      WNS         TNS        hold WNS    
 14    24aa1d7  channel    spares, PASS       +4.5 ps     0          +3.5 ps         0        0     2,065.3 um2
 14    24aa1d7  whirligig  spares, PASS       +11.1 ps    0          +5.1 ps         0        0     2,747.8 um2
 15    1f6506f  whirligig  metal ECO, PASS    +11.1 ps    0          +5.1 ps         0        0     2,747.8 um2
-16    cfcbf29  ch. 1200   trial 1, groute    +19.0 ps    0          -21.9 ps tx     0        n/a   50.23% util
+16    cfcbf29  ch. 1200   trial 1, groute    +3.2 ps     0          -21.9 ps tx     0        n/a   50.23% util
 16    cfcbf29  top 1200   trial 1, groute    +8.1 ps     0          +2.8 ps         0        n/a   52.32% util
-16    6f7d715  ch. 1200   trial 2, groute    +20.5 ps    0          -16.5 ps tx     0        n/a   49.69% util
+16    6f7d715  ch. 1200   trial 2, groute    +4.6 ps     0          -16.5 ps tx     0        n/a   49.69% util
 16    6f7d715  top 1200   trial 2, groute    +8.9 ps     0          +2.9 ps         0        n/a   52.15% util
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 
