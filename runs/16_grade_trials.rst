@@ -160,6 +160,11 @@ Pictures
 
 ``make grade-pictures`` draws the placed levels (runs/channel_1200_placed.png, runs/whirligig_1200_placed.png). The threshold recovery moves no cell, so trial 2's pictures equal trial 1's but for the top's by a few pixels.
 
+Rebuilt from a clean clone
+--------------------------
+
+``make grade-table grade-pictures THREADS=8`` in a clean clone of commit e00df95, with an empty build folder, built releases 1.1 to 1.3 as far as the grade needs them (release 1.3's spares included) and both trial-2 levels in 7 minutes 13 seconds. runs/grade_trial2.txt and both pictures came out byte for byte the committed ones, and the release channel's and release 1.3 top's final DEFs equal those of run 15's release build (MD5 prefixes a30a8b99 and 811872d3).
+
 Not checked here
 ----------------
 
