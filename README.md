@@ -54,7 +54,7 @@ Whirligig-ECC is **signed off** in all four releases. Release 1.4 (run 15) ends 
 Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and every forwarded clock), built anew from release 1.4's RTL in release 1.4's outlines, pins and floorplan, as configurations `channel_1200` and `whirligig_1200` on their own locked limits. It is not signed off, and **release 1.4 stays the part to take**.
 
 * Done (run 16): the testbench finds the write sweep's starts at any core period and times counter epochs at the RAM accesses, so all twelve runs pass on release 1.4's RTL at 0.80, 0.833, 0.941 and 1.00 ns while the sweep still fails on release 1.3's (`make bench-periods`), and it is locked for the grade; the grade's constraints, design files, configurations and flow (`grade.mk`), with no stage of releases 1.1 to 1.4 redone (`make release-inputs-check`); two trials of both levels through placement, the clock tree and global route with no RTL change, in which no stage fails setup at SS (worst +4.6 ps in the channel after its matched delay and +8.9 ps at the top, both on the transmit window, which does not follow the period), with the channel at 49.69% utilization and 6.3% SLVT and the top at 52.15% and 4.1% after trial 2 (`runs/grade_trial1.txt`, `runs/grade_trial2.txt`). Its placed levels are drawn in `runs/channel_1200_placed.png` and `runs/whirligig_1200_placed.png`.
-* CI (`.ci/run`) from a fresh clone of 874abc6 with an empty HOME took 12 minutes 45 seconds and ended `11 passed, 0 failed`, the grade's bench at 0.833 ns (`grade-bench`, 72 s) and its early checks at both levels (73 s and 76 s) among them. Later commits change only this README and the runs table.
+* CI (`.ci/run`) from a fresh clone of 874abc6 with an empty HOME took 12 minutes 45 seconds and ended `11 passed, 0 failed`, the grade's bench at 0.833 ns (`grade-bench`, 72 s) and its early checks at both levels (73 s and 76 s) among them. Later commits change only this README, the runs table and the run record.
 * Open: detailed routing, extraction and sign-off of both levels, their power, IR, views, own checks and the spare delay table at 0.833 ns. The figures above are the flow's estimates at global route, not sign-off's.
 
 ## Release 1.4
