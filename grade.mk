@@ -1,4 +1,4 @@
-.PHONY: grade-flat grade-rtl grade-flow grade-channel grade-whirligig grade-views grade-channel-stitch grade-whirligig-synth grade-reference grade-pictures grade-table cases-grade release-inputs-check release-inputs-log cases-release-inputs
+.PHONY: grade-gds grade-signoff grade-release grade-flat grade-rtl grade-flow grade-channel grade-whirligig grade-views grade-channel-stitch grade-whirligig-synth grade-reference grade-pictures grade-table cases-grade cases-sram-clock release-inputs-check release-inputs-log cases-release-inputs
 
 # RELEASE 2.0: THE 1.2 GHZ GRADE
 # A new implementation of release 1.4's RTL at 0.833 ns, in release 1.4's outlines, pins and
@@ -12,8 +12,8 @@ GRADE_FLOW = $(BUILD)/flow_1200
 
 grade-rtl: $(GRADE_RTL)/patched ;
 grade-flow: $(GRADE_FLOW)/ready ;
-grade-channel: $(C12)/10_forward.odb ;
-grade-whirligig: $(W12)/9_groute.odb ;
+grade-channel: $(C12)/final.gds $(C12)/channel_tt.lib grade-views ;
+grade-whirligig: $(W12)/final.gds ;
 grade-views: $(C12)/channel.lef $(C12)/channel_ss.lib $(C12)/channel_tt.lib $(C12)/channel_ff.lib ;
 grade-channel-stitch: $(C12)/6_stitched.odb ;
 grade-whirligig-synth: $(W12)/synth.v ;
@@ -50,6 +50,7 @@ whirligig_1200_rtl = $(call design_files,whirligig_1200)
 whirligig_1200_sdc = constraints/grade_1200/whirligig_func.sdc constraints/whirligig_shift.sdc constraints/whirligig.sdc \
 	constraints/common.sdc $(SIGNOFF_HOME)/sdc.tcl
 whirligig_1200_blocks = $(C12)/channel.lef $(C12)/channel_ss.lib $(C12)/channel_ff.lib
+channel_1200_lefs =
 whirligig_1200_lefs = $(RAM_LEFS) $(C12)/channel.lef
 whirligig_1200_env = $(whirligig_env) BUILD=$(W12) SDC=constraints/grade_1200/whirligig_func.sdc NETLIST=$(W12)/synth.v \
 	LIB_FILES="$(LAYOUT_LIBS) $(C12)/channel_ss.lib" MACRO_LEFS="$(whirligig_1200_lefs)" \
@@ -128,15 +129,72 @@ $(C12)/10_forward.odb: $(C12)/9_groute.odb FORCE
 	$(call hashed,$< $(channel_1200_sdc) $(call grade_files,channel,channel_forward.tcl eco_common.tcl),\
 		rm -f $(C12)/10_forward_*.tsv && $(foreach corner,fast typical slow,$(call grade_forward_session,$(corner)) &&) true)
 
-# TRIAL VIEWS OF THE CHANNEL
-$(C12)/channel.lef: $(C12)/10_forward.odb FORCE
-	$(call hashed,$< $(call grade_files,channel,trial_views.tcl),\
-		$(channel_1200_env) CORNER=lef $(call layout,$(C12)/trial_view_lef.log,$(GRADE_FLOW)/trial_views.tcl))
+# DETAILED ROUTE
+$(call grade_targets,11_route.odb): $(BUILD)/%_1200/11_route.odb: $(BUILD)/%_1200/$$($$*_groute_database) FORCE
+	$(call hashed,$< $(call grade_files,$*,detail_route.tcl),\
+		$($*_1200_env) DETAIL_INPUT=$($*_groute_database) $(call layout,$(@D)/route.log,$(GRADE_FLOW)/detail_route.tcl))
 
-$(C12)/channel_%.lib: $(C12)/10_forward.odb FORCE
-	$(call hashed,$< $(channel_1200_sdc) $(call grade_files,channel,trial_views.tcl),\
+# POST-ROUTE REPAIR
+# On the open extractor's parasitics at both corners, hold to each level's margin with the kit's
+# delay cells, on the branches that need it. In the channel it comes before the matched delay, so
+# that the matched delay is the last change to the routing; at the top it is the last stage.
+channel_repair_output = 12_repair.odb
+whirligig_repair_output = 13_eco.odb
+grade_repair = $($(1)_1200_env) $($(1)_1200_corners) HOLD_DELAY_CELLS=1 REPAIR_INPUT=11_route.odb \
+	REPAIR_OUTPUT=$($(1)_repair_output) $(call layout,$(BUILD)/$(1)_1200/route_repair.log,$(GRADE_FLOW)/route_repair.tcl)
+
+grade_repair_files = $(BUILD)/$(1)_1200/11_route.odb $($(1)_1200_blocks) $($(1)_1200_sdc) \
+	$(call grade_files,$(1),route_repair.tcl eco_common.tcl)
+
+$(C12)/12_repair.odb: $(C12)/11_route.odb FORCE
+	$(call hashed,$(call grade_repair_files,channel),$(call grade_repair,channel))
+
+$(W12)/13_eco.odb: $(W12)/11_route.odb FORCE
+	$(call hashed,$(call grade_repair_files,whirligig),$(call grade_repair,whirligig))
+
+# MATCHED DELAY ON THE ROUTED CHANNEL
+# As in the release flow, three rounds on the extracted layout, since routing the resized lanes
+# again moves them by a few ps; the last is the last change to the channel's routing.
+grade_match_session = $(channel_1200_env) FORWARD_INPUT=$(1) FORWARD_OUTPUT=$(2) FORWARD_SPEF=$(3) CORNER=$(4) \
+	LIB_FILES="$(forward_libs_$(4))" $(call layout,$(C12)/$(basename $(2))_$(4).log,$(GRADE_FLOW)/channel_forward.tcl)
+grade_match = rm -f $(C12)/$(basename $(2))_*.tsv && $(call extract,$(C12)/$(basename $(1)).def,$(3)) && \
+	$(foreach corner,fast typical slow,$(call grade_match_session,$(1),$(2),$(3),$(corner)) &&) true
+grade_match_files = $(channel_1200_sdc) $(call grade_files,channel,channel_forward.tcl eco_common.tcl) flow/extract.tcl
+
+$(C12)/12_eco.odb: $(C12)/12_repair.odb FORCE
+	$(call hashed,$< $(grade_match_files),$(call grade_match,12_repair.odb,12_eco.odb,$(C12)/12_repair_extracted.spef))
+
+$(C12)/12_match.odb: $(C12)/12_eco.odb FORCE
+	$(call hashed,$< $(grade_match_files),$(call grade_match,12_eco.odb,12_match.odb,$(C12)/12_eco.spef))
+
+$(C12)/13_eco.odb: $(C12)/12_match.odb FORCE
+	$(call hashed,$< $(grade_match_files),$(call grade_match,12_match.odb,13_eco.odb,$(C12)/12_match.spef))
+
+# FILL, FINAL DATABASE AND GDS
+$(call grade_targets,final.odb): $(BUILD)/%_1200/final.odb: $(BUILD)/%_1200/13_eco.odb FORCE
+	$(call hashed,$< $($*_1200_blocks) $($*_1200_sdc) $(call grade_files,$*,finish.tcl) flow/extract.tcl,\
+		$($*_1200_env) $($*_1200_corners) $(call layout,$(@D)/finish.log,$(GRADE_FLOW)/finish.tcl) && \
+		$(call extract,$(@D)/final.def,$(@D)/final_extracted.spef,$($*_1200_lefs)))
+
+channel_1200_gds = $(channel_gds)
+whirligig_1200_gds = $(channel_gds) $(C12)/final.gds
+grade-gds: $(C12)/final.gds $(W12)/final.gds ;
+
+$(call grade_targets,final.gds): $(BUILD)/%_1200/final.gds: $(BUILD)/%_1200/final.odb $$($$*_1200_gds) FORCE
+	$(call hashed,$(BUILD)/$*_1200/final.def $($*_1200_gds) flow/merge_gds.py,\
+		$(call merge_gds,$*,$(BUILD)/$*_1200,$($*_1200_gds),$($*_1200_lefs)))
+
+# CHANNEL VIEWS
+# The top reads the routed channel: its abstract, and its timing views on the open extractor's
+# parasitics, each corner in a session of its own.
+$(C12)/channel.lef: $(C12)/final.odb FORCE
+	$(call hashed,$< $(call grade_files,channel,abstract.tcl),\
+		$(channel_1200_env) $(call layout,$(C12)/abstract.log,$(GRADE_FLOW)/abstract.tcl))
+
+$(C12)/channel_%.lib: $(C12)/final.odb FORCE
+	$(call hashed,$< $(C12)/final_extracted.spef $(channel_1200_sdc) $(call grade_files,channel,channel_timing_view.tcl),\
 		$(channel_1200_env) CORNER=$* LIB_FILES="$(call cell_libs,$(shell echo $* | tr a-z A-Z),RVT LVT SLVT) $(RAM_LIBS)" \
-		$(call layout,$(C12)/trial_view_$*.log,$(GRADE_FLOW)/trial_views.tcl))
+		$(call layout,$(C12)/timing_view_$*.log,$(GRADE_FLOW)/channel_timing_view.tcl))
 
 # STAGE TABLES
 # Worst setup slack, failing endpoints and TNS of each stage at SS in func, at placement on a trial
@@ -154,6 +212,14 @@ $(call grade_targets,stages_placed.tsv): $(BUILD)/%_1200/stages_placed.tsv: $(BU
 $(call grade_targets,stages_groute.tsv): $(BUILD)/%_1200/stages_groute.tsv: $(BUILD)/%_1200/$$($$*_groute_database) FORCE
 	$(call hashed,$< $($*_1200_blocks) $($*_1200_sdc) scripts/grade_stages.tcl $(call grade_files,$*,),\
 		$(call stage_table,$*,groute,$($*_groute_database)))
+
+$(call grade_targets,stages_final.tsv): $(BUILD)/%_1200/stages_final.tsv: $(BUILD)/%_1200/final.odb FORCE
+	$(call hashed,$< $(BUILD)/$*_1200/final_extracted.spef $($*_1200_blocks) $($*_1200_sdc) scripts/grade_stages.tcl \
+		$(call grade_files,$*,),$(call stage_table,$*,final,final.odb))
+
+$(call grade_targets,figures_final.tsv): $(BUILD)/%_1200/figures_final.tsv: $(BUILD)/%_1200/final.odb FORCE
+	$(call hashed,$< scripts/grade_figures.tcl $(call grade_files,$*,),\
+		$($*_1200_env) DATABASE=final.odb OUT=$@ $(call layout,$(@D)/figures_final.log,scripts/grade_figures.tcl))
 
 # Release 1.1's layouts at 0.941 ns, read by the same script, show what the flow's estimates give
 # against the sign-off figures of the plan's prediction.
@@ -234,6 +300,17 @@ cases-grade: $(grade_tables) grade-reference
 		$(call layout,$$copy/stages.log,scripts/grade_stages.tcl); then echo "$$case: passed on a bad input"; exit 1; fi; \
 	grep -F -- $(call case_expect,$$case) $$copy/stages.log && echo "$$case: failed, as it must"
 
+# The top's tree stage, run on a copy of its placement with the script that a case names, must
+# fail the SRAM clock check.
+cases-sram-clock: $(W12)/7_placed.odb $(GRADE_FLOW)/ready
+	@case=tests/cases/grade_sram_clock_release_tree.txt; copy=$(GRADE_CASES)/sram_clock; \
+	rm -rf $$copy && mkdir -p $$copy && cp $(W12)/7_placed.odb $$copy/ || exit 1; \
+	$(whirligig_1200_env) $(whirligig_1200_corners) BUILD=$$copy HOLD_DELAY_CELLS=1 \
+		$(call layout,$$copy/tree.log,$$(grep -v '^#' $$case)) || { echo "$$case: the tree stage did not run"; exit 1; }; \
+	if $(whirligig_1200_env) CHECK_DATABASE=$$copy/8_tree.odb $(call layout,$$copy/check.log,$(GRADE_FLOW)/sram_clock_check.tcl); \
+	then echo "$$case: the check passed on a bad input"; exit 1; fi; \
+	grep -F -- $(call case_expect,$$case) $$copy/check.log | head -n 2 && echo "$$case: failed, as it must"
+
 # RELEASES UNCHANGED
 # The grade's files must leave every stage of releases 1.1 to 1.4 with its inputs unchanged, so that
 # none is redone. The releases must have been built.
@@ -264,3 +341,24 @@ GRADE_CHECKS = $(BUILD)/checks_1200
 grade-flat:
 	$(MAKE) --no-print-directory check-flat-timing LAYOUT_channel=$(C12) LAYOUT_whirligig=$(W12) \
 		RUN_channel=channel_1200 RUN_whirligig=whirligig_1200 CHECKS=$(GRADE_CHECKS) CONSTRAINTS=constraints/grade_1200
+
+# SIGN-OFF
+# Both levels to GDS, the channel's routed views first, then each level signed off whole, the
+# channel first because the top reads its report, then the grade's own checks and views. Every step
+# runs even after a failure, and any failure fails the target.
+grade-signoff:
+	$(MAKE) --no-print-directory grade-gds grade-views
+	@rm -f $(BUILD)/grade_signoff.failed
+	signoff run signoff/channel_1200.toml -j $(THREADS) || echo channel_1200 >> $(BUILD)/grade_signoff.failed
+	signoff run signoff/whirligig_1200.toml -j $(THREADS) || echo whirligig_1200 >> $(BUILD)/grade_signoff.failed
+	@if [ -s $(BUILD)/grade_signoff.failed ]; then echo "grade sign-off failed: $$(cat $(BUILD)/grade_signoff.failed)"; exit 1; fi
+
+# Both configurations again under the release bars, each in a folder of its own.
+GRADE_RELEASE = $(BUILD)/signoff_release
+grade-release:
+	@rm -f $(BUILD)/grade_release.failed
+	$(foreach level,channel whirligig,signoff run signoff/$(level)_1200.toml --release -j $(THREADS) \
+		--out $(GRADE_RELEASE)/$(level)_1200 || echo $(level)_1200 >> $(BUILD)/grade_release.failed;)
+	@if [ -s $(BUILD)/grade_release.failed ]; then echo "grade release failed: $$(cat $(BUILD)/grade_release.failed)"; exit 1; fi
+
+include grade_checks.mk

@@ -9,8 +9,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # CLOCKS AND PARASITICS
 # Placement is judged on a trial tree, which is not written back, as the placement step reports
-# it. Global route is run again with the flow's settings, which gives the same routes.
-if {$stage eq "placed"} {
+# it. Global route is run again with the flow's settings, which gives the same routes. The final
+# layout is read with the open extractor's parasitics.
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  read_spef $build/final_extracted.spef
+} elseif {$stage eq "placed"} {
   read_sdc $::env(SDC)
   clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells {*}$clock_tree_args
   set ::clock_tree_built 1
