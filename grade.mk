@@ -1,4 +1,4 @@
-.PHONY: grade-gds grade-signoff grade-release grade-flat grade-rtl grade-flow grade-channel grade-whirligig grade-views grade-channel-stitch grade-whirligig-synth grade-reference grade-pictures grade-table cases-grade cases-sram-clock release-inputs-check release-inputs-log cases-release-inputs
+.PHONY: grade-gds grade-power cases-grade-power grade-signoff-table cases-grade-signoff-table grade-signoff grade-release grade-flat grade-rtl grade-flow grade-channel grade-whirligig grade-views grade-channel-stitch grade-whirligig-synth grade-reference grade-pictures grade-table cases-grade cases-sram-clock release-inputs-check release-inputs-log cases-release-inputs
 
 # RELEASE 2.0: THE 1.2 GHZ GRADE
 # A new implementation of release 1.4's RTL at 0.833 ns, in release 1.4's outlines, pins and
@@ -199,7 +199,7 @@ $(C12)/channel_%.lib: $(C12)/final.odb FORCE
 # STAGE TABLES
 # Worst setup slack, failing endpoints and TNS of each stage at SS in func, at placement on a trial
 # tree and at global route, the channel's after its matched delay. Arguments: level, stage, database.
-stage_table = $($(1)_1200_env) STAGE=$(2) DATABASE=$(3) OUT=$(BUILD)/$(1)_1200 \
+stage_table = $($(1)_1200_env) STAGE=$(2) DATABASE=$(3) OUT=$(BUILD)/$(1)_1200 $(4) \
 	$(call layout,$(BUILD)/$(1)_1200/stages_$(2).log,scripts/grade_stages.tcl)
 
 channel_groute_database = 10_forward.odb
@@ -216,6 +216,14 @@ $(call grade_targets,stages_groute.tsv): $(BUILD)/%_1200/stages_groute.tsv: $(BU
 $(call grade_targets,stages_final.tsv): $(BUILD)/%_1200/stages_final.tsv: $(BUILD)/%_1200/final.odb FORCE
 	$(call hashed,$< $(BUILD)/$*_1200/final_extracted.spef $($*_1200_blocks) $($*_1200_sdc) scripts/grade_stages.tcl \
 		$(call grade_files,$*,),$(call stage_table,$*,final,final.odb))
+
+# The same at FF, for the transmit window on the final extraction.
+channel_1200_fast_libs = $(FAST_LIBS)
+whirligig_1200_fast_libs = $(FAST_LIBS) $(C12)/channel_ff.lib
+
+$(call grade_targets,stages_final_ff.tsv): $(BUILD)/%_1200/stages_final_ff.tsv: $(BUILD)/%_1200/final.odb FORCE
+	$(call hashed,$< $(BUILD)/$*_1200/final_extracted.spef $($*_1200_blocks) $($*_1200_sdc) scripts/grade_stages.tcl \
+		$(call grade_files,$*,),$(call stage_table,$*,final_ff,final.odb,LIB_FILES="$($*_1200_fast_libs)"))
 
 $(call grade_targets,figures_final.tsv): $(BUILD)/%_1200/figures_final.tsv: $(BUILD)/%_1200/final.odb FORCE
 	$(call hashed,$< scripts/grade_figures.tcl $(call grade_files,$*,),\
@@ -248,6 +256,21 @@ $(grade_pictures): runs/%_1200_placed.png: $(BUILD)/%_1200/7_placed.odb FORCE
 		$($*_1200_env) STAGE=placed DEF=$(BUILD)/$*_1200/7_placed.def QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -threads $(THREADS) -exit scripts/picture.tcl > $(BUILD)/$*_1200/picture_placed.log 2>&1 \
 		&& cp $(BUILD)/$*_1200/$*_placed.png $@)
+
+# The routed channel as the releases draw it, and the routed top with each SRAM's clock gate and
+# own clock buffer marked.
+runs/channel_1200_routed.png: $(C12)/final.odb FORCE
+	$(call hashed,$(C12)/final.def scripts/picture.tcl,\
+		$(channel_1200_env) STAGE=routed DEF=$(C12)/final.def QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -threads $(THREADS) -exit scripts/picture.tcl > $(C12)/picture_routed.log 2>&1 \
+		&& cp $(C12)/channel_routed.png $@)
+
+runs/whirligig_1200_routed.png: $(W12)/final.gds FORCE
+	$(call hashed,$(W12)/final.gds $(W12)/final.def scripts/grade_picture.py,\
+		$(or $(PYTHON_EXE),python3) scripts/grade_picture.py $(W12)/final.gds $(W12)/final.def $@ \
+		--cells 'u_clock_gate\.u_cell$$|u_macro_clock_buffer$$' --count 16 > $(W12)/picture_routed.log 2>&1)
+
+grade-pictures: runs/channel_1200_routed.png runs/whirligig_1200_routed.png
 
 # DESIGN FIGURES
 # Cells, area by kind, utilization and threshold voltage shares at global route.
@@ -342,6 +365,38 @@ grade-flat:
 	$(MAKE) --no-print-directory check-flat-timing LAYOUT_channel=$(C12) LAYOUT_whirligig=$(W12) \
 		RUN_channel=channel_1200 RUN_whirligig=whirligig_1200 CHECKS=$(GRADE_CHECKS) CONSTRAINTS=constraints/grade_1200
 
+# SIGN-OFF TABLE
+# Both levels at sign-off beside trial 2's committed table. The sign-off runs must have ended.
+grade_final_tables = $(foreach level,channel whirligig,$(foreach table,stages_final.tsv figures_final.tsv,$(BUILD)/$(level)_1200/$(table)))
+
+grade-signoff-table: $(grade_final_tables)
+	python3 scripts/grade_signoff_table.py --build $(BUILD) --out runs/grade_signoff.txt
+
+cases-grade-signoff-table: $(grade_final_tables)
+	@case=tests/cases/grade_signoff_table_header.sed; copy=$(GRADE_CASES)/signoff_table; mkdir -p $$copy; \
+	sed -f $$case runs/grade_trial2.txt > $$copy/trial.txt; \
+	if python3 scripts/grade_signoff_table.py --build $(BUILD) --trial $$copy/trial.txt --out $$copy/table.txt > $$copy/log 2>&1; \
+	then echo "$$case: passed on a bad input"; exit 1; fi; \
+	grep -F -- $(call case_expect,$$case) $$copy/log && echo "$$case: failed, as it must"
+
+# POWER
+# The grade's sign-off runs by group against release 1.4's (the channel of release 1.3 and the top
+# of release 1.4), whose runs must have ended.
+grade_power_runs = --release $(BUILD)/signoff/channel_spares $(BUILD)/signoff/whirligig_metal \
+	--grade $(BUILD)/signoff/channel_1200 $(BUILD)/signoff/whirligig_1200
+
+grade-power:
+	python3 scripts/grade_power.py $(grade_power_runs) > $(BUILD)/grade_power.txt
+	@column -t -s '|' $(BUILD)/grade_power.txt | tee runs/grade_power.txt
+
+cases-grade-power:
+	@case=tests/cases/grade_power_rows_dropped.sed; copy=$(GRADE_CASES)/power/channel_1200; rm -rf $$copy; \
+	mkdir -p $$copy/power && cp $(BUILD)/signoff/channel_1200/report.json $$copy/ && \
+	sed -f $$case $(BUILD)/signoff/channel_1200/power/instances.tsv > $$copy/power/instances.tsv || exit 1; \
+	if python3 scripts/grade_power.py --release $(BUILD)/signoff/channel_spares $(BUILD)/signoff/whirligig_metal \
+		--grade $$copy $(BUILD)/signoff/whirligig_1200 > $$copy.log 2>&1; then echo "$$case: passed on a bad input"; exit 1; fi; \
+	grep -F -- $(call case_expect,$$case) $$copy.log && echo "$$case: failed, as it must"
+
 # SIGN-OFF
 # Both levels to GDS, the channel's routed views first, then each level signed off whole, the
 # channel first because the top reads its report, then the grade's own checks and views. Every step
@@ -361,4 +416,3 @@ grade-release:
 		--out $(GRADE_RELEASE)/$(level)_1200 || echo $(level)_1200 >> $(BUILD)/grade_release.failed;)
 	@if [ -s $(BUILD)/grade_release.failed ]; then echo "grade release failed: $$(cat $(BUILD)/grade_release.failed)"; exit 1; fi
 
-include grade_checks.mk

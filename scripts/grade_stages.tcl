@@ -11,7 +11,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Placement is judged on a trial tree, which is not written back, as the placement step reports
 # it. Global route is run again with the flow's settings, which gives the same routes. The final
 # layout is read with the open extractor's parasitics.
-if {$stage eq "final"} {
+if {[string match final* $stage]} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   read_spef $build/final_extracted.spef
