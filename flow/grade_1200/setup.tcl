@@ -65,8 +65,43 @@ proc hold_cell_delay {name} {
   return $delay
 }
 
+# RECEIVE LANES
+# Every receive lane keeps about 100 ps of hold in func at both corners, yet repair at global
+# route set delay cells on a dozen lanes of lane group 0, whose arrivals then spread over 66 ps
+# against the 50 ps allowed. The lanes' nets, from each tsv_rx_data port through any buffer to the
+# first register or block pin, are held from hold repair.
+proc receive_lane_nets {block} {
+  set nets {}
+  foreach port [$block getBTerms] {
+    if {![string match tsv_rx_data* [$port getName]]} {
+      continue
+    }
+    set net [$port getNet]
+    while {$net ne "NULL"} {
+      lappend nets $net
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![$master isBlock] && [llength [lmap pin [$master getMTerms] {
+            expr {[$pin getSigType] eq "SIGNAL" ? $pin : [continue]}}]] == 2} {
+          set next [[lindex [lmap out [[$iterm getInst] getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return $nets
+}
+
 proc repair_hold_on_branches {arguments} {
   set block [ord::get_db_block]
+  set lanes {}
+  foreach net [receive_lane_nets $block] {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend lanes $net
+    }
+  }
   set margin 0
   set at [lsearch -exact $arguments -hold_margin]
   if {$at >= 0} {
@@ -140,8 +175,8 @@ proc repair_hold_on_branches {arguments} {
     }
     flow_repair_timing {*}$arguments
   }
-  foreach net $marked {
+  foreach net [concat $marked $lanes] {
     $net setDoNotTouch 0
   }
-  puts "hold on branches: $moved delay cells taken off setup-critical stems, [llength $marked] stems kept free of them"
+  puts "hold on branches: $moved delay cells taken off setup-critical stems, [llength $marked] stems kept free of them, [llength $lanes] receive lane nets held"
 }
