@@ -255,8 +255,8 @@ include grade.mk
 # SIGN-OFF
 # Both levels are built to GDS, ECOs included, then each is signed off whole, one at a time, and
 # the project's own checks run. Release 1.2's ECO and its sign-off follow, then release 1.3's
-# spares and theirs, then release 1.4's metal-only fix and its. Every step runs even after a
-# failure, and any failure fails the target.
+# spares and theirs, then release 1.4's metal-only fix and its, then release 2.0, the 1.2 GHz
+# grade. Every step runs even after a failure, and any failure fails the target.
 signoff:
 	$(MAKE) --no-print-directory channel-gds channel-views whirligig-gds
 	@rm -f $(BUILD)/signoff.failed
@@ -266,6 +266,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || echo eco-signoff >> $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory spares-signoff || echo spares-signoff >> $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory metal-signoff || echo metal-signoff >> $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory grade-signoff || echo grade-signoff >> $(BUILD)/signoff.failed
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "sign-off failed: $$(cat $(BUILD)/signoff.failed)"; exit 1; fi
 
 # CI

@@ -132,16 +132,19 @@ rtl_cell_models = -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(CELL
 empty_models = $(foreach vt,L SL,$(CHECKS)/cells/$(vt)_empty.v)
 RAM_MODELS = model/fakeram7_256x32.sv model/fakeram_256x64.sv
 
+# The testbench's core period in ps is 940 unless RESET_PERIOD names another.
+reset_period = $(if $(RESET_PERIOD), -D CORE_PERIOD_PS=$(RESET_PERIOD))
+
 check-reset-simulation: $(call level_views,channel whirligig) $(CHECKS)/cells/done $(empty_models)
 	@mkdir -p $(RESET)
 	@test -n "$(strip $(RESET_RTL))" || { echo "reset simulation: no RTL files: FAILED"; exit 1; }
 	@echo "RTL"; status=0; \
-	$(call simulate,$(RESET_RTL) $(RAM_MODELS) scripts/reset_check_tb.sv,reset_check_tb,$(RESET)/rtl.log,$(rtl_cell_models)) \
+	$(call simulate,$(RESET_RTL) $(RAM_MODELS) scripts/reset_check_tb.sv,reset_check_tb,$(RESET)/rtl.log,$(rtl_cell_models)$(reset_period)) \
 		|| status=1; \
 	sed -n '/^output /,/RESET CHECK/p' $(RESET)/rtl.log; \
 	echo "netlist"; \
 	$(call simulate_netlist,$(call level_netlist,whirligig) $(call level_netlist,channel) $(RAM_MODELS) \
-		scripts/reset_check_tb.sv,reset_check_tb,$(RESET)/netlist.log,$(netlist_cell_models)) || status=1; \
+		scripts/reset_check_tb.sv,reset_check_tb,$(RESET)/netlist.log,$(netlist_cell_models)$(reset_period)) || status=1; \
 	sed -n '/^output /,/RESET CHECK/p' $(RESET)/netlist.log; \
 	grep -q "RESET CHECK PASS" $(RESET)/rtl.log && grep -q "RESET CHECK PASS" $(RESET)/netlist.log || status=1; \
 	echo "reset simulation: $$(test $$status -eq 0 && echo passed || echo FAILED)"; exit $$status
@@ -228,13 +231,16 @@ cases-design-figures:
 		else echo "$$case: failed, as it must"; fi; \
 	done
 
+# A case edits the RTL file of the name in its 'file:' line, wherever RESET_RTL takes it from.
 cases-reset-simulation:
 	@mkdir -p $(CASES)
 	@for case in tests/cases/reset_simulation_*.sed; do \
-		file=$$(sed -n 's/^# file: //p' $$case); name=$$(basename $$case .sed); \
-		mkdir -p $(CASES)/$$name && sed -f $$case $$file > $(CASES)/$$name/$$(basename $$file) || exit 1; \
-		files=$$(echo "$(RESET_RTL)" | sed "s#$$file#$(CASES)/$$name/$$(basename $$file)#"); \
-		if $(call simulate,$$files $(RAM_MODELS) scripts/reset_check_tb.sv,reset_check_tb,$(CASES)/$$name.log,$(rtl_cell_models)); \
+		module=$$(basename "$$(sed -n 's/^# file: //p' $$case)"); name=$$(basename $$case .sed); \
+		file=$$(for rtl in $(RESET_RTL); do test "$$(basename $$rtl)" = "$$module" && echo $$rtl; done | head -n 1); \
+		test -n "$$file" || { echo "$$case: no $$module in the RTL"; exit 1; }; \
+		mkdir -p $(CASES)/$$name && sed -f $$case $$file > $(CASES)/$$name/$$module || exit 1; \
+		files=$$(for rtl in $(RESET_RTL); do if [ $$rtl = $$file ]; then echo $(CASES)/$$name/$$module; else echo $$rtl; fi; done); \
+		if $(call simulate,$$files $(RAM_MODELS) scripts/reset_check_tb.sv,reset_check_tb,$(CASES)/$$name.log,$(rtl_cell_models)$(reset_period)); \
 		then echo "$$case: the check passed on a bad input"; exit 1; \
 		else grep FAIL $(CASES)/$$name.log; echo "$$case: failed, as it must"; fi; \
 	done

@@ -399,13 +399,18 @@ cases-grade-power:
 
 # SIGN-OFF
 # Both levels to GDS, the channel's routed views first, then each level signed off whole, the
-# channel first because the top reads its report, then the grade's own checks and views. Every step
-# runs even after a failure, and any failure fails the target.
+# channel first because the top reads its report, then the grade's own checks, spare delay table,
+# hand-off views and records. Every step runs even after a failure, and any failure fails the
+# target.
 grade-signoff:
 	$(MAKE) --no-print-directory grade-gds grade-views
 	@rm -f $(BUILD)/grade_signoff.failed
 	signoff run signoff/channel_1200.toml -j $(THREADS) || echo channel_1200 >> $(BUILD)/grade_signoff.failed
 	signoff run signoff/whirligig_1200.toml -j $(THREADS) || echo whirligig_1200 >> $(BUILD)/grade_signoff.failed
+	$(MAKE) --no-print-directory grade-checks || echo grade-checks >> $(BUILD)/grade_signoff.failed
+	$(MAKE) --no-print-directory grade-spare-delay || echo grade-spare-delay >> $(BUILD)/grade_signoff.failed
+	$(MAKE) --no-print-directory grade-handoff-views || echo grade-handoff-views >> $(BUILD)/grade_signoff.failed
+	$(MAKE) --no-print-directory grade-signoff-table grade-power grade-pictures || echo grade-records >> $(BUILD)/grade_signoff.failed
 	@if [ -s $(BUILD)/grade_signoff.failed ]; then echo "grade sign-off failed: $$(cat $(BUILD)/grade_signoff.failed)"; exit 1; fi
 
 # Both configurations again under the release bars, each in a folder of its own.
@@ -416,3 +421,4 @@ grade-release:
 		--out $(GRADE_RELEASE)/$(level)_1200 || echo $(level)_1200 >> $(BUILD)/grade_release.failed;)
 	@if [ -s $(BUILD)/grade_release.failed ]; then echo "grade release failed: $$(cat $(BUILD)/grade_release.failed)"; exit 1; fi
 
+include grade_checks.mk

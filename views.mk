@@ -12,10 +12,15 @@ timing_view = $(LAYOUT_$(1))/$(1)_$(if $(filter shift,$(2)),shift_)$(3).lib
 # A level's flow settings name the release folders, which are swapped here for the layouts' own.
 layout_env = $(subst $(C),$(LAYOUT_channel),$(subst $(W),$(LAYOUT_whirligig),$($(1)_env)))
 
+# Each mode's constraints folder. A grade names its own for func, and its files join the inputs.
+VIEW_CONSTRAINTS_func = constraints
+VIEW_CONSTRAINTS_shift = constraints
+view_constraint_files = $(if $(filter-out constraints,$(VIEW_CONSTRAINTS_$(1))), $(wildcard $(VIEW_CONSTRAINTS_$(1))/*.sdc))
+
 # Arguments: level, mode, corner, views of the level's blocks.
-mode_timing_view = $(call hashed,$(LAYOUT_$(1))/final.odb $(LAYOUT_$(1))/final_extracted.spef $(4) $($(1)_sdc) \
+mode_timing_view = $(call hashed,$(LAYOUT_$(1))/final.odb $(LAYOUT_$(1))/final_extracted.spef $(4) $($(1)_sdc)$(call view_constraint_files,$(2)) \
 	$(FLOW_COMMON) flow/mode_timing_view.tcl,\
-	$(call layout_env,$(1)) SDC=constraints/$(1)_$(2).sdc CORNER=$(3) VIEW=$(notdir $(basename $@)) VIEW_BLOCKS="$($(1)_boxes)" \
+	$(call layout_env,$(1)) SDC=$(VIEW_CONSTRAINTS_$(2))/$(1)_$(2).sdc CORNER=$(3) VIEW=$(notdir $(basename $@)) VIEW_BLOCKS="$($(1)_boxes)" \
 	LIB_FILES="$(call corner_libs,$(3)) $(4)" $(call layout,$(LAYOUT_$(1))/timing_view_$(2)_$(3).log,flow/mode_timing_view.tcl))
 
 channel_shift_views = $(foreach corner,$(VIEW_CORNERS),$(call timing_view,channel,shift,$(corner)))
@@ -44,6 +49,10 @@ handoff_files = $(addprefix $(LAYOUT_$(1))/,final.gds $(1).lef final.v final_ext
 # The final netlist and parasitics are written with the final database.
 $(BUILD)/%/final.v $(BUILD)/%/final_extracted.spef: $(BUILD)/%/final.odb ;
 
+# Each level's func constraints. A grade hands off its own, written out whole.
+VIEW_FUNC_SDC_channel = constraints/channel_func.sdc
+VIEW_FUNC_SDC_whirligig = constraints/whirligig_func.sdc
+
 # Arguments: level.
 copy_views = mkdir -p $(VIEWS)/$(1) && \
 	cp $(LAYOUT_$(1))/final.gds $(VIEWS)/$(1)/$(1).gds && \
@@ -51,7 +60,7 @@ copy_views = mkdir -p $(VIEWS)/$(1) && \
 	cp $(LAYOUT_$(1))/final.v $(VIEWS)/$(1)/$(1).v && \
 	cp $(LAYOUT_$(1))/final_extracted.spef $(VIEWS)/$(1)/$(1)_ss.spef && \
 	cp $(LAYOUT_$(1))/final_extracted.spef $(VIEWS)/$(1)/$(1)_ff.spef && \
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1).sdc constraints/common.sdc \
+	cp $(VIEW_FUNC_SDC_$(1)) constraints/$(1)_shift.sdc constraints/$(1).sdc constraints/common.sdc \
 		$(SIGNOFF_HOME)/sdc.tcl $(VIEWS)/$(1)/
 
 views: $(foreach level,$(VIEW_LEVELS),$(call handoff_files,$(level)))

@@ -40,3 +40,6 @@ if {$mode eq "shift"} {
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   source $::env(EXTRA_SDC)
 }
+
+# Every log names the period that its constraints gave.
+puts "core_clk period [format %.1f [get_property [get_clocks core_clk] period]] ps"

@@ -1,9 +1,13 @@
 // Four-state reset check of the top: no output may be unknown once both resets have acted.
-`timescale 1ps / 1ps
+`timescale 1ps / 100fs  // half of an odd period in ps
+
+`ifndef CORE_PERIOD_PS
+`define CORE_PERIOD_PS 940
+`endif
 
 module reset_check_tb;
 
-  localparam int CORE_HALF = 470;
+  localparam realtime CORE_HALF = `CORE_PERIOD_PS / 2.0;
   localparam int HCLK_HALF = 2000;
   localparam int RESET_CYCLES = 40;    // above the core reset's minimum of 32
   localparam int CHECKED_CYCLES = 600; // covers the RAM clear of 256 cycles after release
@@ -98,6 +102,7 @@ module reset_check_tb;
   // Both resets are held from time zero. Outputs are watched from the last cycles of the reset,
   // once every synchronous reset has acted, through the release and the RAM clear.
   initial begin
+    $display("core_clk period %0.1f ps", 2 * CORE_HALF);
     repeat (RESET_CYCLES - 4) @(posedge core_clk);
     watching = 1'b1;
     repeat (4) @(posedge core_clk);

@@ -228,11 +228,15 @@ if {$step eq "level"} {
     lindex $sorted [expr {[llength $sorted] / 2}]
   }
 
-  # Its input slew and its load (pins and wire) at SS, the medians over its instances.
+  # Its input slew and its load (pins and wire) at SS, the medians over its instances. Spares of
+  # its kind are left out as in the census, since their inputs are tied and their outputs open.
   set slews {}
   set loads {}
   set scene [sta::cmd_scene]
   foreach instance [get_cells * -filter "ref_name == $old_driver"] {
+    if {[string match spare_* [get_full_name $instance]]} {
+      continue
+    }
     foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
       lappend slews [worse_slew $pin]
     }
@@ -255,6 +259,7 @@ if {$step eq "level"} {
 
   set figures [open $out/level.tsv w]
   foreach {name value} [list \
+      "core_clk period ps" [format %.1f [get_property [get_clocks core_clk] period]] \
       "worst setup slack ps" [format %.1f [worst_slack -max]] \
       "old driver" $old_driver \
       "old driver instances" "[dict get $census $old_driver] of $logic_count logic cells" \
