@@ -1,7 +1,7 @@
 Whirligig-ECC design review
 ===========================
 
-The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as were the plans of release 1.2 (R13 and R14), release 1.3 (R15 to R17), release 1.4 (R18 to R22) and release 2.0 (R23 to R26). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
+The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as were the plans of release 1.2 (R13 and R14), release 1.3 (R15 to R17), release 1.4 (R18 to R22), release 2.0 (R23 to R26) and the grade's closure and sign-off (R27 to R30). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +280,41 @@ Release 2.0 is the 1.2 GHz grade: release 1.4's RTL built anew at 0.833 ns in re
      - The sweep keeps a list of every case, offset and value and runs them on up to four slot grids, moved by a core reset, the last searching a full turn of the hclk phase. Each counter that waits to cross again does so before each move. Two further checks that counted epochs from the AHB transfers (``leak`` and the ``ahb`` run's epoch field) now time the counter accesses at their RAM reads.
      - ``make bench-periods``: release 1.4's RTL passes all twelve runs at 0.80, 0.833, 0.941 and 1.00 ns, release 1.3's fails the sweep with 165 errors at 0.833 and 0.941 ns (run 16)
 
+Release 2.0 closure and sign-off
+--------------------------------
+
+The plan for routing, closing and signing off the 1.2 GHz grade was reviewed in the same way after the grade's two trials (run 16), before either level was routed. Each row's cover runs on the grade's routed layouts, and run 17 records the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R27
+     - The grade's RTL keeps release 1.2's clock gate inside each SRAM wrapper, but the grade had no top tree script of its own and ran release 1.1's. That script takes every SRAM clock pin off its net and feeds it through a new buffer from the nearest core_clk leaf. Every gate then drives nothing and every SRAM is clocked on every edge, about 3.2 mW a macro at 1.2 GHz, which puts the block near 90 mW against its 70.0 mW goal and gives the macros a clock that the RTL does not have. Trial 2 still timed the unconnected gates' enables (166.3 ps of setup slack at global route), so no figure showed the fault.
+     - high
+     - The grade's own top tree script keeps each gate ahead of its SRAM's own buffer and clocks it one level above the leaf, as in release 1.2, so that the gate never drives the macro pin (R13). The tree stage fails when an SRAM's clock pin is not reached from its gate through its own buffer. The SRAM pins' timing, the counter engines' hold cell, skew and power are read again after the tree.
+     - the SRAM clock check in the top's tree stage of the grade, which fails when the stage runs release 1.1's tree script (``make cases-sram-clock``), and sign-off ``equiv``, ``clocks``, ``slack`` and the power goal on ``whirligig_1200``: all pass, 68.54 mW against 70.0 (run 17)
+   * - R28
+     - The plan put post-route repair after the matched delay. Post-route repair routes the level again in full, which reworks neighbouring nets and can move a transmit lane by up to about 1.5 ps against the window's 4.6 ps. It also repairs hold only to 0 ps, where the channel keeps 10 ps because flat timing reads hold inside a channel 4 to 6 ps worse than the channel's own sign-off.
+     - medium
+     - In the grade's channel, post-route repair runs first, with the channel's 10 ps hold margin and the kit's delay cells, and the matched delay is the last change to the routing. The transmit window is read at SS and FF on the final extraction, before the views are written.
+     - sign-off ``slack`` of the transmit ports on ``channel_1200`` (+5.5 ps setup, +5.3 ps hold at SS), the lane-group table at SS and FF on the routed channel (transmit skew -13.6 to -5.5 ps) and flat hold of the transmit lanes at FF (+18.8 ps), all passing (``make grade-checks``, run 17)
+   * - R29
+     - The views step copies the release's ``func`` constraints, with a core_clk period of 941 ps, and writes the top's ``func`` timing views with them. The grade's own constraint files source their shared parts by a relative path that does not resolve from the views folder, and the comparison of the top's abstract against flat timing falls back to the release's constraints. Pointed at the grade's layouts, the step would hand off a 1.2 GHz part constrained for 1.0625 GHz and still pass.
+     - medium
+     - A hand-off views target of the grade writes a self-contained ``func`` SDC for each level from the grade's constraints and builds the top's timing views and the comparison from them. It fails unless core_clk in each handed-off SDC has a period of 0.833 ns.
+     - the grade's hand-off views target (``make grade-handoff-views``), which passes with core_clk at 833 ps in both handed-off files and fails with 941 ps when given the release's constraints (``make cases-grade-checks``, run 17)
+   * - R30
+     - The reset simulation's testbench fixes a 0.94 ns core clock and takes release 1.1's RTL by default, so a reset check at the grade's period would in fact simulate release 1.1 at 0.94 ns.
+     - low
+     - The reset simulation takes the grade's RTL from the grade's design file and the core period as a parameter.
+     - the reset simulation in ``make grade-checks``, with the grade's RTL from its design files at 833.0 ps on RTL and on both netlists, which passes and whose period the clock-period check confirms (run 17)
+
 Open weaknesses
 ---------------
 
@@ -303,5 +338,9 @@ Weaknesses that remain open, with no fix planned:
 * The table of paths through the used spares (``make metal-paths``) is a record with no limit and no bad-input case.
 * The testbench times counter accesses at their RAM reads, found from the SRAM models' access counts, so the ``leak`` and ``ahb`` runs need the counter RAMs free of event traffic during those accesses (they fail, not pass, otherwise), and an access that takes a refresh slot widens its window by one epoch. The ``leak`` run's check that it is shorter than an epoch wrap still counts from the transfers (run 16).
 * At 0.833 and 1.00 ns the write sweep moves the slot grid with up to three further core resets, each with the same settle and calibration as its start (run 16).
-* The 1.2 GHz grade's figures are the flow's estimates at global route, and the top's trials read the channel through views written from global routes. In trial 2 a hold delay cell sits on the first net of the counter engines' worst setup path, where it costs about 50 ps (run 16).
+* The 1.2 GHz grade leaves its channel 0.12% of utilization and 1.4% of power, so a base-layer ECO of the channel must first take area back, and at 0.833 ns a metal-only fix reaches no stage of the channel and, at the top, only the AHB slave and the register bridge (run 17).
+* In the grade each SRAM reaches its gated clock about 60 ps after the mean of the registers at SS. That sets the top's core_clk skew (73.6 ps of 100) and takes 1,509 hold cells at the top, most of them in chains on the SRAMs' pins (run 17).
+* The grade holds its receive lanes from hold repair by the ports' names, so the flow would not pad a lane that needed hold. The own flat check and sign-off read their hold, +126.5 ps at SS (run 17).
+* The grade's handed-off ``func`` SDC is written by the timer, so it keeps no comments, and the written reasons of the exceptions stay in the source constraints. The writer drops the top's 1.0 derates on the channel instances, and the script appends them (run 17).
+* Sign-off's DRC reads a sample of windows (36 of 50 in a channel, 68 of 340 at the top), and the grade's first channel route broke a rule in one of them (run 17).
 * The grade's ``shift`` hold script repeats release 1.1's, whose file must keep its content so that release 1.1 rebuilds unchanged.

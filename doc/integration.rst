@@ -300,3 +300,40 @@ The views carry the 5% derate in their setup and hold arcs. Their delay arcs (cl
 The views also carry no credit for the clock path that a forwarded clock shares with its lanes inside the block. Timed through the views with that derate, the transmit lanes come out short of their window where flat timing passes them (about 6 ps short, measured on the layouts of run 08 and recorded in run 11). The transmit skew at the pins is the one in the lane-group table above.
 
 Timing through the SRAMs carries a 10% derate for their typical-only view, so paths through them are estimates.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is the block for the stack's faster grade. Every clock runs at 1.2 GHz (0.833 ns): ``core_clk``, each ``tsv_rx_strb`` and each ``tsv_tx_fclk``. ``hclk`` stays at 250 MHz and scan shift at 100 MHz. It is a new implementation of release 1.4's RTL and behaves exactly as release 1.4 does, cycle for cycle, at every port and register, so software and the host controller see no difference beyond the period. Take release 1.4 for a 1.0625 GHz stack and release 2.0 for a 1.2 GHz one. Both drop into the same place on the base die: the outlines, the pins and their order, the supply pins and the floorplan are release 1.4's (the abstracts compare equal, pin for pin). The figures below come from the layouts of commit da0bd00 (run 17).
+
+What differs from release 1.4, and why:
+
+* Every timing figure that the requirements give in picoseconds stays, so the block's own share of a host path falls from 521 ps to 413 ps, and the receive window becomes [0.230, 0.603] ns against the strobe edge at the pins. The *Whirligig-ECC specification* gives the derived budgets at both periods.
+* Latency stays in cycles (read 7, write 6), and the leak interval stays in cycles, so its time shrinks by the period. With the clock trees, the read latency is 6.48 cycles at SS (5.40 ns) and 6.22 cycles at FF (5.18 ns).
+* Each SRAM is clocked through the gate in its wrapper and a buffer of its own, as in release 1.2, and reaches its clock about 60 ps after the mean of the registers at SS. The host's clock balance is unchanged in kind (see below).
+* Both levels carry release 1.3's spare clusters on the same sites, but at 0.833 ns a metal-only fix can reach no stage of a channel and, at the top, only the AHB slave and the register bridge. A fix elsewhere needs base layers.
+
+The host port budgets count from the mean ``core_clk`` arrival at the registers, as in every release. For release 2.0 the project's clock check over all 11,671 ``core_clk`` registers, the SRAM clock pins among them, gives:
+
+======= ====== =============== ============ ============== ==========
+release corner earliest (ps)   mean (ps)    latest (ps)    skew (ps)
+======= ====== =============== ============ ============== ==========
+2.0     SS     213.4           227.3        286.9          73.6
+2.0     FF     139.8           147.0        180.0          40.2
+======= ====== =============== ============ ============== ==========
+
+The latest arrivals are the eight SRAMs' clock pins. The lane groups meet their limits at both corners: strobe insertion at most 150.6 ps at SS and 86.1 ps at FF, receive spread at most 35.2 ps and 16.2 ps, and transmit skew from -13.6 to -7.7 ps at SS and from -10.4 to -5.5 ps at FF, all against the limits of release 1.4.
+
+=================================== ==================== ====================
+figure                              release 1.4          release 2.0
+=================================== ==================== ====================
+power, channel (TT, workload)       6.787 mW             7.886 mW
+power, block (TT, workload)         59.92 mW             68.54 mW
+static IR, channel and top          0.51% and 0.70%      0.60% and 0.82%
+utilization with spares             48.6% and 52.1%      49.88% and 52.73%
+SLVT share of cells                 7.3% and 4.1%        6.2% and 7.1%
+=================================== ==================== ====================
+
+Power rises by about the clock ratio (x1.129) at the top's SRAMs and flops, and somewhat more in the channel's logic, which runs on faster cells. The SRAMs' share rests on their typical-only views, so these figures are estimates. The IR figures take the SRAMs at 3.4 mW (256x64) and 2.3 mW (256x32), their figures at 1.2 GHz.
+
+The hand-off views of release 2.0 are built by ``make grade-handoff-views`` in the same set as the releases' (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF). Each level's ``func`` SDC is written out whole from the grade's constraints, so it sources no other file, and core_clk in it is 0.833 ns. The top's ``func`` timing views are written with that SDC. ``shift`` keeps the releases' constraints and views. The written SDC keeps no comments, so the reasons for the timing exceptions are found in the grade's source constraints.

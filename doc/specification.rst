@@ -27,14 +27,17 @@ The channel has one sizing parameter, ``WRITE_BUFFER_DEPTH``, accepted from 4 to
 Clocks and modes
 ----------------
 
-============= ========================================== =========== ============ ==============================================
-clock         source                                     func period shift period notes
-============= ========================================== =========== ============ ==============================================
-``core_clk``  port ``core_clk``                          0.941 ns    10 ns        base-die PLL
-``rx_strb_N`` port ``tsv_rx_strb[N]``                    0.941 ns    10 ns        mesochronous, unknown phase, asynchronous
-``tx_fclk_N`` generated on ``tsv_tx_fclk[N]``, inverted  0.941 ns    10 ns        forwarded with the transmit data
-``hclk``      port ``hclk``                              4.0 ns      10 ns        AHB fabric clock, top level only
-============= ========================================== =========== ============ ==============================================
+============= ========================================== ============ ============ ============ ==============================================
+clock         source                                     func period  func period  shift period notes
+                                                         (1.0625 GHz) (1.2 GHz)
+============= ========================================== ============ ============ ============ ==============================================
+``core_clk``  port ``core_clk``                          0.941 ns     0.833 ns     10 ns        base-die PLL
+``rx_strb_N`` port ``tsv_rx_strb[N]``                    0.941 ns     0.833 ns     10 ns        mesochronous, unknown phase, asynchronous
+``tx_fclk_N`` generated on ``tsv_tx_fclk[N]``, inverted  0.941 ns     0.833 ns     10 ns        forwarded with the transmit data
+``hclk``      port ``hclk``                              4.0 ns       4.0 ns       10 ns        AHB fabric clock, top level only
+============= ========================================== ============ ============ ============ ==============================================
+
+The block is built in two grades. Releases 1.1 to 1.4 run at 1.0625 GHz. Release 2.0 is the 1.2 GHz grade, a new layout of both levels from release 1.4's RTL in the same outlines, pin order and floorplan, with the same behaviour cycle for cycle at every port, register and SRAM pin. Only the ``func`` period of core_clk, the strobes and the forwarded clocks differs. Every figure given in cycles stays as it is, and so does every figure that the requirements give in picoseconds or nanoseconds. The values that follow from the period are listed under Timing.
 
 N is the lane group, 2C + g at the top (0 to 7) and g in a channel (0 to 1). The modes are ``func`` and ``shift``. In ``shift`` each clock pin carries a separate 100 MHz clock and ``scan_en`` is 1 by case analysis. In ``func`` it is 0.
 
@@ -50,7 +53,7 @@ AHB reset. Only the AHB slave and the hclk side of the bridge are reset. The bri
 Register bridge
 ~~~~~~~~~~~~~~~
 
-The bridge carries one access at a time from hclk to core_clk and back by a four-phase request and acknowledge, each through a two-flop synchronizer. The hclk side holds the address, write data and direction, then raises the request. The core side captures them when it sees the request rise, normally within three core_clk cycles (2.8 ns), which is less than one hclk cycle. An hclk reset therefore cannot clear them before they are captured, and an access performed by the core side is one that the master issued. The exception is a second hclk reset that lands while the core side is still finishing an access abandoned by an earlier one. The core side can then capture the reset values of the held registers and perform a read of ``ID``, which has no side effect and is not acknowledged. The core side performs the access, loads its response register (read data and ERROR flag) and raises the acknowledge. The hclk side ends the transfer when the synchronized acknowledge rises and then drops the request. The core side drops the acknowledge when the request falls. A request starts only while the synchronized acknowledge is low.
+The bridge carries one access at a time from hclk to core_clk and back by a four-phase request and acknowledge, each through a two-flop synchronizer. The hclk side holds the address, write data and direction, then raises the request. The core side captures them when it sees the request rise, normally within three core_clk cycles (2.8 ns, or 2.5 ns at 0.833 ns), which is less than one hclk cycle. An hclk reset therefore cannot clear them before they are captured, and an access performed by the core side is one that the master issued. The exception is a second hclk reset that lands while the core side is still finishing an access abandoned by an earlier one. The core side can then capture the reset values of the held registers and perform a read of ``ID``, which has no side effect and is not acknowledged. The core side performs the access, loads its response register (read data and ERROR flag) and raises the acknowledge. The hclk side ends the transfer when the synchronized acknowledge rises and then drops the request. The core side drops the acknowledge when the request falls. A request starts only while the synchronized acknowledge is low.
 
 The resets act on this handshake as follows:
 
@@ -64,7 +67,7 @@ Minimum lengths
 
 The minimum lengths are in the *Whirligig-ECC interface* note, section "Resets". They are derived here.
 
-* ``core_rst_n``, 32 core_clk cycles. The longest chain that it must clear is the bridge with both resets asserted together. The hclk request register falls at the first hclk edge (up to 4.25 core cycles), the core side's synchronizer shows it after up to 3 cycles, and the acknowledge follows one cycle later, about 9 cycles in all. The path into a strobe domain takes 4 cycles (one top edge, two registers into the channel and one strobe edge). The 32 cycles cover the longest chain more than three times over.
+* ``core_rst_n``, 32 core_clk cycles. The longest chain that it must clear is the bridge with both resets asserted together. The hclk request register falls at the first hclk edge (up to 4.25 core cycles, 4.8 at 0.833 ns), the core side's synchronizer shows it after up to 3 cycles, and the acknowledge follows one cycle later, about 9 cycles in all in both grades. The path into a strobe domain takes 4 cycles (one top edge, two registers into the channel and one strobe edge). The 32 cycles cover the longest chain more than three times over.
 * ``ahb_hresetn``, 4 hclk cycles. The request falls at the first hclk edge. The core side sees it within 3 core cycles, which is less than one hclk cycle, and drops the acknowledge, which the hclk side's synchronizer shows 2 hclk cycles later. After 4 hclk cycles the handshake is idle, unless the core side is still finishing an access, in which case the first new request waits for the acknowledge to fall.
 
 Clocks must run during both resets. A strobe may start late or stop, as described above for the core reset.
@@ -147,6 +150,18 @@ The hold is bounded. An event issued in slot k is written and checked for a cros
 
 A refresh rewrites the next counter in address order with its leaked count and the current epoch. At one refresh per 16 cycles, the 256 counters are all rewritten within 4,096 cycles. An AHB access can push a refresh back by one slot, because AHB accesses arrive far apart (each needs a full round trip through the bridge). The gap between two rewrites of a counter is therefore at most 4,098 cycles. The 12-bit epoch advances every 16 x (L + 1) cycles, so it needs at least 65,536 cycles to wrap, and the elapsed-epoch arithmetic stays exact. Because the refresh slot is reserved, a lane fault that fills every event slot cannot starve the refresh.
 
+The leak interval is set in core cycles, so the 1.2 GHz grade leaks the same counts per cycle, and its epochs are 11.5% shorter in time. Software that wants the same leak rate in time at 0.833 ns writes a larger L, 288 in place of 255 for a 3.85 us epoch. L resets to 255 (*Whirligig-ECC interface* note, section "Register map").
+
+=========================================== ========== ============ ============
+interval                                    cycles     at 0.941 ns  at 0.833 ns
+=========================================== ========== ============ ============
+epoch, L = 0                                16         15.1 ns      13.3 ns
+epoch, L = 255 (reset value)                4,096      3.85 us      3.41 us
+epoch, L = 4,095                            65,536     61.7 us      54.6 us
+epoch wrap, L = 0                           65,536     61.7 us      54.6 us
+longest gap between two refreshes of a word 4,098      3.86 us      3.41 us
+=========================================== ========== ============ ============
+
 Under a storm of two corrected events per cycle, the counters take at most seven events every 16 cycles and count the rest as dropped. The log keeps all of them, because one entry holds a whole cycle, unless AHB log reads fill the writer's queue.
 
 Memories
@@ -160,7 +175,7 @@ instance                           macro                 size (um)    per     us
 ``u_event_unit_C/u_log_ram``       ``fakeram_256x64``    16.72 x 42.0 1       log of the last 256 events
 ================================== ===================== ============ ======= =======================================
 
-Both are single-port, with read data 218 ps after the clock edge in their only (typical) Liberty view. They sit behind the wrappers ``counter_ram`` and ``log_ram``, as do clock gates (``clock_gate``, on ICGx1) and synchronizers (``synchronizer``, ``reset_synchronizer``). From release 1.2 each wrapper also gates its macro's clock with a ``clock_gate`` enabled by that cycle's ``ce_in``, its test enable on ``scan_en`` like every other gate. The macro does nothing on an edge with ``ce_in`` low, so the accesses at its pins are the same. The kit's views charge 1.345 pJ on every clock edge, selected or not, which at 1.0625 GHz is 2.86 mW a macro. The enables come from state registers through one level of logic, and the clear's register is set in reset, so both RAMs are clocked through reset and the clear. On the workload the log RAMs are then clocked only during the clear, and the counter RAMs during the clear and in two cycles of sixteen (the refresh's read and write). The kit's simulation models OR a write into the old word and start unknown, so the wrappers carry a replace-on-write model. Timing through the SRAMs carries a 10% derate for the typical-only view, and figures that rest on them are marked as estimates. IR analysis takes each 256x64 at 3 mW and each 256x32 at 2 mW.
+Both are single-port, with read data 218 ps after the clock edge in their only (typical) Liberty view. They sit behind the wrappers ``counter_ram`` and ``log_ram``, as do clock gates (``clock_gate``, on ICGx1) and synchronizers (``synchronizer``, ``reset_synchronizer``). From release 1.2 each wrapper also gates its macro's clock with a ``clock_gate`` enabled by that cycle's ``ce_in``, its test enable on ``scan_en`` like every other gate. The macro does nothing on an edge with ``ce_in`` low, so the accesses at its pins are the same. The kit's views charge 1.345 pJ on every clock edge, selected or not, which is 2.86 mW a macro at 1.0625 GHz and 3.23 mW at 1.2 GHz. The enables come from state registers through one level of logic, and the clear's register is set in reset, so both RAMs are clocked through reset and the clear. On the workload the log RAMs are then clocked only during the clear, and the counter RAMs during the clear and in two cycles of sixteen (the refresh's read and write). The kit's simulation models OR a write into the old word and start unknown, so the wrappers carry a replace-on-write model. Timing through the SRAMs carries a 10% derate for the typical-only view, and figures that rest on them are marked as estimates. IR analysis takes each 256x64 at 3 mW and each 256x32 at 2 mW. The 1.2 GHz grade scales both with the clock, to 3.4 mW and 2.3 mW.
 
 Floorplan
 ---------
@@ -300,24 +315,34 @@ Budgets
 Latency
 ~~~~~~~
 
+Latency is required in cycles in both grades, because the host controller schedules in cycles. The pipeline is the same in both, so the limits shrink in time with the period.
+
+======= ====== =========== ===========
+limit   cycles at 0.941 ns at 0.833 ns
+======= ====== =========== ===========
+read    7      6.59 ns     5.83 ns
+write   6      5.65 ns     5.00 ns
+======= ====== =========== ===========
+
 Write latency is 3 + n cycles with n beats queued ahead. The ready rule keeps n at 3 or less, so the worst case is 6 cycles against the required 6.
 
-Read latency is counted from a strobe edge at the pins. R1 launches the write pointer one cycle after the capture edge, delayed by the strobe insertion and the pointer flop's clock-to-Q. At an unknown phase, S1 comes up to one cycle after that, then S2, C1 and C2 each take one more cycle.
+Read latency is counted from a strobe edge at the pins. R1 launches the write pointer one cycle after the capture edge, delayed by the strobe insertion and the pointer flop's clock-to-Q. At an unknown phase, S1 comes up to one cycle after that, then S2, C1 and C2 each take one more cycle. The strobe insertion, clock-to-Q and setup are budgeted at 376 ps in both grades, because they do not scale with the period.
 
-=================================================== ==============
-step                                                cycles
-=================================================== ==============
-strobe edge at the pins to R1                       1
-R1 to S1, worst phase                               1
-strobe insertion, pointer clock-to-Q, S1 setup      0.4 (376 ps)
-S1 to S2, S2 to C1, C1 to C2                        3
-group with offset 0                                 5.4
-training offset                                     1
-group with offset 1                                 6.4
-required                                            7
-=================================================== ==============
+=================================================== =========== ===========
+step                                                cycles at   cycles at
+                                                    0.941 ns    0.833 ns
+=================================================== =========== ===========
+strobe edge at the pins to R1                       1           1
+R1 to S1, worst phase                               1           1
+strobe insertion, pointer clock-to-Q, S1 setup      0.4         0.45
+S1 to S2, S2 to C1, C1 to C2                        3           3
+group with offset 0                                 5.4         5.45
+training offset                                     1           1
+group with offset 1                                 6.4         6.45
+required                                            7           7
+=================================================== =========== ===========
 
-The 0.6 cycles left for the later group (565 ps) are the margin against strobe phase noise at the synchronizer. The bench measures the RTL without clock trees, where the same path takes at most 4.77 cycles with offset 0 and 5.95 with offset 1 over the strobe phases it runs (run 08), and holds it to 6.0.
+What is left for the later group is the margin against strobe phase noise at the synchronizer, 0.6 cycles (565 ps) at 0.941 ns and 0.55 cycles (457 ps) at 0.833 ns. The bench measures the RTL without clock trees, where the same path takes at most 4.77 cycles with offset 0 and 5.95 with offset 1 over the strobe phases it runs (run 08), and holds it to 6.0 cycles. All twelve of its runs also pass at 0.833 ns on release 1.4's RTL, which the grade builds (``make bench-periods``, run 16).
 
 Timing
 ~~~~~~
@@ -331,20 +356,25 @@ uncertainty                       setup 28 ps, hold 8 ps, every clock and mode  
 host ports, top                   input and output delay 420 ps                    sign-off
 host ports, channel               475 ps (the top's 420 ps and 55 ps held for the   channel sign-off
                                   top's port buffer and wires)
-channel east ports                470 ps each way (half the period)                channel sign-off, flat timing
+channel east ports                half the period each way in func                 channel sign-off, flat timing
 AHB and ``irq``                   1.8 ns each way against hclk                     sign-off
 TSV receive, func and shift       valid 230 ps either side of the strobe edge at   sign-off
-                                  the pins in both modes: input delay min 230 ps,
-                                  max the period less 230 ps (712 ps in func,
-                                  9.770 ns in shift) against the strobe pin; in a
-                                  channel 10 ps is held for the top (220 ps, and
-                                  722 ps or 9.780 ns)
+                                  the pins in both modes, as input delay min
+                                  230 ps and max the period less 230 ps against
+                                  the strobe pin (9.770 ns in shift). A channel
+                                  holds 10 ps of each edge for the top (220 ps,
+                                  and the period less 220 ps)
 TSV transmit                      output delay min 45 ps, max -45 ps against the   sign-off
                                   forwarded clock, on one edge, 35 ps in a channel
-scan shift ports                  4 ns each way at 10 ns against the mean clock    sign-off
-                                  arrival, every port but the TSV receive lanes
-clock crossings                   max delay 941 ps without clock latency, hold     sign-off
-                                  false
+ports in shift                    4 ns each way at 10 ns against the mean clock    sign-off
+                                  arrival at the top, every port but the TSV
+                                  receive lanes. A channel has 4.055 ns at its
+                                  west ports and half the period (5 ns) at its
+                                  east and scan ports
+scan ports in func                idle, 40% of the period at the top as in shift,  sign-off
+                                  half the period in a channel
+clock crossings                   max delay of one core_clk period without clock   sign-off
+                                  latency, hold false
 strobe insertion, receive spread  200 ps and 50 ps per lane group, SS and FF       project script on extracted timing
 transmit skew                     45 ps per lane group, SS and FF                  project script on extracted timing
 core_clk insertion, skew          595 ps and 100 ps, all levels together           project script, flat timing
@@ -356,8 +386,26 @@ channel spacing                   2 um, limit 12 um                             
 SLVT share                        35% of cells at most                             project script
 static IR                         1% in a channel, 2% at the top                   sign-off
 routing                           M6 in a channel, M7 at the top                   sign-off
-throughput                        136 Gb/s per channel each way, sustained         testbench figure ``link_gbps``
+throughput                        one beat per cycle per channel each way,         testbench figure ``link_gbps``
+                                  sustained
 ================================= ================================================ ==========================================
+
+The two grades share every budget and rule in the table. The values that follow from the period are derived from it in the 1.2 GHz grade's own ``func`` constraints and sign-off configurations. Releases 1.1 to 1.4 keep the values typed in their files, so that they rebuild unchanged. The ``shift`` budgets are the same in both grades, because scan shift stays at 10 ns.
+
+================================================ ============================ =========== ===========
+value in func                                    rule                         at 0.941 ns at 0.833 ns
+================================================ ============================ =========== ===========
+channel east and scan ports, each way            half the period              470.5 ps    416.5 ps
+top scan ports, each way                         40% of the period            376 ps      333.2 ps
+TSV receive, latest input delay at the top       the period less 230 ps       712 ps      603 ps
+TSV receive, latest input delay in a channel     the period less 220 ps       722 ps      613 ps
+clock crossings and reset ports, max delay       one period                   941 ps      833 ps
+rise of ``tx_fclk_N``, where the stack samples   half the period after launch 470.5 ps    416.5 ps
+host path inside the block, top                  the period less 420 ps       521 ps      413 ps
+throughput per channel each way                  128 bits per cycle           136 Gb/s    153.6 Gb/s
+================================================ ============================ =========== ===========
+
+The releases' typed values differ slightly from the rule in two places. The receive far edge is 712 ps at the top and 722 ps in a channel, 1 ps later than the rule gives, which is on the safe side for setup. The top's scan ports take 376 ps for 376.4 ps. In the 1.2 GHz grade the derived window at the top, [0.230, 0.603] ns against the strobe pin, equals the locked limit.
 
 Clock-domain crossings carry a maximum delay of one core_clk period without clock latency and no hold check. They are the Gray write pointers, the strobe reset states, the bridge's request and acknowledge with the address, data and response that they qualify, and the interrupt. The held bridge registers stay stable for at least two cycles of the receiving clock before they are sampled, so one period bounds their skew with margin. Every other exception has a written reason beside it in the constraints.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is the worst at SS in ``func`` unless noted, with propagated clocks from the tree stage on. Area is the placed standard-cell area, SRAMs aside. Rows of the 1.2 GHz grade (ch. 1200, top 1200) are at 0.833 ns and global route, the channel's setup after its matched delay and its hold before it, where "tx" marks hold misses on the transmit lanes that the matched delay sizes.
+One row per run that decided something. Slack is the worst at SS in ``func`` unless noted, with propagated clocks from the tree stage on. Area is the placed standard-cell area, SRAMs aside. Rows of the 1.2 GHz grade (ch. 1200, top 1200) are at 0.833 ns. Run 16's are at global route, the channel's setup after its matched delay and its hold before it, where "tx" marks hold misses on the transmit lanes that the matched delay sizes; run 17's are sign-off's.
 
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 run   commit   level      stage reached      WNS         TNS        hold WNS        overflow DRC   cell area
@@ -28,6 +28,8 @@ run   commit   level      stage reached      WNS         TNS        hold WNS    
 16    cfcbf29  top 1200   trial 1, groute    +8.1 ps     0          +2.8 ps         0        n/a   52.32% util
 16    6f7d715  ch. 1200   trial 2, groute    +4.6 ps     0          -16.5 ps tx     0        n/a   49.69% util
 16    6f7d715  top 1200   trial 2, groute    +8.9 ps     0          +2.9 ps         0        n/a   52.15% util
+17    da0bd00  ch. 1200   sign-off, PASS     +5.5 ps     0          +5.3 ps         0        0     2,139.4 um2
+17    da0bd00  top 1200   sign-off, PASS     +8.3 ps     0          +7.7 ps         0        0     2,923.5 um2
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 
 Records:
@@ -48,3 +50,4 @@ Records:
 * `Run 14 <14_spare_cells.rst>`_: spare cells by a base-layer ECO, and release 1.3
 * `Run 15 <15_metal_eco.rst>`_: the marked-bit race fixed by a metal-only ECO, and release 1.4
 * `Run 16 <16_grade_trials.rst>`_: the 1.2 GHz grade, its testbench at any period and its first two trials
+* `Run 17 <17_grade_signoff.rst>`_: the 1.2 GHz grade routed, signed off and released as release 2.0

@@ -1,6 +1,6 @@
 # Whirligig-ECC
 
-Whirligig-ECC is the TSV-link SEC-DED and bond-error monitor for four channels of an HBM-style base die, in ASAP7 at 1.0625 GHz. Each channel moves one 128-bit beat per core cycle each way (136 Gb/s) as two (72,64) SEC-DED codewords over 74 TSV lanes per lane group, with two spare lanes per group and direction. Single-bit errors are corrected on the way in. Each error becomes an event that is logged, counted against its lane by a leaky bucket and turned into a repair request once the lane crosses its threshold. The block is four hardened `channel` partitions in a column on the west edge, behind a column of port buffers, and the `whirligig` top with the AHB-Lite registers, the event units and eight SRAMs.
+Whirligig-ECC is the TSV-link SEC-DED and bond-error monitor for four channels of an HBM-style base die, in ASAP7 at 1.0625 GHz (release 1.4) and 1.2 GHz (release 2.0). Each channel moves one 128-bit beat per core cycle each way (136 Gb/s) as two (72,64) SEC-DED codewords over 74 TSV lanes per lane group, with two spare lanes per group and direction. Single-bit errors are corrected on the way in. Each error becomes an event that is logged, counted against its lane by a leaky bucket and turned into a repair request once the lane crosses its threshold. The block is four hardened `channel` partitions in a column on the west edge, behind a column of port buffers, and the `whirligig` top with the AHB-Lite registers, the event units and eight SRAMs.
 
 <img src="runs/whirligig_eco_routed.png" width="320" alt="Routed top level of release 1.2: four channels in the west column, SRAM pairs on the east edge"> <img src="runs/whirligig_spares_clusters.png" width="280" alt="Top level of release 1.3 with its sixteen spare clusters boxed, east of the four channels">
 
@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the port an
 
 ## Targets and results
 
-Figures come from release 1.4 (run 15), the release to take: release 1.3's layouts (run 14) with the AHB write hold of the counter engines wired from release 1.3's spare cells by a metal-only ECO on the top, built and signed off by `make signoff` from a clean clone of commit 1f6506f. The channel is release 1.3's. Release 1.4 moved no timing figure of the top or flat by more than 0.3 ps from release 1.3. Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Power is at TT on the sign-off workload.
+Figures come from release 1.4 (run 15), the part to take at 1.0625 GHz (release 2.0, the 1.2 GHz part, has its own table below): release 1.3's layouts (run 14) with the AHB write hold of the counter engines wired from release 1.3's spare cells by a metal-only ECO on the top, built and signed off by `make signoff` from a clean clone of commit 1f6506f. The channel is release 1.3's. Release 1.4 moved no timing figure of the top or flat by more than 0.3 ps from release 1.3. Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Power is at TT on the sign-off workload.
 
 | target | required | measured | checked by |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Figures come from release 1.4 (run 15), the release to take: release 1.3's layou
 
 ## Status
 
-Whirligig-ECC is **signed off** in all four releases. Release 1.4 (run 15) ends SIGNOFF PASS at `whirligig_metal` in `make signoff` from a clean clone of commit 1f6506f and again under `signoff run --release`, with its power goal met, its fault caught, no base layer changed and every own check passing on its layout. In the same run releases 1.1 to 1.3 ended SIGNOFF PASS at all six of their configurations with their layouts byte for byte those of runs 12 to 14. `signoff/pending` is empty.
+Whirligig-ECC is **signed off** in all five releases. Release 2.0 (run 17), the 1.2 GHz grade, ends SIGNOFF PASS at `channel_1200` and `whirligig_1200` with its power goals met and every own check passing at 0.833 ns; see its section below. Release 1.4 (run 15) ends SIGNOFF PASS at `whirligig_metal` in `make signoff` from a clean clone of commit 1f6506f and again under `signoff run --release`, with its power goal met, its fault caught, no base layer changed and every own check passing on its layout. In the same run releases 1.1 to 1.3 ended SIGNOFF PASS at all six of their configurations with their layouts byte for byte those of runs 12 to 14. `signoff/pending` is empty.
 
 * Closed: every check of the sign-off command at both levels of every release, `goals`, `frozen` and `faults` included; the marked-bit race of the counter engines, open since the first full pass (run 15).
 * Own checks: on the layouts of each release six pass, and the seventh, clock-path slew, is not applicable, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit. The spare map passes at both levels of release 1.3 and at the top of release 1.4, the change list matches release 1.4's layout, and the mask comparison finds no base layer changed.
@@ -49,13 +49,34 @@ Whirligig-ECC is **signed off** in all four releases. Release 1.4 (run 15) ends 
 * Power figures rest on the SRAMs' typical-only views and the specification's fixed SRAM figures, and are estimates.
 * The RTL of release 1.1 is frozen at commit 1108552 (run 08). Releases 1.2 and 1.4 change it only by the patches in `eco/`, which make applies to a copy, and release 1.3 changes no RTL.
 
-## Release 2.0 (in progress)
+## Release 2.0: the 1.2 GHz grade
 
-Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and every forwarded clock), built anew from release 1.4's RTL in release 1.4's outlines, pins and floorplan, as configurations `channel_1200` and `whirligig_1200` on their own locked limits. It is not signed off, and **release 1.4 stays the part to take**.
+Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and every forwarded clock), built anew from release 1.4's RTL in release 1.4's outlines, pins and floorplan, as configurations `channel_1200` and `whirligig_1200` on their own locked limits. **Release 2.0 is the part to take at 1.2 GHz, and release 1.4 the part to take at 1.0625 GHz.** Both levels end SIGNOFF PASS on the layouts of commit da0bd00 (run 17), channel 29 checks and top 31, and the grade's own checks pass at 0.833 ns. No RTL changed: the cycle behaviour is release 1.4's at every port, register and SRAM pin.
 
-* Done (run 16): the testbench finds the write sweep's starts at any core period and times counter epochs at the RAM accesses, so all twelve runs pass on release 1.4's RTL at 0.80, 0.833, 0.941 and 1.00 ns while the sweep still fails on release 1.3's (`make bench-periods`), and it is locked for the grade; the grade's constraints, design files, configurations and flow (`grade.mk`), with no stage of releases 1.1 to 1.4 redone (`make release-inputs-check`); two trials of both levels through placement, the clock tree and global route with no RTL change, in which no stage fails setup at SS (worst +4.6 ps in the channel after its matched delay and +8.9 ps at the top, both on the transmit window, which does not follow the period), with the channel at 49.69% utilization and 6.3% SLVT and the top at 52.15% and 4.1% after trial 2 (`runs/grade_trial1.txt`, `runs/grade_trial2.txt`). Its placed levels are drawn in `runs/channel_1200_placed.png` and `runs/whirligig_1200_placed.png`.
-* CI (`.ci/run`) from a fresh clone of 874abc6 with an empty HOME took 12 minutes 45 seconds and ended `11 passed, 0 failed`, the grade's bench at 0.833 ns (`grade-bench`, 72 s) and its early checks at both levels (73 s and 76 s) among them. Later commits change only this README, the runs table and the run record.
-* Open: detailed routing, extraction and sign-off of both levels, their power, IR, views, own checks and the spare delay table at 0.833 ns. The figures above are the flow's estimates at global route, not sign-off's.
+<img src="runs/whirligig_1200_routed.png" width="320" alt="Routed top level of release 2.0 with each SRAM's clock gate and own clock buffer boxed"> <img src="runs/channel_1200_routed.png" width="320" alt="Routed channel of release 2.0">
+
+| target | required | measured | run, checked by |
+|---|---|---|---|
+| clock | 0.833 ns (1.2 GHz) | channel setup +5.5 ps, hold +5.3 ps; top setup +8.3 ps, hold +7.7 ps in `func` at SS | run 17, sign-off |
+| scan shift | 10 ns, hold at SS and FF | channel hold +27.3 ps at SS and +10.8 ps at FF; top +29.8 ps and +12.5 ps | run 17, sign-off |
+| host ports | 420 ps in and out | flat setup +116.8 ps, hold +27.5 ps at FF | run 17, own flat timing |
+| transmit window | skew against the forwarded clock | channel +5.4 ps at SS and +7.1 ps at FF (setup side), hold +5.3 ps at SS | run 17, flow's timer and sign-off |
+| receive spread, per lane group | 50 ps at SS and FF | at most 35.2 ps at SS and 16.2 ps at FF | run 17, own lane-group table |
+| strobe insertion | 200 ps | at most 150.6 ps at SS and 86.1 ps at FF | run 17, own lane-group table |
+| transmit skew, per lane group | 45 ps at SS and FF | -13.6 to -7.7 ps at SS, -10.4 to -5.5 ps at FF | run 17, own lane-group table |
+| core_clk skew and insertion | 100 ps and 595 ps | 73.6 ps and 286.9 ps at SS, 40.2 ps and 180.0 ps at FF; the latest are the gated SRAM clocks | run 17, own flat clock report |
+| read latency | 7 cycles | 6.48 cycles at SS and 6.22 at FF with the trees' insertion (5.95 on RTL) | run 17, own read-latency check |
+| throughput | 153.6 Gb/s each way | 153.66 Gb/s | run 17, bench |
+| power | 8.0 mW channel, 70.0 mW block | 7.886 mW and 68.540 mW (estimate: SRAMs by typical views) | run 17, sign-off `power` and `goals` |
+| static IR | 1% channel, 2% top, SRAMs at 3.4 and 2.3 mW | 0.60% and 0.82% | run 17, sign-off `ir` |
+| utilization | 50% channel, 54% top, spares counted | 49.88% and 52.73% | run 17, own design figures |
+| SLVT share | 35% of cells | 6.2% and 7.1% | run 17, own design figures |
+| outline and pins | release 1.4's | equal at both levels (700 and 2,406 pins) | run 17, sign-off `frozen`, own abstract check |
+| hand-off constraints | core_clk 0.833 ns | 833 ps in both handed-off `func` SDC files | run 17, own views check |
+
+* How (run 17): the grade's own top tree script keeps each SRAM's wrapper gate ahead of its own clock buffer, and the tree stage fails when a macro's clock does not pass through its gate; every hold repair takes delay cells off stems shared with setup-critical paths and keeps them off the receive lanes; detailed routes start on M2; the channel is repaired after routing with its 10 ps hold margin and the matched delay is its last change; the top reads the channel's routed views.
+* Records: run 16 (trials) and run 17 (sign-off), `runs/grade_signoff.txt` (stage table against trial 2, design figures, sign-off figures), `runs/grade_power.txt` (power by group against release 1.4).
+* Open: the channel has 0.12% of utilization and 1.4% of power left, so it has no room for a base-layer ECO, and a metal-only fix reaches none of its stages at 0.833 ns (at the top only the AHB slave and the register bridge); the gated SRAM clocks arrive about 60 ps after the registers' mean and take 1,509 hold cells at the top; the thin transmit window as in every release. The review table lists every weakness.
 
 ## Release 1.4
 
@@ -114,7 +135,7 @@ The test command is `make ci`. It runs the sign-off command's function checks at
 |---|---|
 | `make ci` | the checks that CI runs on every landing (about 13 minutes) |
 | `make synth`, `make place`, `make route` | a level's stages, each saved as a database and DEF under `build/LEVEL/` |
-| `make signoff` | rebuilds every level of release 1.1 from the RTL to GDS, the flow's own ECO stages included, runs the sign-off command at each level and the project's own checks, then does the same for release 1.2 (`make eco-signoff`), release 1.3 (`make spares-signoff`) and release 1.4 (`make metal-signoff`) |
+| `make signoff` | rebuilds every level of release 1.1 from the RTL to GDS, the flow's own ECO stages included, runs the sign-off command at each level and the project's own checks, then does the same for release 1.2 (`make eco-signoff`), release 1.3 (`make spares-signoff`), release 1.4 (`make metal-signoff`) and release 2.0 (`make grade-signoff`) |
 | `make views` | the hand-off views of both levels under `build/views/`: GDS, LEF, Liberty per mode and corner, netlist, SPEF at SS and FF, and SDC for `func` and `shift`, listed with size and SHA-256 |
 | `make views-compare` | the top's Liberty views of each mode beside flat timing of the same layout in that mode at SS and FF |
 | `make own-checks` | flat timing, clock skew and insertion, the lane-group table, utilization and SLVT share, the reset and scan-shift simulations, and the clock-path slew check; the last line counts the checks passed, failed and not applicable |
@@ -127,8 +148,11 @@ The test command is `make ci`. It runs the sign-off command's function checks at
 | `make spares-checks`, `make spares-views`, `make spares-views-compare` | the own checks, hand-off views and view comparison of release 1.3 (`build/checks_spares/`, `build/views_spares/`) |
 | `make metal-signoff` | release 1.4: builds release 1.3 where it is missing, applies the metal ECO of `eco/metal_changes.tsv` to its top, signs off `whirligig_metal`, and runs the own checks, the spare map, the change list against the layout and the layer-by-layer mask comparison |
 | `make metal-changes`, `make metal-masks`, `make metal-spare-map`, `make metal-slack`, `make metal-paths`, `make metal-timing-table` | release 1.4's change list with routed lengths, its masks against release 1.3, the spares used and left, the slack of the endpoints that the fix drives, the paths through the used spares, and worst setup and hold against release 1.3; `make cases-metal-changes`, `cases-metal-masks`, `cases-metal-spare-map`, `cases-metal-slack` and `cases-metal-wiring` show their checks failing on bad inputs |
-| `make grade-channel`, `make grade-views`, `make grade-whirligig` | release 2.0: the grade's channel through global route and matched delay, its trial views, and the top through global route, under `build/channel_1200/` and `build/whirligig_1200/` |
-| `make grade-table`, `make grade-pictures`, `make grade-reference` | the grade's stage tables, design figures and worst paths (`runs/grade_trialN.txt`), its placed pictures, and the same tables on release 1.1's databases; `make cases-grade` shows their scripts failing on bad inputs |
+| `make grade-signoff` | release 2.0: builds both grade levels to GDS, signs off `channel_1200` and `whirligig_1200`, and runs the grade's own checks, spare delay table, hand-off views and records; `make grade-release` signs both off again under `--release` in `build/signoff_release/` |
+| `make grade-channel`, `make grade-views`, `make grade-whirligig`, `make grade-gds` | the grade's channel to GDS with its routed views, and the top to GDS, under `build/channel_1200/` and `build/whirligig_1200/` |
+| `make grade-checks`, `make grade-spare-delay`, `make grade-handoff-views` | the own checks at 0.833 ns with the grade's constraints (plus read latency and the period of every session), the spare delay table on the grade's runs, and the hand-off views with self-contained `func` SDC (`build/views_1200/`); `make cases-grade-checks` and `make cases-sram-clock` show their checks failing on bad inputs |
+| `make grade-signoff-table`, `make grade-power`, `make grade-pictures` | `runs/grade_signoff.txt`, `runs/grade_power.txt` and the grade's placed and routed pictures; `make cases-grade-signoff-table` and `make cases-grade-power` show the scripts failing on bad inputs |
+| `make grade-table`, `make grade-reference` | the grade's stage tables, design figures and worst paths at placement and global route (`runs/grade_trialN.txt`), and the same tables on release 1.1's databases; `make cases-grade` shows their scripts failing on bad inputs |
 | `make release-inputs-check` | runs every stage target of releases 1.1 to 1.4 and fails if any is redone (`make cases-release-inputs` shows it failing) |
 | `make bench-periods` | the testbench on release 1.4's RTL at 0.80, 0.833, 0.941 and 1.00 ns, and on release 1.3's with the write sweep, which must fail in the sweep (`make cases-bench-periods` shows the summary failing) |
 | `make metal-checks`, `make metal-views`, `make metal-views-compare`, `make metal-views-against` | the own checks, hand-off views, view comparison of release 1.4, and its top's views against release 1.3's (`cases-metal-views-against` shows that comparison failing on bad inputs) |
