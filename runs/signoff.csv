@@ -15,20 +15,20 @@ channel,synth_cells,9864
 channel,timed_endpoints,14142
 channel,wire_length_um,69222.9
 channel_1200,bench_link_gbps,153.66
-channel_1200,cell_area_um2,2125.95
+channel_1200,cell_area_um2,2122.37
 channel_1200,core_area_um2,4288.74
 channel_1200,die_area_um2,4389.4
 channel_1200,excepted_endpoints,928
 channel_1200,exceptions,7
-channel_1200,hold_slack_ns,0.004577
+channel_1200,hold_slack_ns,0.005288
 channel_1200,max_delays_ns,10.833
 channel_1200,multicycles,-1
 channel_1200,period_ns,0.833
-channel_1200,power_mw,7.89662
-channel_1200,setup_slack_ns,0.004945
+channel_1200,power_mw,7.88572
+channel_1200,setup_slack_ns,0.00546
 channel_1200,synth_cells,9788
 channel_1200,timed_endpoints,14142
-channel_1200,wire_length_um,70575.8
+channel_1200,wire_length_um,70316.3
 channel_eco,bench_link_gbps,136.03
 channel_eco,cell_area_um2,2041.67
 channel_eco,core_area_um2,4288.74
@@ -75,20 +75,20 @@ whirligig,synth_cells,13971
 whirligig,timed_endpoints,21042
 whirligig,wire_length_um,136984
 whirligig_1200,bench_link_gbps,153.66
-whirligig_1200,cell_area_um2,2830.36
+whirligig_1200,cell_area_um2,2831.36
 whirligig_1200,core_area_um2,31092.5
 whirligig_1200,die_area_um2,31778.3
 whirligig_1200,excepted_endpoints,1532
 whirligig_1200,exceptions,9
-whirligig_1200,hold_slack_ns,0.003323
+whirligig_1200,hold_slack_ns,0.00773
 whirligig_1200,max_delays_ns,10.833
 whirligig_1200,multicycles,-1
 whirligig_1200,period_ns,0.833
-whirligig_1200,power_mw,68.6478
-whirligig_1200,setup_slack_ns,0.008771
+whirligig_1200,power_mw,68.5399
+whirligig_1200,setup_slack_ns,0.008283
 whirligig_1200,synth_cells,14397
 whirligig_1200,timed_endpoints,21058
-whirligig_1200,wire_length_um,135230
+whirligig_1200,wire_length_um,135960
 whirligig_eco,bench_link_gbps,136.03
 whirligig_eco,cell_area_um2,2717.01
 whirligig_eco,core_area_um2,31092.5
