@@ -109,10 +109,10 @@ grade-views-period:
 	python3 scripts/handoff_checks.py period $(GRADE_VIEWS) $(VIEW_LEVELS) --clock core_clk --period $(grade_period)
 
 # The grade keeps release 1.4's outlines and pins at both levels. Release 1.4's channel is release
-# 1.3's.
+# 1.3's. Release 1.4's top abstract is written here if no earlier target wrote it.
 GRADE_ABSTRACT = $(GRADE_LAYOUT_channel)/channel.lef
 GRADE_TOP_ABSTRACT = $(GRADE_LAYOUT_whirligig)/whirligig.lef
-grade-abstract-check:
+grade-abstract-check: $(CS)/channel.lef $(WM)/whirligig.lef $(GRADE_ABSTRACT) $(GRADE_TOP_ABSTRACT)
 	@status=0; \
 	python3 scripts/handoff_checks.py abstract $(CS)/channel.lef $(GRADE_ABSTRACT) || status=1; \
 	python3 scripts/handoff_checks.py abstract $(WM)/whirligig.lef $(GRADE_TOP_ABSTRACT) --macro whirligig || status=1; \
@@ -198,7 +198,7 @@ cases-grade-views-sdc:
 	grep DIFFERENT $$copy.log; grep -F -- "$$expect" $$copy.log > /dev/null || { echo "$$case: failed, but not with '$$expect'"; exit 1; }; \
 	echo "$$case: failed, as it must"
 
-cases-grade-abstract:
+cases-grade-abstract: $(CS)/channel.lef $(GRADE_ABSTRACT)
 	@case=tests/cases/grade_abstract_pin_moved.sed; copy=$(GRADE_CHECK_CASES)/abstract.lef; \
 	expect="$$(sed -n 's/^# expect: //p' $$case)"; mkdir -p $$(dirname $$copy); \
 	sed -f $$case $(GRADE_ABSTRACT) > $$copy || exit 1; \
