@@ -49,7 +49,16 @@ The grade's own lane-group check then failed on the receive spread: 65.4 to 66.7
 Sign-off
 --------
 
-The layouts of commit da0bd00 end SIGNOFF PASS in whole runs, channel 29 checks and top 31, against the record of commit 3fece87, which whole runs with ``--record`` on the layouts before the receive-lane fix wrote. The full tables are in ``runs/grade_signoff.txt`` (``make grade-signoff-table``).
+The layouts of commit da0bd00 end SIGNOFF PASS in whole runs, channel 29 checks and top 31. Whole runs with ``--record`` on the layouts before the receive-lane fix wrote the record (commit 3fece87), and runs of the checks that give its figures renewed it on the final layouts (commit 92ff20a). The full tables are in ``runs/grade_signoff.txt`` (``make grade-signoff-table``).
+
+``make signoff THREADS=10`` from a clean clone of commit 7b39136, its build seeded with the stage databases of releases 1.1 to 1.4 and none of the grade's, took 156 minutes 3 seconds and ended with no failure. Every stage of releases 1.1 to 1.4 found its inputs unchanged, and their seven configurations ended SIGNOFF PASS with their own checks at 6 passed, 0 failed, 1 not applicable, the spare maps passing. The grade was built from its RTL, both its configurations ended SIGNOFF PASS, its own checks at 8 passed, 0 failed, 1 not applicable, and its hand-off views passed. Its final DEFs equal those of the working tree at the time byte for byte, and its records and pictures too; the GDS files differ as files but compare equal in content (cells, layers and shapes, by KLayout's layout comparison). That clone lay outside the workplace, so the lock check found nothing to compare there and stood N/A.
+
+``make signoff THREADS=10`` then ran from a clean clone of commit d301b53 inside the workplace with an empty build folder, so that every release was built from its RTL and the lock check compared the limits with the locked ones. After 2 hours 34 minutes 54 seconds it had built and signed off every release: ``channel`` 28 checks, ``whirligig`` 30, ``channel_eco`` 29, ``whirligig_eco`` 31, ``channel_spares`` 29, ``whirligig_spares`` 31, ``whirligig_metal`` 32, ``channel_1200`` 29 and ``whirligig_1200`` 31, all SIGNOFF PASS with the lock; the own checks of releases 1.1 to 1.4 at 6 passed, 0 failed, 1 not applicable, the grade's at 8 passed, 0 failed, 1 not applicable; the spare maps, release 1.4's change list and its mask comparison passing, the latter with shape counts equal to the committed ones. The run then failed in the grade's hand-off views::
+
+   abstract: build/whirligig_metal/whirligig.lef is missing
+   grade hand-off views: FAILED
+
+The abstract check compares the grade's top abstract with release 1.4's, which no target of ``make signoff`` writes; the seeded clone had found it in its build. Commit 2e3be2d makes both abstracts prerequisites of the check and of its bad-input case. In the same clone at that commit, ``make grade-signoff THREADS=10``, the grade's part of ``make signoff``, took 30 minutes 25 seconds with every stage's inputs unchanged: both configurations SIGNOFF PASS (29 and 31 checks), own checks 8 passed, 0 failed, 1 not applicable, hand-off views passed with both abstracts equal to release 1.4's, and the records and pictures that it writes equal the committed ones. ``make grade-release THREADS=10`` in the same clone then ran ``signoff run --release`` on both configurations, each with its own ``--out``: ``channel_1200`` SIGNOFF PASS, 29 checks, and ``whirligig_1200`` SIGNOFF PASS, 31 checks, 24 minutes 1 second for the two. A whole ``make signoff`` at commit 2e3be2d in one go has not been run.
 
 ======================== ====================== =======================
 figure                   channel_1200           whirligig_1200
@@ -137,7 +146,8 @@ Hand-off views
 What failed or stayed unchecked
 -------------------------------
 
-* The first channel route failed drc on one marker, and the first own lane-group check failed on receive spread (above). Sign-off's DRC samples windows (36 of 50 in the channel, 68 of 340 at the top), so a router fault outside them would not show.
+* The first channel route failed drc on one marker, and the first own lane-group check failed on receive spread (above).
+* ``make signoff`` from an empty build failed at its last step, the grade's abstract check, until commit 2e3be2d (above). The grade's part ran again at that commit and passed, but a whole ``make signoff`` at that commit in one go has not been run. Sign-off's DRC samples windows (36 of 50 in the channel, 68 of 340 at the top), so a router fault outside them would not show.
 * The channel's power is 1.4% under its goal and its utilization 0.12% under its limit, so the grade leaves the channel no room for a base-layer ECO, and a metal-only fix reaches none of its stages.
 * The thin transmit window stays as in every release (+5.4 ps setup and +5.3 ps hold at SS in the channel).
 * The gated SRAM clocks arrive about 60 ps after the mean of the registers at SS, which sets the top's skew (73.6 ps of 100) and takes 1,509 hold cells at the top, most in chains on the SRAM pins.

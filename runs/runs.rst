@@ -30,6 +30,8 @@ run   commit   level      stage reached      WNS         TNS        hold WNS    
 16    6f7d715  top 1200   trial 2, groute    +8.9 ps     0          +2.9 ps         0        n/a   52.15% util
 17    da0bd00  ch. 1200   sign-off, PASS     +5.5 ps     0          +5.3 ps         0        0     2,139.4 um2
 17    da0bd00  top 1200   sign-off, PASS     +8.3 ps     0          +7.7 ps         0        0     2,923.5 um2
+17    2e3be2d  ch. 1200   release, PASS      +5.5 ps     0          +5.3 ps         0        0     2,139.4 um2
+17    2e3be2d  top 1200   release, PASS      +8.3 ps     0          +7.7 ps         0        0     2,923.5 um2
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 
 Records:

@@ -41,7 +41,7 @@ Figures come from release 1.4 (run 15), the part to take at 1.0625 GHz (release 
 
 ## Status
 
-Whirligig-ECC is **signed off** in all five releases. Release 2.0 (run 17), the 1.2 GHz grade, ends SIGNOFF PASS at `channel_1200` and `whirligig_1200` with its power goals met and every own check passing at 0.833 ns; see its section below. Release 1.4 (run 15) ends SIGNOFF PASS at `whirligig_metal` in `make signoff` from a clean clone of commit 1f6506f and again under `signoff run --release`, with its power goal met, its fault caught, no base layer changed and every own check passing on its layout. In the same run releases 1.1 to 1.3 ended SIGNOFF PASS at all six of their configurations with their layouts byte for byte those of runs 12 to 14. `signoff/pending` is empty.
+Whirligig-ECC is **signed off** in all five releases. Release 2.0 (run 17), the 1.2 GHz grade, ends SIGNOFF PASS at `channel_1200` and `whirligig_1200` with its power goals met and every own check passing at 0.833 ns, in a build from an empty folder beside every earlier release, and again under `signoff run --release`; see its section below. Release 1.4 (run 15) ends SIGNOFF PASS at `whirligig_metal` in `make signoff` from a clean clone of commit 1f6506f and again under `signoff run --release`, with its power goal met, its fault caught, no base layer changed and every own check passing on its layout. In the same run releases 1.1 to 1.3 ended SIGNOFF PASS at all six of their configurations with their layouts byte for byte those of runs 12 to 14. `signoff/pending` is empty.
 
 * Closed: every check of the sign-off command at both levels of every release, `goals`, `frozen` and `faults` included; the marked-bit race of the counter engines, open since the first full pass (run 15).
 * Own checks: on the layouts of each release six pass, and the seventh, clock-path slew, is not applicable, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit. The spare map passes at both levels of release 1.3 and at the top of release 1.4, the change list matches release 1.4's layout, and the mask comparison finds no base layer changed.
@@ -51,9 +51,11 @@ Whirligig-ECC is **signed off** in all five releases. Release 2.0 (run 17), the 
 
 ## Release 2.0: the 1.2 GHz grade
 
-Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and every forwarded clock), built anew from release 1.4's RTL in release 1.4's outlines, pins and floorplan, as configurations `channel_1200` and `whirligig_1200` on their own locked limits. **Release 2.0 is the part to take at 1.2 GHz, and release 1.4 the part to take at 1.0625 GHz.** Both levels end SIGNOFF PASS on the layouts of commit da0bd00 (run 17), channel 29 checks and top 31, and the grade's own checks pass at 0.833 ns. No RTL changed: the cycle behaviour is release 1.4's at every port, register and SRAM pin.
+Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and every forwarded clock), built anew from release 1.4's RTL in release 1.4's outlines, pins and floorplan, as configurations `channel_1200` and `whirligig_1200` on their own locked limits. **Release 2.0 is the part to take at 1.2 GHz, and release 1.4 the part to take at 1.0625 GHz.** Release 2.0 is commit 2e3be2d (run 17). `make signoff THREADS=10` from a clean clone of commit d301b53 inside the workplace, with an empty build folder, built every release from its RTL in 2 hours 35 minutes: all seven configurations of releases 1.1 to 1.4 and both of the grade ended SIGNOFF PASS with the lock, and the own checks passed (6 passed, 0 failed, 1 not applicable for each release, 8, 0 and 1 for the grade). It then failed at its last step, because the grade's abstract check read release 1.4's top abstract, which no target of `make signoff` wrote. Commit 2e3be2d gives the check its prerequisites, and the grade's part of `make signoff` then passed in the same clone at that commit (30 minutes 25 seconds, every stage's inputs unchanged, records equal to the committed ones). `make grade-release THREADS=10` in the same clone then ended both SIGNOFF PASS under `signoff run --release`, each in a folder of its own (29 and 31 checks, 24 minutes 1 second for the two). A whole `make signoff` at 2e3be2d in one go has not been run. No RTL changed: the cycle behaviour is release 1.4's at every port, register and SRAM pin.
 
 <img src="runs/whirligig_1200_routed.png" width="320" alt="Routed top level of release 2.0 with each SRAM's clock gate and own clock buffer boxed"> <img src="runs/channel_1200_routed.png" width="320" alt="Routed channel of release 2.0">
+
+The figures below come from the layouts of commit da0bd00 (run 17); the build from an empty folder at d301b53 wrote the same records, figure for figure.
 
 | target | required | measured | run, checked by |
 |---|---|---|---|
@@ -76,6 +78,7 @@ Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and ever
 
 * How (run 17): the grade's own top tree script keeps each SRAM's wrapper gate ahead of its own clock buffer, and the tree stage fails when a macro's clock does not pass through its gate; every hold repair takes delay cells off stems shared with setup-critical paths and keeps them off the receive lanes; detailed routes start on M2; the channel is repaired after routing with its 10 ps hold margin and the matched delay is its last change; the top reads the channel's routed views.
 * Records: run 16 (trials) and run 17 (sign-off), `runs/grade_signoff.txt` (stage table against trial 2, design figures, sign-off figures), `runs/grade_power.txt` (power by group against release 1.4).
+* CI (`.ci/run`) from a fresh clone of d301b53 with an empty HOME took 14 minutes 1 second, beside `make signoff`, and ended `11 passed, 0 failed`, the grade's bench and early checks among them. Commit 2e3be2d changes no CI step.
 * Open: the channel has 0.12% of utilization and 1.4% of power left, so it has no room for a base-layer ECO, and a metal-only fix reaches none of its stages at 0.833 ns (at the top only the AHB slave and the register bridge); the gated SRAM clocks arrive about 60 ps after the registers' mean and take 1,509 hold cells at the top; the thin transmit window as in every release. The review table lists every weakness.
 
 ## Release 1.4
