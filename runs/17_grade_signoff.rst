@@ -58,7 +58,7 @@ The layouts of commit da0bd00 end SIGNOFF PASS in whole runs, channel 29 checks 
    abstract: build/whirligig_metal/whirligig.lef is missing
    grade hand-off views: FAILED
 
-The abstract check compares the grade's top abstract with release 1.4's, which no target of ``make signoff`` writes; the seeded clone had found it in its build. Commit 2e3be2d makes both abstracts prerequisites of the check and of its bad-input case. In the same clone at that commit, ``make grade-signoff THREADS=10``, the grade's part of ``make signoff``, took 30 minutes 25 seconds with every stage's inputs unchanged: both configurations SIGNOFF PASS (29 and 31 checks), own checks 8 passed, 0 failed, 1 not applicable, hand-off views passed with both abstracts equal to release 1.4's, and the records and pictures that it writes equal the committed ones. ``make grade-release THREADS=10`` in the same clone then ran ``signoff run --release`` on both configurations, each with its own ``--out``: ``channel_1200`` SIGNOFF PASS, 29 checks, and ``whirligig_1200`` SIGNOFF PASS, 31 checks, 24 minutes 1 second for the two. A whole ``make signoff`` at commit 2e3be2d in one go has not been run.
+The abstract check compares the grade's top abstract with release 1.4's, which no target of ``make signoff`` writes; the seeded clone had found it in its build. Commit 2e3be2d makes both abstracts prerequisites of the check and of its bad-input case. In the same clone at that commit, ``make grade-signoff THREADS=10``, the grade's part of ``make signoff``, took 30 minutes 25 seconds with every stage's inputs unchanged: both configurations SIGNOFF PASS (29 and 31 checks), own checks 8 passed, 0 failed, 1 not applicable, hand-off views passed with both abstracts equal to release 1.4's, and the records and pictures that it writes equal the committed ones. ``make grade-release THREADS=10`` in the same clone then ran ``signoff run --release`` on both configurations, each with its own ``--out``: ``channel_1200`` SIGNOFF PASS, 29 checks, and ``whirligig_1200`` SIGNOFF PASS, 31 checks, 24 minutes 1 second for the two. A whole ``make signoff`` at commit 2e3be2d has not run to its end: started in the same clone, it was stopped after ``channel``, ``whirligig``, ``channel_eco``, ``whirligig_eco`` and ``channel_spares`` had passed again, with their own checks.
 
 ======================== ====================== =======================
 figure                   channel_1200           whirligig_1200
@@ -147,7 +147,7 @@ What failed or stayed unchecked
 -------------------------------
 
 * The first channel route failed drc on one marker, and the first own lane-group check failed on receive spread (above).
-* ``make signoff`` from an empty build failed at its last step, the grade's abstract check, until commit 2e3be2d (above). The grade's part ran again at that commit and passed, but a whole ``make signoff`` at that commit in one go has not been run. Sign-off's DRC samples windows (36 of 50 in the channel, 68 of 340 at the top), so a router fault outside them would not show.
+* ``make signoff`` from an empty build failed at its last step, the grade's abstract check, until commit 2e3be2d (above). The grade's part ran again at that commit and passed, but a whole ``make signoff`` at that commit has not run to its end. Sign-off's DRC samples windows (36 of 50 in the channel, 68 of 340 at the top), so a router fault outside them would not show.
 * The channel's power is 1.4% under its goal and its utilization 0.12% under its limit, so the grade leaves the channel no room for a base-layer ECO, and a metal-only fix reaches none of its stages.
 * The thin transmit window stays as in every release (+5.4 ps setup and +5.3 ps hold at SS in the channel).
 * The gated SRAM clocks arrive about 60 ps after the mean of the registers at SS, which sets the top's skew (73.6 ps of 100) and takes 1,509 hold cells at the top, most in chains on the SRAM pins.

@@ -51,7 +51,7 @@ Whirligig-ECC is **signed off** in all five releases. Release 2.0 (run 17), the 
 
 ## Release 2.0: the 1.2 GHz grade
 
-Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and every forwarded clock), built anew from release 1.4's RTL in release 1.4's outlines, pins and floorplan, as configurations `channel_1200` and `whirligig_1200` on their own locked limits. **Release 2.0 is the part to take at 1.2 GHz, and release 1.4 the part to take at 1.0625 GHz.** Release 2.0 is commit 2e3be2d (run 17). `make signoff THREADS=10` from a clean clone of commit d301b53 inside the workplace, with an empty build folder, built every release from its RTL in 2 hours 35 minutes: all seven configurations of releases 1.1 to 1.4 and both of the grade ended SIGNOFF PASS with the lock, and the own checks passed (6 passed, 0 failed, 1 not applicable for each release, 8, 0 and 1 for the grade). It then failed at its last step, because the grade's abstract check read release 1.4's top abstract, which no target of `make signoff` wrote. Commit 2e3be2d gives the check its prerequisites, and the grade's part of `make signoff` then passed in the same clone at that commit (30 minutes 25 seconds, every stage's inputs unchanged, records equal to the committed ones). `make grade-release THREADS=10` in the same clone then ended both SIGNOFF PASS under `signoff run --release`, each in a folder of its own (29 and 31 checks, 24 minutes 1 second for the two). A whole `make signoff` at 2e3be2d in one go has not been run. No RTL changed: the cycle behaviour is release 1.4's at every port, register and SRAM pin.
+Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and every forwarded clock), built anew from release 1.4's RTL in release 1.4's outlines, pins and floorplan, as configurations `channel_1200` and `whirligig_1200` on their own locked limits. **Release 2.0 is the part to take at 1.2 GHz, and release 1.4 the part to take at 1.0625 GHz.** Release 2.0 is commit 2e3be2d (run 17). `make signoff THREADS=10` from a clean clone of commit d301b53 inside the workplace, with an empty build folder, built every release from its RTL in 2 hours 35 minutes: all seven configurations of releases 1.1 to 1.4 and both of the grade ended SIGNOFF PASS with the lock, and the own checks passed (6 passed, 0 failed, 1 not applicable for each release, 8, 0 and 1 for the grade). It then failed at its last step, because the grade's abstract check read release 1.4's top abstract, which no target of `make signoff` wrote. Commit 2e3be2d gives the check its prerequisites, and the grade's part of `make signoff` then passed in the same clone at that commit (30 minutes 25 seconds, every stage's inputs unchanged, records equal to the committed ones). `make grade-release THREADS=10` in the same clone then ended both SIGNOFF PASS under `signoff run --release`, each in a folder of its own (29 and 31 checks, 24 minutes 1 second for the two). A whole `make signoff` at 2e3be2d has not run to its end: started in the same clone, it was stopped after `channel`, `whirligig`, `channel_eco`, `whirligig_eco` and `channel_spares` had passed again. No RTL changed: the cycle behaviour is release 1.4's at every port, register and SRAM pin.
 
 <img src="runs/whirligig_1200_routed.png" width="320" alt="Routed top level of release 2.0 with each SRAM's clock gate and own clock buffer boxed"> <img src="runs/channel_1200_routed.png" width="320" alt="Routed channel of release 2.0">
 
