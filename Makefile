@@ -251,6 +251,7 @@ include eco.mk
 include spares.mk
 include metal.mk
 include grade.mk
+include clocks_checks.mk clocks_views.mk clocks_diagnosis.mk
 
 # SIGN-OFF
 # Both levels are built to GDS, ECOs included, then each is signed off whole, one at a time, and

@@ -101,11 +101,23 @@ check-flat-timing: $(call level_views,channel whirligig)
 		mode|corner|class|ports|unused|unconstrained|setup ps|hold ps|verdict,flat timing)
 
 # 2. CORE_CLK SKEW AND INSERTION
+# SKEW_LIMIT_SS and SRAM_RANGE=1 (the SRAM clock pins against the top's flip-flops) reach the
+# sessions only when they are given.
 SKEW = $(CHECKS)/clock_skew
+skew_limits = $(if $(SKEW_LIMIT_SS),skew $(SKEW_LIMIT_SS) ps at SS and 100 ps at FF,skew 100 ps)
+sram_range_verdict = , SRAM pins inside the top flip-flops' range
+skew_header = corner|level|registers|earliest ps|mean ps|latest ps|spread ps|verdict \
+	($(skew_limits) and insertion 595 ps$(if $(filter 1,$(SRAM_RANGE)),$(sram_range_verdict)))
+
+ifdef SKEW_LIMIT_SS
+check-clock-skew: export SKEW_LIMIT_SS := $(SKEW_LIMIT_SS)
+endif
+ifdef SRAM_RANGE
+check-clock-skew: export SRAM_RANGE := $(SRAM_RANGE)
+endif
 check-clock-skew: $(call level_views,channel whirligig)
 	$(call flat_sessions,$(SKEW),scripts/clock_report.tcl,func_SS func_FF)
-	$(call judge,$(SKEW),core_clk_SS.tsv core_clk_FF.tsv,\
-		corner|level|registers|earliest ps|mean ps|latest ps|spread ps|verdict (skew 100 ps and insertion 595 ps),core_clk skew and insertion)
+	$(call judge,$(SKEW),core_clk_SS.tsv core_clk_FF.tsv,$(skew_header),core_clk skew and insertion)
 
 # 3. LANE GROUPS
 LANES = $(CHECKS)/lane_groups

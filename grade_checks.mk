@@ -8,8 +8,9 @@
 GRADE_CONSTRAINTS = constraints/grade_1200
 GRADE_LAYOUT_channel = $(C12)
 GRADE_LAYOUT_whirligig = $(W12)
+GRADE_RUN_whirligig = whirligig_1200
 grade_layouts = LAYOUT_channel=$(GRADE_LAYOUT_channel) LAYOUT_whirligig=$(GRADE_LAYOUT_whirligig) \
-	RUN_channel=channel_1200 RUN_whirligig=whirligig_1200
+	RUN_channel=channel_1200 RUN_whirligig=$(GRADE_RUN_whirligig)
 
 # The core_clk period in ps, as the grade's design file gives it.
 grade_period = $(shell python3 -c 'import json, sys; clocks = json.load(open(sys.argv[1]))["clocks"]; \

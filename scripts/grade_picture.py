@@ -11,6 +11,8 @@ parser.add_argument("def_file")
 parser.add_argument("image")
 parser.add_argument("--cells", required=True, help="pattern of the instance names to mark")
 parser.add_argument("--count", type=int, required=True, help="number of cells that must be found")
+parser.add_argument("--nets", help="pattern of the net names whose wires are drawn over the layout")
+parser.add_argument("--net-count", type=int, help="number of nets that must be found")
 arguments = parser.parse_args()
 
 # VIEW
@@ -57,6 +59,49 @@ for name, x, y in found:
     marker.outline = lay.Annotation.OutlineBox
     marker.fmt = marker.fmt_x = marker.fmt_y = ""
     view.insert_annotation(marker)
+# MARKED NETS
+# Each wire segment of a marked net is drawn as a line from the DEF's routing points.
+if arguments.nets:
+    view.set_config("ruler-color", "#d00000")
+    net_pattern = re.compile(arguments.nets)
+    point = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
+    nets = {}
+    with open(arguments.def_file) as handle:
+        section = False
+        name = None
+        for line in handle:
+            if line.startswith("NETS "):
+                section = True
+            elif line.startswith("END NETS"):
+                section = False
+            elif section:
+                start = re.match(r"\s*- (\S+)", line)
+                if start:
+                    name = start.group(1).replace("\\", "")
+                    name = name if net_pattern.search(name) else None
+                    if name:
+                        nets[name] = []
+                if name and ("ROUTED" in line or "NEW" in line):
+                    last = None
+                    for x, y in point.findall(line):
+                        x = last[0] if x == "*" else int(x) / units
+                        y = last[1] if y == "*" else int(y) / units
+                        if last:
+                            nets[name].append((last, (x, y)))
+                        last = (x, y)
+                if name and line.rstrip().endswith(";"):
+                    name = None
+    if len(nets) != arguments.net_count or not all(nets.values()):
+        sys.exit(f"{arguments.def_file}: {len(nets)} routed nets match '{arguments.nets}', not {arguments.net_count}")
+    for segments in nets.values():
+        for first, second in segments:
+            line = lay.Annotation()
+            line.p1 = db.DPoint(*first)
+            line.p2 = db.DPoint(*second)
+            line.style = lay.Annotation.StyleLine
+            line.fmt = line.fmt_x = line.fmt_y = ""
+            view.insert_annotation(line)
+    print(f"{len(nets)} nets drawn in {arguments.image}")
 view.zoom_fit()
 view.save_image(arguments.image, 560, 640)
 print(f"{len(found)} cells marked in {arguments.image}")

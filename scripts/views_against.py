@@ -2,6 +2,7 @@
 import argparse
 import bisect
 import concurrent.futures
+import fnmatch
 import itertools
 import math
 import os
@@ -31,6 +32,14 @@ PIN_NUMBERS = {"capacitance": "capacitance", "rise_capacitance": "capacitance", 
 PIN_RANGES = ("rise_capacitance_range", "fall_capacitance_range")
 PIN_TEXT = ("direction", "clock", "same_signal", "function", "three_state")
 CELL_TEXT = ("is_macro_cell", "timing_model_type", "dont_use", "dont_touch", "interface_timing")
+
+# PORT CLASSES
+# Bounded ports fail beyond the bound on their arcs' values, and beyond the tolerance above on their
+# pin attributes and table indices. Given and other ports are compared alike and never fail on a
+# value, but their largest difference is given and every value beyond the tolerance is listed.
+CLASSES = ("bounded", "given", "other")
+DEFAULT_POLICY = {"bounded": ("*",), "given": (), "other": (), "time": (TIME_ABSOLUTE, TIME_SHARE),
+                  "given_view": False, "explicit": False}
 
 # Library attributes that carry no timing, or whose units are already applied to every number.
 LIBRARY_IGNORED = ("comment", "date", "revision", "time_unit", "capacitive_load_unit")
@@ -329,7 +338,7 @@ def evaluate(indices, values, point):
 
 
 class Tally:
-    def __init__(self):
+    def __init__(self, policy=DEFAULT_POLICY):
         self.arcs = 0
         self.regridded = 0
         self.only_a = []
@@ -337,14 +346,38 @@ class Tally:
         self.over = []
         self.other = []
         self.largest = {"time": (0.0, None), "capacitance": (0.0, None)}
+        self.policy = policy
+        self.port_class = "bounded"
+        self.members = {group: [] for group in CLASSES}
+        self.class_arcs = {group: 0 for group in CLASSES}
+        self.class_largest = {group: {"arc": (0.0, None), "time": (0.0, None), "capacitance": (0.0, None)}
+                              for group in CLASSES}
+        self.beyond = {group: [] for group in CLASSES}
 
-    def numbers(self, kind, where, first, second, indices=None):
+    # Given patterns come first, then other, then bounded, so that a named exception wins over a family.
+    def classify(self, pin):
+        if self.policy["given_view"]:
+            return "given"
+        for group in ("given", "other", "bounded"):
+            if any(fnmatch.fnmatchcase(pin, pattern) for pattern in self.policy[group]):
+                return group
+        return None
+
+    def bound(self, value):
+        absolute, share = self.policy["time"]
+        return max(absolute, share * abs(value))
+
+    def numbers(self, kind, where, first, second, indices=None, arc=False):
         if len(first) != len(second):
             self.other.append(f"{where}: {len(first)} values against {len(second)}")
             return
+        group = self.port_class
+        measure = "arc" if arc and kind == "time" else kind
+        largest = self.class_largest[group]
         for position, (a, b) in enumerate(zip(first, second)):
             difference = abs(b - a)
-            if difference <= self.largest[kind][0] and difference <= allowed(kind, a):
+            limit = self.bound(a) if measure == "arc" and group == "bounded" else allowed(kind, a)
+            if difference <= largest[measure][0] and difference <= limit:
                 continue
             if len(first) == 1:
                 label = where
@@ -354,10 +387,13 @@ class Tally:
                 label = f"{where}[{position}]"
             if difference > self.largest[kind][0]:
                 self.largest[kind] = (difference, f"{label}: {a:g} against {b:g}")
-            if difference > allowed(kind, a) + 1e-9:
+            if difference > largest[measure][0]:
+                largest[measure] = (difference, f"{label}: {a:g} against {b:g}")
+            if difference > limit + 1e-9:
                 unit = "ps" if kind == "time" else "fF"
-                self.over.append((difference / allowed(kind, a),
-                                  f"{label}: {a:g} against {b:g}, {difference:.3g} {unit} over {allowed(kind, a):.3g}"))
+                found = self.over if group == "bounded" else self.beyond[group]
+                found.append((difference / limit,
+                              f"{label}: {a:g} against {b:g}, {difference:.3g} {unit} over {limit:.3g}"))
 
     # The view writer picks each table's inner index points by itself, so that two tables of one
     # arc can sample it at different points. Such tables are compared at the points of both, each
@@ -372,7 +408,7 @@ class Tally:
         same = all(len(a) == len(b) and all(abs(y - x) <= allowed(kind, x) for x, y in zip(a, b))
                    for a, b, kind in zip(indices_a, indices_b, kinds))
         if same:
-            self.numbers("time", where, values_a, values_b, indices_a)
+            self.numbers("time", where, values_a, values_b, indices_a, arc=True)
             return
         self.regridded += 1
         grid = []
@@ -381,10 +417,16 @@ class Tally:
             grid.append(sorted({value for value in a + b if low <= value <= high}))
         points = list(itertools.product(*grid))
         self.numbers("time", f"{where} on both grids", [evaluate(indices_a, values_a, point) for point in points],
-                     [evaluate(indices_b, values_b, point) for point in points], grid)
+                     [evaluate(indices_b, values_b, point) for point in points], grid, arc=True)
 
 
 def compare_pins(name, first, second, tally):
+    group = tally.classify(name)
+    if group is None:
+        tally.other.append(f"pin {name} in no port class")
+        group = "other"
+    tally.port_class = group
+    tally.members[group].append(name)
     for attribute in sorted(set(first["text"]) | set(second["text"])):
         a, b = first["text"].get(attribute), second["text"].get(attribute)
         if a != b:
@@ -405,6 +447,7 @@ def compare_pins(name, first, second, tally):
             tally.only_b.append(label)
             continue
         tally.arcs += 1
+        tally.class_arcs[group] += 1
         tables_a, tables_b = first["arcs"][key], second["arcs"][key]
         for table in sorted(set(tables_a) | set(tables_b)):
             if table not in tables_a or table not in tables_b:
@@ -616,7 +659,7 @@ def abstract_result(name, paths, level):
     return lines, failures
 
 
-def timing_result(name, paths):
+def timing_result(name, paths, policy=DEFAULT_POLICY):
     views = []
     failures = []
     for side, path in zip("AB", paths):
@@ -625,9 +668,16 @@ def timing_result(name, paths):
         except (Unparsed, ValueError, IndexError, UnicodeDecodeError) as error:
             failures.append(f"{name}: unparsed in {side} ({error})")
     if failures:
-        return None, [], failures
-    tally = Tally()
+        return None, [], failures, None
+    tally = Tally(policy)
     compare_views(views[0], views[1], tally)
+    explicit = policy["explicit"]
+    compared = [pin for group in CLASSES for pin in tally.members[group]]
+    if explicit and not policy["given_view"]:
+        for group in CLASSES:
+            for pattern in policy[group]:
+                if not any(fnmatch.fnmatchcase(pin, pattern) for pin in compared):
+                    tally.other.append(f"{group} pattern {pattern} matches no pin")
 
     time, time_where = tally.largest["time"]
     row = [name, str(tally.arcs), str(len(tally.only_a)), str(len(tally.only_b)), str(tally.regridded),
@@ -636,6 +686,18 @@ def timing_result(name, paths):
     load, load_where = tally.largest["capacitance"]
     if load_where:
         details.append(f"largest capacitance difference {load:.3g} fF on {load_where}")
+
+    # Classes
+    if explicit:
+        for group in CLASSES:
+            if not tally.members[group]:
+                continue
+            arc, arc_where = tally.class_largest[group]["arc"]
+            details.append(f"{group} ports: {len(tally.members[group])} pins, {tally.class_arcs[group]} arcs, "
+                           + (f"largest arc difference {arc:.3g} ps on {arc_where}" if arc_where else "no arc difference"))
+            beyond = [text for share, text in sorted(tally.beyond[group], key=lambda item: -item[0])]
+            details += listed(f"{group}, beyond tolerance", beyond, LISTED)
+
     over = [text for share, text in sorted(tally.over, key=lambda item: -item[0])]
     found = [("only in A", tally.only_a), ("only in B", tally.only_b), ("different", tally.other),
              ("outside tolerance", over)]
@@ -647,7 +709,28 @@ def timing_result(name, paths):
         failures.append(f"{name}: {len(tally.only_a)} arcs only in A, {len(tally.only_b)} only in B, "
                         f"{len(over)} values outside tolerance, {len(tally.other)} other differences, "
                         f"first: {problems[0]}")
-    return row, details, failures
+    return row, details, failures, tally.members
+
+
+# Bus bits are shown as one range, so that a class reads as port names.
+def ports_text(pins):
+    buses = {}
+    for pin in pins:
+        match = re.match(r"^(.*)\[(\d+)\]$", pin)
+        base, bit = (match.group(1), int(match.group(2))) if match else (pin, None)
+        buses.setdefault(base, []).append(bit)
+    words = []
+    for base in sorted(buses):
+        bits = [bit for bit in buses[base] if bit is not None]
+        if bits:
+            words.append(f"{base}[{max(bits)}:{min(bits)}]" if len(bits) > 1 else f"{base}[{bits[0]}]")
+        if None in buses[base]:
+            words.append(base)
+    return ", ".join(words) if words else "none"
+
+
+def patterns(text):
+    return tuple(pattern.strip() for pattern in text.split(",") if pattern.strip())
 
 
 def main():
@@ -657,9 +740,26 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--out")
     parser.add_argument("--jobs", type=int, default=1, help="timing views read at once")
+    parser.add_argument("--heading", help="first line of the report")
+    parser.add_argument("--time-ps", type=float, help=f"bound on the bounded ports' arc values (default {TIME_ABSOLUTE:g})")
+    parser.add_argument("--percent", type=float, help=f"bound as a share of A's value (default {100 * TIME_SHARE:g})")
+    parser.add_argument("--bounded", type=patterns, help="pin patterns whose arcs fail beyond the bound (default '*'); "
+                        "once ports are classed, a pin in no class fails")
+    parser.add_argument("--given", type=patterns, help="pin patterns given with their largest difference, never failing "
+                        "on a value; they take precedence over --other and --bounded")
+    parser.add_argument("--other", type=patterns, help="pin patterns listed beyond the tolerance, never failing on a "
+                        "value; they take precedence over --bounded")
+    parser.add_argument("--given-views", type=patterns, help="timing view patterns whose every pin is given")
     arguments = parser.parse_args()
+    explicit = any(value is not None for value in (arguments.time_ps, arguments.percent, arguments.bounded,
+                                                   arguments.given, arguments.other, arguments.given_views))
+    bound = (TIME_ABSOLUTE if arguments.time_ps is None else arguments.time_ps,
+             TIME_SHARE if arguments.percent is None else arguments.percent / 100)
+    if bound[0] <= 0 or bound[1] < 0:
+        parser.error("--time-ps must be above 0 and --percent not below 0")
 
-    lines = [f"{arguments.level} views: A {arguments.first}, B {arguments.second}"]
+    lines = [arguments.heading] if arguments.heading else []
+    lines.append(f"{arguments.level} views: A {arguments.first}, B {arguments.second}")
     failures = []
     names = [f"{arguments.level}.lef"] + [pattern.format(level=arguments.level) for pattern in VIEWS]
     present = {}
@@ -677,20 +777,55 @@ def main():
         lines += found
         failures += failed
 
+    # Policy of each timing view
+    given_views = arguments.given_views or ()
+    for pattern in given_views:
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in names[1:]):
+            failures.append(f"given views: pattern {pattern} matches no view")
+    policies = {}
+    for name in names[1:]:
+        policies[name] = DEFAULT_POLICY if not explicit else {
+            "bounded": arguments.bounded if arguments.bounded is not None else DEFAULT_POLICY["bounded"],
+            "given": arguments.given or (), "other": arguments.other or (), "time": bound,
+            "given_view": any(fnmatch.fnmatchcase(name, pattern) for pattern in given_views), "explicit": True}
+
     # Timing views
     timing = [name for name in names[1:] if name in present]
     if arguments.jobs > 1:
         with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
-            results = list(pool.map(timing_result, timing, [present[name] for name in timing]))
+            results = list(pool.map(timing_result, timing, [present[name] for name in timing],
+                                    [policies[name] for name in timing]))
     else:
-        results = [timing_result(name, present[name]) for name in timing]
-    rows = [HEADER] + [row for row, details, failed in results if row]
+        results = [timing_result(name, present[name], policies[name]) for name in timing]
+
+    # Classes, from the first view whose ports are classed
+    if explicit:
+        classed = [(name, members) for name, (row, details, failed, members) in zip(timing, results)
+                   if members and not policies[name]["given_view"]]
+        if classed:
+            name, members = classed[0]
+            absolute, share = bound
+            limit = f"{absolute:g} ps" + (f" or {100 * share:g}%" if share else "")
+            policy = policies[name]
+            lines.append(f"Ports by class, from the pins of {name}:")
+            lines.append(f"  bounded ({', '.join(policy['bounded']) or 'none'}), arcs within {limit}: "
+                         f"{ports_text(members['bounded'])}")
+            lines.append(f"  given ({', '.join(policy['given']) or 'none'}), not bounded: {ports_text(members['given'])}")
+            lines.append(f"  other ({', '.join(policy['other']) or 'none'}), not bounded, listed beyond the tolerance: "
+                         f"{ports_text(members['other'])}")
+        elif all(policy["given_view"] for policy in policies.values()):
+            failures.append("given views: every timing view is given, so no port is bounded")
+        if given_views:
+            lines.append(f"Given views, every pin not bounded ({', '.join(given_views)}): "
+                         f"{', '.join(name for name in timing if policies[name]['given_view']) or 'none'}")
+
+    rows = [HEADER] + [row for row, details, failed, members in results if row]
     widths = [max(len(row[column]) for row in rows) for column in range(len(HEADER))]
     lines.append(f"Timing views, tolerance {TIME_ABSOLUTE:g} ps or {100 * TIME_SHARE:g}% for times, "
                  f"{CAPACITANCE:g} fF or {100 * CAPACITANCE_SHARE:g}% for capacitances:")
     for row in rows:
         lines.append("  " + "  ".join(field.ljust(width) for field, width in zip(row, widths)).rstrip())
-    for row, details, failed in results:
+    for row, details, failed, members in results:
         if details:
             lines.append(f"{row[0]}:")
             lines += [f"  {detail}" for detail in details]

@@ -1,0 +1,2 @@
+# expect: no NETS section
+/^NETS /,$d
