@@ -251,7 +251,7 @@ include eco.mk
 include spares.mk
 include metal.mk
 include grade.mk
-include clocks_checks.mk clocks_views.mk clocks_diagnosis.mk
+include clocks.mk clocks_checks.mk clocks_views.mk clocks_diagnosis.mk
 
 # SIGN-OFF
 # Both levels are built to GDS, ECOs included, then each is signed off whole, one at a time, and
@@ -268,6 +268,7 @@ signoff:
 	$(MAKE) --no-print-directory spares-signoff || echo spares-signoff >> $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory metal-signoff || echo metal-signoff >> $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory grade-signoff || echo grade-signoff >> $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory clocks-signoff || echo clocks-signoff >> $(BUILD)/signoff.failed
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "sign-off failed: $$(cat $(BUILD)/signoff.failed)"; exit 1; fi
 
 # CI

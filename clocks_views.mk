@@ -5,7 +5,8 @@
 # func views the arcs of the host, AHB and TSV interfaces must stay within 2 ps of release 2.0's,
 # the forwarded clocks included, because the transmit window is taken between them and the
 # transmit data. The scan ports' arcs follow the top's register clock, which the gates' new loads
-# move, so they are given with their largest difference, and so are the shift views. The other
+# move, so they are given with their largest difference, and so are the shift views. The timing
+# model's area falls with the delay cells that the ECO takes out, and is given too. The other
 # ports of the port table are the clock inputs (core_clk, hclk and the receive strobes, whose arcs
 # are pulse width, period and insertion), the resets (core_rst_n, ahb_hresetn) and irq. They are
 # compared and listed beyond the 0.5 ps or 1% tolerance, but not bounded. Capacitances keep the
@@ -16,7 +17,7 @@ CLOCKS_VIEWS_RECORD = runs/clocks_views_against.txt
 CLOCKS_VIEWS_CASES = $(BUILD)/checks_1200_clocks/views_cases
 clocks_views_against = python3 scripts/views_against.py --jobs $(THREADS) --time-ps 2 --percent 0 \
 	--bounded 'host_*,ahb_*,tsv_*' --given 'scan_*' --other 'core_clk,hclk,tsv_rx_strb*,core_rst_n,ahb_hresetn,irq' \
-	--given-views 'whirligig_shift_*'
+	--given-views 'whirligig_shift_*' --given-area
 
 clocks-views-against:
 	$(clocks_views_against) $(VIEWS_GRADE) $(VIEWS_CLOCKS) whirligig --out $(CLOCKS_VIEWS_RECORD) \

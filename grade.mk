@@ -335,9 +335,10 @@ cases-sram-clock: $(W12)/7_placed.odb $(GRADE_FLOW)/ready
 	grep -F -- $(call case_expect,$$case) $$copy/check.log | head -n 2 && echo "$$case: failed, as it must"
 
 # RELEASES UNCHANGED
-# The grade's files must leave every stage of releases 1.1 to 1.4 with its inputs unchanged, so that
-# none is redone. The releases must have been built.
-RELEASE_TARGETS = channel-gds channel-views whirligig-gds eco-channel eco-whirligig spares-channel spares-whirligig metal-whirligig
+# Later files must leave every stage of releases 1.1 to 2.0 with its inputs unchanged, so that none
+# is redone. The releases must have been built.
+RELEASE_TARGETS = channel-gds channel-views whirligig-gds eco-channel eco-whirligig spares-channel spares-whirligig metal-whirligig \
+	grade-gds grade-views $(W12)/whirligig.lef
 RELEASE_INPUTS_LOG = $(BUILD)/release_inputs.log
 
 release-inputs-check:
@@ -347,7 +348,7 @@ release-inputs-check:
 release-inputs-log:
 	@if grep '^$(BUILD)/' $(RELEASE_INPUTS_LOG) | grep -v ': inputs unchanged$$'; then \
 		echo "release stages redone: the lines above"; exit 1; fi
-	@echo "$$(grep -c ': inputs unchanged$$' $(RELEASE_INPUTS_LOG)) stages of releases 1.1 to 1.4: inputs unchanged"
+	@echo "$$(grep -c ': inputs unchanged$$' $(RELEASE_INPUTS_LOG)) stages of releases 1.1 to 2.0: inputs unchanged"
 
 cases-release-inputs: $(RELEASE_INPUTS_LOG)
 	@mkdir -p $(GRADE_CASES)

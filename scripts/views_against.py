@@ -39,7 +39,7 @@ CELL_TEXT = ("is_macro_cell", "timing_model_type", "dont_use", "dont_touch", "in
 # value, but their largest difference is given and every value beyond the tolerance is listed.
 CLASSES = ("bounded", "given", "other")
 DEFAULT_POLICY = {"bounded": ("*",), "given": (), "other": (), "time": (TIME_ABSOLUTE, TIME_SHARE),
-                  "given_view": False, "explicit": False}
+                  "given_view": False, "given_area": False, "explicit": False}
 
 # Library attributes that carry no timing, or whose units are already applied to every number.
 LIBRARY_IGNORED = ("comment", "date", "revision", "time_unit", "capacitive_load_unit")
@@ -353,6 +353,7 @@ class Tally:
         self.class_largest = {group: {"arc": (0.0, None), "time": (0.0, None), "capacitance": (0.0, None)}
                               for group in CLASSES}
         self.beyond = {group: [] for group in CLASSES}
+        self.given_area = []
 
     # Given patterns come first, then other, then bounded, so that a named exception wins over a family.
     def classify(self, pin):
@@ -472,7 +473,11 @@ def compare_views(first, second, tally):
     for cell_name in sorted(set(first["cells"]) & set(second["cells"])):
         cell_a, cell_b = first["cells"][cell_name], second["cells"][cell_name]
         if cell_a["area"] is None or cell_b["area"] is None or abs(cell_a["area"] - cell_b["area"]) > AREA:
-            tally.other.append(f"cell {cell_name} area: {cell_a['area']} against {cell_b['area']}")
+            text = f"cell {cell_name} area: {cell_a['area']} against {cell_b['area']}"
+            if tally.policy["given_area"] and None not in (cell_a["area"], cell_b["area"]):
+                tally.given_area.append(text)
+            else:
+                tally.other.append(text)
         for part in ("text", "pg_pins", "buses"):
             if cell_a[part] != cell_b[part]:
                 names = sorted(name for name in set(cell_a[part]) | set(cell_b[part])
@@ -698,6 +703,7 @@ def timing_result(name, paths, policy=DEFAULT_POLICY):
             beyond = [text for share, text in sorted(tally.beyond[group], key=lambda item: -item[0])]
             details += listed(f"{group}, beyond tolerance", beyond, LISTED)
 
+    details += [f"given: {text}" for text in tally.given_area]
     over = [text for share, text in sorted(tally.over, key=lambda item: -item[0])]
     found = [("only in A", tally.only_a), ("only in B", tally.only_b), ("different", tally.other),
              ("outside tolerance", over)]
@@ -750,9 +756,10 @@ def main():
     parser.add_argument("--other", type=patterns, help="pin patterns listed beyond the tolerance, never failing on a "
                         "value; they take precedence over --bounded")
     parser.add_argument("--given-views", type=patterns, help="timing view patterns whose every pin is given")
+    parser.add_argument("--given-area", action="store_true", help="a cell's area is given, not compared")
     arguments = parser.parse_args()
-    explicit = any(value is not None for value in (arguments.time_ps, arguments.percent, arguments.bounded,
-                                                   arguments.given, arguments.other, arguments.given_views))
+    explicit = arguments.given_area or any(value is not None for value in (
+        arguments.time_ps, arguments.percent, arguments.bounded, arguments.given, arguments.other, arguments.given_views))
     bound = (TIME_ABSOLUTE if arguments.time_ps is None else arguments.time_ps,
              TIME_SHARE if arguments.percent is None else arguments.percent / 100)
     if bound[0] <= 0 or bound[1] < 0:
@@ -787,7 +794,8 @@ def main():
         policies[name] = DEFAULT_POLICY if not explicit else {
             "bounded": arguments.bounded if arguments.bounded is not None else DEFAULT_POLICY["bounded"],
             "given": arguments.given or (), "other": arguments.other or (), "time": bound,
-            "given_view": any(fnmatch.fnmatchcase(name, pattern) for pattern in given_views), "explicit": True}
+            "given_view": any(fnmatch.fnmatchcase(name, pattern) for pattern in given_views),
+            "given_area": arguments.given_area, "explicit": True}
 
     # Timing views
     timing = [name for name in names[1:] if name in present]
