@@ -67,8 +67,10 @@ def main():
     parser = argparse.ArgumentParser(description="Power of the grade's sign-off runs by group against release 1.4's")
     parser.add_argument("--release", nargs=2, required=True, metavar=("CHANNEL", "TOP"), help="release 1.4's run folders")
     parser.add_argument("--grade", nargs=2, required=True, metavar=("CHANNEL", "TOP"), help="the grade's run folders")
+    parser.add_argument("--names", nargs=2, default=("release 1.4", "grade"), metavar=("FIRST", "SECOND"),
+                        help="column names of the two pairs of runs")
     arguments = parser.parse_args()
-    print("level|group|release 1.4 mW|grade mW|ratio")
+    print(f"level|group|{arguments.names[0]} mW|{arguments.names[1]} mW|ratio")
     for index, level in enumerate(("channel", "top")):
         if level == "channel":
             before, before_groups, before_leakage = load(arguments.release[index])
