@@ -89,6 +89,21 @@ whirligig_1200,setup_slack_ns,0.008283
 whirligig_1200,synth_cells,14397
 whirligig_1200,timed_endpoints,21058
 whirligig_1200,wire_length_um,135960
+whirligig_1200_clocks,bench_link_gbps,153.66
+whirligig_1200_clocks,cell_area_um2,2760.43
+whirligig_1200_clocks,core_area_um2,31092.5
+whirligig_1200_clocks,die_area_um2,31778.3
+whirligig_1200_clocks,excepted_endpoints,1532
+whirligig_1200_clocks,exceptions,9
+whirligig_1200_clocks,hold_slack_ns,0.00773
+whirligig_1200_clocks,max_delays_ns,10.833
+whirligig_1200_clocks,multicycles,-1
+whirligig_1200_clocks,period_ns,0.833
+whirligig_1200_clocks,power_mw,68.5337
+whirligig_1200_clocks,setup_slack_ns,0.008283
+whirligig_1200_clocks,synth_cells,14397
+whirligig_1200_clocks,timed_endpoints,21058
+whirligig_1200_clocks,wire_length_um,135207
 whirligig_eco,bench_link_gbps,136.03
 whirligig_eco,cell_area_um2,2717.01
 whirligig_eco,core_area_um2,31092.5
