@@ -315,6 +315,46 @@ The plan for routing, closing and signing off the 1.2 GHz grade was reviewed in 
      - The reset simulation takes the grade's RTL from the grade's design file and the core period as a parameter.
      - the reset simulation in ``make grade-checks``, with the grade's RTL from its design files at 833.0 ps on RTL and on both netlists, which passes and whose period the clock-period check confirms (run 17)
 
+Release 2.1
+-----------
+
+The plan for balancing the grade's SRAM clocks by an ECO on release 2.0's routed top was reviewed before the ECO was written. Run 18 records the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R31
+     - The plan blamed the place of the gate and own buffer at the leaf and moved them beside the SRAM. Release 1.2 also placed them at the leaf and still reached the pins at 226 to 237 ps. The difference is the gate's clock net: release 1.2 took the input of the buffer that drives the leaf, the grade takes the leaf's input, so gate and buffer stand in for one leaf, about 40 ps at SS and 19 ps at FF late. Beside the pin cannot be built for three counter RAMs, and for the log RAMs it would put the leaf-to-pin wire on the ungated clock.
+     - high
+     - Each gate takes its clock from the input of the buffer that drives its leaf, checked by the timer's arrival; gate and buffer stay at the leaf, resized only where the timer asks; the upper net's new load is given with its slew and its other sinks' arrival.
+     - the clock path report of releases 1.2, 2.0 and 2.1 (one stage deeper in 2.0 at all eight SRAMs, as deep as the leaf in 2.1), the ECO's SRAM clock check, two own buffers resized, the upper nets' loads and arrivals, the own clock report with every SRAM pin inside the flip-flops' range at SS and FF and skew 31.9 ps, sign-off ``clocks`` and ``slack`` on ``whirligig_1200_clocks`` (run 18)
+   * - R32
+     - The power goal was release 2.0's own figure, 68.54 mW, so any rise fails ``goals``. The removed delay cells save a few microwatts, while each gate's longer ungated clock wire costs about 0.12 uW per micron.
+     - medium
+     - The goal is 68.60 mW, with that estimate as its reason, well under the grade's 70.0 mW.
+     - sign-off ``power`` and ``goals`` on ``whirligig_1200_clocks``: 68.534 mW (run 18)
+   * - R33
+     - "Every SRAM pin inside the top registers' arrival range" cannot fail: the own clock report counts the eight SRAM pins among the top's 3,639 registers, so release 2.0 passes it with 286.9 ps as the latest.
+     - low
+     - The range is taken over the top's flip-flops alone.
+     - the own clock report with ``SRAM_RANGE=1``, which passes on release 2.1 and fails on release 2.0 with all eight pins outside at both corners (``make cases-clocks-checks``, run 18)
+   * - R34
+     - The 800-cell target assumed that the chains come from the clock's lateness alone. On the worst pin a chain costs about 130 ps at SS against about 40 ps of lateness, so part of each chain serves the SRAM's own hold and stays.
+     - low
+     - The target becomes at most 1,000 hold cells at the top, with the count on SRAM pins before and after.
+     - the own hold-cell count: 350 at the top and 193 on SRAM pins, against 1,509 and 906 in release 2.0, which fails the limit (``make clocks-checks``, ``make cases-clocks-checks``, run 18)
+   * - R35
+     - "Port timing within 2 ps" of release 2.0's views cannot hold for the top's scan ports, whose arcs follow the register clock that the gates' new loads move, and which are idle in ``func``.
+     - low
+     - The bound covers the ``func`` arcs of the host, AHB and TSV ports; the scan ports' arcs are given.
+     - the comparison of release 2.1's top views against release 2.0's, every bounded arc within 0.5 ps or 1% and the scan ports given (``make clocks-views-against``; ``make cases-clocks-views-against`` shows it failing on a host arc moved by 3 ps), after the delay cells on port paths were kept (run 18)
+
 Open weaknesses
 ---------------
 
@@ -339,7 +379,10 @@ Weaknesses that remain open, with no fix planned:
 * The testbench times counter accesses at their RAM reads, found from the SRAM models' access counts, so the ``leak`` and ``ahb`` runs need the counter RAMs free of event traffic during those accesses (they fail, not pass, otherwise), and an access that takes a refresh slot widens its window by one epoch. The ``leak`` run's check that it is shorter than an epoch wrap still counts from the transfers (run 16).
 * At 0.833 and 1.00 ns the write sweep moves the slot grid with up to three further core resets, each with the same settle and calibration as its start (run 16).
 * The 1.2 GHz grade leaves its channel 0.12% of utilization and 1.4% of power, so a base-layer ECO of the channel must first take area back, and at 0.833 ns a metal-only fix reaches no stage of the channel and, at the top, only the AHB slave and the register bridge (run 17).
-* In the grade each SRAM reaches its gated clock about 60 ps after the mean of the registers at SS. That sets the top's core_clk skew (73.6 ps of 100) and takes 1,509 hold cells at the top, most of them in chains on the SRAMs' pins (run 17).
+* In release 2.0 each SRAM reaches its gated clock about 60 ps after the mean of the registers at SS. That sets the top's core_clk skew (73.6 ps of 100) and takes 1,509 hold cells at the top, most of them in chains on the SRAMs' pins (run 17). Release 2.1 closes it (run 18).
+* Release 2.1 takes delay cells out chain by chain. Two chains in series on one path would each count the whole path's slack, and no check proves that no endpoint loses more than its margin that way. Sign-off, flat timing and the own checks read every endpoint's hold on the result (run 18).
+* Release 2.1 keeps 40 delay cells on port paths that the hold margin alone would let go, so that the top's port arcs stay release 2.0's (run 18).
+* In release 2.1 the gates' clock nets carry four gates each, which makes the top's flip-flops below them about 7 ps later at SS and moves the worst flat hold at FF to a path from a channel into event unit 1, at 9.1 ps (run 18).
 * The grade holds its receive lanes from hold repair by the ports' names, so the flow would not pad a lane that needed hold. The own flat check and sign-off read their hold, +126.5 ps at SS (run 17).
 * The grade's handed-off ``func`` SDC is written by the timer, so it keeps no comments, and the written reasons of the exceptions stay in the source constraints. The writer drops the top's 1.0 derates on the channel instances, and the script appends them (run 17).
 * Sign-off's DRC reads a sample of windows (36 of 50 in a channel, 68 of 340 at the top), and the grade's first channel route broke a rule in one of them (run 17).

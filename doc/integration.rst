@@ -337,3 +337,39 @@ SLVT share of cells                 7.3% and 4.1%        6.2% and 7.1%
 Power rises by about the clock ratio (x1.129) at the top's SRAMs and flops, and somewhat more in the channel's logic, which runs on faster cells. The SRAMs' share rests on their typical-only views, so these figures are estimates. The IR figures take the SRAMs at 3.4 mW (256x64) and 2.3 mW (256x32), their figures at 1.2 GHz.
 
 The hand-off views of release 2.0 are built by ``make grade-handoff-views`` in the same set as the releases' (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF). Each level's ``func`` SDC is written out whole from the grade's constraints, so it sources no other file, and core_clk in it is 0.833 ns. The top's ``func`` timing views are written with that SDC. ``shift`` keeps the releases' constraints and views. The written SDC keeps no comments, so the reasons for the timing exceptions are found in the grade's source constraints.
+
+Release 2.1: the grade's SRAM clocks balanced
+---------------------------------------------
+
+Release 2.1 is release 2.0 with the SRAMs' gated clocks moved one stage up the top's tree, by an ECO on release 2.0's routed top. Its RTL, cycle behaviour, channel, outlines, pins, pin order and supply pins are release 2.0's, and its top's abstract compares equal to release 2.0's pin for pin. **Take release 2.1 for a 1.2 GHz stack.** Release 2.0 stays buildable and signed off, and its views differ from release 2.1's only where listed below. The figures come from the layouts of commit 714e2f5 (run 18).
+
+What changed, and why:
+
+* Release 2.0 clocked each SRAM's gate from the input of the SRAM's nearest leaf buffer, so the gate and the SRAM's own buffer stood one stage deeper than the registers, and the SRAM pins arrived 40 to 50 ps after the top's latest flip-flop at SS. Each gate now takes its clock from the input of the buffer that drives that leaf, as in release 1.2, and two own buffers are resized. Every SRAM clock pin lies inside the top's flip-flops' arrivals at SS and FF.
+* The SRAM pins had needed more hold than the registers give them. With their clocks earlier, 1,159 of the top's 1,509 delay cells came out where every path through them keeps the 10 ps hold margin in both modes at SS and FF. Cells on the lanes and on paths from or to the host, AHB and TSV ports stay, so the port timing is release 2.0's.
+* Each of the two tree nets that now feed four gates is slower, and the top's flip-flops below them are reached about 7 ps later at SS. The channels' registers are not moved.
+
+The project's clock check over all 11,671 ``core_clk`` registers gives:
+
+======= ====== =============== ============ ============== ==========
+release corner earliest (ps)   mean (ps)    latest (ps)    skew (ps)
+======= ====== =============== ============ ============== ==========
+2.0     SS     213.4           227.3        286.9          73.6
+2.1     SS     213.4           229.7        245.2          31.9
+2.0     FF     139.8           147.0        180.0          40.2
+2.1     FF     139.8           148.4        159.7          19.9
+======= ====== =============== ============ ============== ==========
+
+The host port budgets count from the mean arrival at the registers, which moves by 2.4 ps at SS, and every host, AHB and TSV arc of the top's ``func`` views is within 0.5 ps or 1% of release 2.0's (``make clocks-views-against``). Flat host inputs keep +115.0 ps of setup at SS and +28.4 ps of hold at FF. The scan ports' arcs move by up to 34 ps, because the register clock moved and some shift padding came out. They still meet the shift budget in sign-off. Core_clk's latest insertion in the views falls from 252.8 to 213.0 ps at SS.
+
+=================================== ==================== ====================
+figure                              release 2.0          release 2.1
+=================================== ==================== ====================
+power, block (TT, workload)         68.540 mW            68.534 mW
+static IR, top                      0.82%                0.82%
+hold cells at the top               1,509                350
+utilization of the top with spares  52.73%               52.21%
+SLVT share of the top's cells       7.1%                 7.0%
+=================================== ==================== ====================
+
+The hand-off views of release 2.1 are built by ``make clocks-handoff-views`` into ``build/views_1200_clocks/``, with the grade's own constraints and the channel of release 2.0. Power rests on the SRAMs' typical-only views, so those figures are estimates.

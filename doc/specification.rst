@@ -266,6 +266,7 @@ Clock trees
 -----------
 
 * core_clk enters at mid-height on the east edge. The top's tree reaches each channel's ``core_clk`` pin at the middle of the channel's east edge, the top's registers and the SRAMs' clock pins. The SRAMs hang on the register tree rather than on a separate macro tree. Each SRAM has a clock buffer of its own, a copy of the leaf buffer nearest to it, which drives its 25 fF clock pin. In release 1.2 the SRAM's clock gate stands beside that buffer and drives its input, and takes its clock one level higher in the tree, from the input of the leaf buffer that fed the SRAM's buffer. That gives back the gate's delay, so the buffer still drives the pin and the SRAM pins stay within the registers' arrivals.
+* In the 1.2 GHz grade the same gate and buffer stand at the leaf. Release 2.0 took the gate's clock from the leaf's own input, so the gate and the buffer stood in for the leaf alone, one stage deeper than the registers, and the SRAM pins arrived 40 to 50 ps after the top's latest flip-flop at SS. Release 2.1 takes it from the input of the buffer that drives the leaf, as release 1.2 does. Every SRAM clock pin must then lie between the earliest and latest core_clk flip-flop of the top at SS and at FF, the range taken over flip-flops alone, and an own buffer is resized where a pin falls outside it. Each of the two tree nets that feed the gates carries four of them, which makes every flip-flop below them about 7 ps later at SS. The gate never drives the macro pin, and the gate's enable meets setup at the gate's own clock pin.
 * Insertion and skew are held to their limits (see Budgets) over the core_clk registers of the four channels and the top together, measured by flat timing. The plan budgeted 250 ps inside a channel and 300 ps from the top's pin to a channel pin. Both trees came out far shorter. The top balances its own registers and SRAMs to the channels' registers, not to their pins. This matters beyond skew, because port budgets count from the mean clock arrival at the registers, and at the top that mean covers only the top's registers.
 
   Flat timing of the run 09 layouts with extracted parasitics gives these late arrivals of the core_clk edge, with the 5% derate, in ps from the top's pin:
@@ -378,6 +379,9 @@ clock crossings                   max delay of one core_clk period without clock
 strobe insertion, receive spread  200 ps and 50 ps per lane group, SS and FF       project script on extracted timing
 transmit skew                     45 ps per lane group, SS and FF                  project script on extracted timing
 core_clk insertion, skew          595 ps and 100 ps, all levels together           project script, flat timing
+release 2.1 clocks                skew 45 ps at SS; every SRAM clock pin inside    project script, flat timing
+                                  the top's flip-flops at SS and FF; at most
+                                  1,000 hold cells at the top
 SRAM read-modify-write            218 ps read, 10% derate, one cycle to write data sign-off (estimate)
 latency                           read 7, write 6 cycles                           testbench assertions
 utilization                       50% in a channel, 54% at the top over the core   project script

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is the worst at SS in ``func`` unless noted, with propagated clocks from the tree stage on. Area is the placed standard-cell area, SRAMs aside. Rows of the 1.2 GHz grade (ch. 1200, top 1200) are at 0.833 ns. Run 16's are at global route, the channel's setup after its matched delay and its hold before it, where "tx" marks hold misses on the transmit lanes that the matched delay sizes; run 17's are sign-off's.
+One row per run that decided something. Slack is the worst at SS in ``func`` unless noted, with propagated clocks from the tree stage on. Area is the placed standard-cell area, SRAMs aside. Rows of the 1.2 GHz grade (ch. 1200, top 1200) are at 0.833 ns. Run 16's are at global route, the channel's setup after its matched delay and its hold before it, where "tx" marks hold misses on the transmit lanes that the matched delay sizes; run 17's and 18's are sign-off's, run 18's on release 2.1's top (``whirligig_1200_clocks``).
 
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 run   commit   level      stage reached      WNS         TNS        hold WNS        overflow DRC   cell area
@@ -32,6 +32,8 @@ run   commit   level      stage reached      WNS         TNS        hold WNS    
 17    da0bd00  top 1200   sign-off, PASS     +8.3 ps     0          +7.7 ps         0        0     2,923.5 um2
 17    2e3be2d  ch. 1200   release, PASS      +5.5 ps     0          +5.3 ps         0        0     2,139.4 um2
 17    2e3be2d  top 1200   release, PASS      +8.3 ps     0          +7.7 ps         0        0     2,923.5 um2
+18    714e2f5  top 1200   clock ECO, PASS    +8.3 ps     0          +7.7 ps         0        0     2,852.6 um2
+18    714e2f5  top 1200   ECO release, PASS  +8.3 ps     0          +7.7 ps         0        0     2,852.6 um2
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 
 Records:
@@ -53,3 +55,4 @@ Records:
 * `Run 15 <15_metal_eco.rst>`_: the marked-bit race fixed by a metal-only ECO, and release 1.4
 * `Run 16 <16_grade_trials.rst>`_: the 1.2 GHz grade, its testbench at any period and its first two trials
 * `Run 17 <17_grade_signoff.rst>`_: the 1.2 GHz grade routed, signed off and released as release 2.0
+* `Run 18 <18_clock_eco.rst>`_: the grade's SRAM clocks balanced by ECO, as release 2.1

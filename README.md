@@ -1,6 +1,6 @@
 # Whirligig-ECC
 
-Whirligig-ECC is the TSV-link SEC-DED and bond-error monitor for four channels of an HBM-style base die, in ASAP7 at 1.0625 GHz (release 1.4) and 1.2 GHz (release 2.0). Each channel moves one 128-bit beat per core cycle each way (136 Gb/s) as two (72,64) SEC-DED codewords over 74 TSV lanes per lane group, with two spare lanes per group and direction. Single-bit errors are corrected on the way in. Each error becomes an event that is logged, counted against its lane by a leaky bucket and turned into a repair request once the lane crosses its threshold. The block is four hardened `channel` partitions in a column on the west edge, behind a column of port buffers, and the `whirligig` top with the AHB-Lite registers, the event units and eight SRAMs.
+Whirligig-ECC is the TSV-link SEC-DED and bond-error monitor for four channels of an HBM-style base die, in ASAP7 at 1.0625 GHz (release 1.4) and 1.2 GHz (release 2.1). Each channel moves one 128-bit beat per core cycle each way (136 Gb/s) as two (72,64) SEC-DED codewords over 74 TSV lanes per lane group, with two spare lanes per group and direction. Single-bit errors are corrected on the way in. Each error becomes an event that is logged, counted against its lane by a leaky bucket and turned into a repair request once the lane crosses its threshold. The block is four hardened `channel` partitions in a column on the west edge, behind a column of port buffers, and the `whirligig` top with the AHB-Lite registers, the event units and eight SRAMs.
 
 <img src="runs/whirligig_eco_routed.png" width="320" alt="Routed top level of release 1.2: four channels in the west column, SRAM pairs on the east edge"> <img src="runs/whirligig_spares_clusters.png" width="280" alt="Top level of release 1.3 with its sixteen spare clusters boxed, east of the four channels">
 
@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the port an
 
 ## Targets and results
 
-Figures come from release 1.4 (run 15), the part to take at 1.0625 GHz (release 2.0, the 1.2 GHz part, has its own table below): release 1.3's layouts (run 14) with the AHB write hold of the counter engines wired from release 1.3's spare cells by a metal-only ECO on the top, built and signed off by `make signoff` from a clean clone of commit 1f6506f. The channel is release 1.3's. Release 1.4 moved no timing figure of the top or flat by more than 0.3 ps from release 1.3. Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Power is at TT on the sign-off workload.
+Figures come from release 1.4 (run 15), the part to take at 1.0625 GHz (releases 2.1 and 2.0 at 1.2 GHz have their own tables below): release 1.3's layouts (run 14) with the AHB write hold of the counter engines wired from release 1.3's spare cells by a metal-only ECO on the top, built and signed off by `make signoff` from a clean clone of commit 1f6506f. The channel is release 1.3's. Release 1.4 moved no timing figure of the top or flat by more than 0.3 ps from release 1.3. Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Power is at TT on the sign-off workload.
 
 | target | required | measured | checked by |
 |---|---|---|---|
@@ -41,17 +41,41 @@ Figures come from release 1.4 (run 15), the part to take at 1.0625 GHz (release 
 
 ## Status
 
-Whirligig-ECC is **signed off** in all five releases. Release 2.0 (run 17), the 1.2 GHz grade, ends SIGNOFF PASS at `channel_1200` and `whirligig_1200` with its power goals met and every own check passing at 0.833 ns, in a build from an empty folder beside every earlier release, and again under `signoff run --release`; see its section below. Release 1.4 (run 15) ends SIGNOFF PASS at `whirligig_metal` in `make signoff` from a clean clone of commit 1f6506f and again under `signoff run --release`, with its power goal met, its fault caught, no base layer changed and every own check passing on its layout. In the same run releases 1.1 to 1.3 ended SIGNOFF PASS at all six of their configurations with their layouts byte for byte those of runs 12 to 14. `signoff/pending` is empty.
+Whirligig-ECC is **signed off** in all six releases. Release 2.1 (run 18), the 1.2 GHz part to take, is release 2.0 with its SRAM clocks balanced by an ECO on its routed top; `whirligig_1200_clocks` ends SIGNOFF PASS and again under `signoff run --release`, with its own targets met (see its section below); a whole `make signoff` from an empty build at release 2.1 has not yet run to its end. Release 2.0 (run 17), the 1.2 GHz grade, ends SIGNOFF PASS at `channel_1200` and `whirligig_1200` with its power goals met and every own check passing at 0.833 ns, in a build from an empty folder beside every earlier release, and again under `signoff run --release`; see its section below. Release 1.4 (run 15) ends SIGNOFF PASS at `whirligig_metal` in `make signoff` from a clean clone of commit 1f6506f and again under `signoff run --release`, with its power goal met, its fault caught, no base layer changed and every own check passing on its layout. In the same run releases 1.1 to 1.3 ended SIGNOFF PASS at all six of their configurations with their layouts byte for byte those of runs 12 to 14. `signoff/pending` is empty.
 
-* Closed: every check of the sign-off command at both levels of every release, `goals`, `frozen` and `faults` included; the marked-bit race of the counter engines, open since the first full pass (run 15).
-* Own checks: on the layouts of each release six pass, and the seventh, clock-path slew, is not applicable, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit. The spare map passes at both levels of release 1.3 and at the top of release 1.4, the change list matches release 1.4's layout, and the mask comparison finds no base layer changed.
+* Closed: every check of the sign-off command at both levels of every release, `goals`, `frozen` and `faults` included; the marked-bit race of the counter engines, open since the first full pass (run 15); the grade's late SRAM clocks and the hold cells that they called for (run 18).
+* Own checks: on the layouts of each release up to 1.4 six pass (release 2.0 eight, release 2.1 nine, with the read latency, the sessions' period and, in 2.1, the hold-cell count), and the seventh, clock-path slew, is not applicable, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit. The spare map passes at both levels of release 1.3 and at the top of release 1.4, the change list matches release 1.4's layout, and the mask comparison finds no base layer changed.
 * Weaknesses: one mutant that no port or register can tell from the design at the top and three in the channel (run 05); the thin transmit window inside the channel (+4.5 ps and +3.5 ps at SS, broken down in run 10); the timing views' delay arcs, which are written without the 5% derate (run 11); two of the top's `shift` padding cells that hold still needs (run 13); the router's own second pass, which reworked 1,438 neighbouring nets at the top in release 1.3 (run 14) and whose rework release 1.4's flow gives back to 1,532 nets (run 15); release 1.4's fix changes thirteen masks, because the router routes the long nets that gain or lose a pin again whole. The full list is in the review table.
 * Power figures rest on the SRAMs' typical-only views and the specification's fixed SRAM figures, and are estimates.
 * The RTL of release 1.1 is frozen at commit 1108552 (run 08). Releases 1.2 and 1.4 change it only by the patches in `eco/`, which make applies to a copy, and release 1.3 changes no RTL.
 
+## Release 2.1: the grade's SRAM clocks balanced
+
+Release 2.1 is release 2.0 with each SRAM's clock gate taking its clock one stage higher in the top's tree, as in release 1.2, by a scripted ECO on release 2.0's routed top (`flow/grade_1200_clocks/`, `make clocks-whirligig`). The delay cells that the late SRAM clocks had called for are taken out where every path through them keeps the hold margin. Release 2.0's RTL, constraints, scripts, databases and channel are unchanged, and so are the cycle behaviour, the outlines, the pins and the top's port timing. **Release 2.1 is the part to take at 1.2 GHz.** It is configuration `whirligig_1200_clocks` on the grade's locked limits, with a `[frozen]` table against release 2.0's routed top (ports, pins, pin order, outline and logic unchanged). The figures come from the layouts of commit 714e2f5 (run 18), whose ECO reruns to the same DEF.
+
+<img src="runs/whirligig_1200_clocks_routed.png" width="320" alt="Routed top level of release 2.1 with the SRAM clock gates and own buffers boxed and the two clock nets that the gates moved to drawn over it">
+
+| target | required | measured | run, checked by |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, and under `--release` | 30 checks; 31 under `--release` | run 18, sign-off |
+| SRAM clock pins | inside the top's flip-flops at SS and FF | 238.4 to 244.8 ps against 232.2 to 245.2 ps at SS, 147.0 to 155.6 ps against 146.2 to 159.7 ps at FF (release 2.0: 277.5 to 286.9 ps at SS, every pin outside) | run 18, own clock report |
+| core_clk skew and insertion | 45 ps at SS, 595 ps | 31.9 ps and 245.2 ps at SS, 19.9 ps and 159.7 ps at FF (release 2.0: 73.6 ps at SS) | run 18, own flat clock report |
+| hold cells at the top | 1,000 | 350, 193 of them on SRAM pins (release 2.0: 1,509 and 906) | run 18, own hold-cell count |
+| clock | 0.833 ns | top setup +8.3 ps, hold +7.7 ps in `func` at SS; no worst figure of the top or flat more than 2 ps below release 2.0's | run 18, sign-off and `make clocks-timing` |
+| SRAM paths | given | read paths +406.4 ps (release 2.0: +359.8), inputs' setup +126.4 ps (+48.2), inputs' hold +13.1 ps at FF (+24.5) | run 18, `make clocks-timing` |
+| port views | host, AHB and TSV arcs within 2 ps of release 2.0 | within 0.5 ps or 1%; scan ports given | run 18, `make clocks-views-against` |
+| power | 68.60 mW block | 68.534 mW (estimate: SRAMs by typical views) | run 18, sign-off `power` and `goals` |
+| static IR | 2% top | 0.82% | run 18, sign-off `ir` |
+| utilization, SLVT share | 54% top, 35% | 52.21%, 7.0% | run 18, own design figures |
+| flat timing, lane groups, scan shift, reset, read latency | as release 2.0 | all pass at 0.833 ns; host inputs +115.0 ps setup at SS, +28.4 ps hold at FF; read latency within 7 cycles | run 18, `make clocks-checks` (9 passed, 0 failed, 1 not applicable) |
+
+* How (run 18): the gates move to the nets one level up (four gates on each of two nets), two own buffers are resized where their SRAM pins fell outside the flip-flops' range, delay cells come out chain by chain from hold slack tables in both modes at SS and FF, with lanes and port paths kept, and the post-route repair runs hold repair only when an endpoint off the lanes is under the margin.
+* Records: run 18, `runs/sram_clock_paths.txt` (clock paths to the SRAMs in releases 1.2, 2.0 and 2.1), `runs/clocks_clock_nets.txt`, `runs/clocks_hold_cells.txt`, `runs/clocks_figures.txt`, `runs/clocks_timing.txt`, `runs/clocks_power.txt`, `runs/clocks_views_against.txt`.
+* Open: the whole `make signoff` from an empty build at this release is recorded here when it has run; the removal is judged chain by chain, so two chains in series on one path are not proved safe together, although every endpoint's hold is read on the result; the weaknesses of release 2.0 below stand, except the late SRAM clocks.
+
 ## Release 2.0: the 1.2 GHz grade
 
-Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and every forwarded clock), built anew from release 1.4's RTL in release 1.4's outlines, pins and floorplan, as configurations `channel_1200` and `whirligig_1200` on their own locked limits. **Release 2.0 is the part to take at 1.2 GHz, and release 1.4 the part to take at 1.0625 GHz.** Release 2.0 is commit 2e3be2d (run 17). `make signoff THREADS=10` from a clean clone of commit d301b53 inside the workplace, with an empty build folder, built every release from its RTL in 2 hours 35 minutes: all seven configurations of releases 1.1 to 1.4 and both of the grade ended SIGNOFF PASS with the lock, and the own checks passed (6 passed, 0 failed, 1 not applicable for each release, 8, 0 and 1 for the grade). It then failed at its last step, because the grade's abstract check read release 1.4's top abstract, which no target of `make signoff` wrote. Commit 2e3be2d gives the check its prerequisites, and the grade's part of `make signoff` then passed in the same clone at that commit (30 minutes 25 seconds, every stage's inputs unchanged, records equal to the committed ones). `make grade-release THREADS=10` in the same clone then ended both SIGNOFF PASS under `signoff run --release`, each in a folder of its own (29 and 31 checks, 24 minutes 1 second for the two). A whole `make signoff` at 2e3be2d has not run to its end: started in the same clone, it was stopped after `channel`, `whirligig`, `channel_eco`, `whirligig_eco` and `channel_spares` had passed again. No RTL changed: the cycle behaviour is release 1.4's at every port, register and SRAM pin.
+Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and every forwarded clock), built anew from release 1.4's RTL in release 1.4's outlines, pins and floorplan, as configurations `channel_1200` and `whirligig_1200` on their own locked limits. Release 2.0 was the part to take at 1.2 GHz until release 2.1, and stays buildable and signed off; release 1.4 is the part to take at 1.0625 GHz. Release 2.0 is commit 2e3be2d (run 17). `make signoff THREADS=10` from a clean clone of commit d301b53 inside the workplace, with an empty build folder, built every release from its RTL in 2 hours 35 minutes: all seven configurations of releases 1.1 to 1.4 and both of the grade ended SIGNOFF PASS with the lock, and the own checks passed (6 passed, 0 failed, 1 not applicable for each release, 8, 0 and 1 for the grade). It then failed at its last step, because the grade's abstract check read release 1.4's top abstract, which no target of `make signoff` wrote. Commit 2e3be2d gives the check its prerequisites, and the grade's part of `make signoff` then passed in the same clone at that commit (30 minutes 25 seconds, every stage's inputs unchanged, records equal to the committed ones). `make grade-release THREADS=10` in the same clone then ended both SIGNOFF PASS under `signoff run --release`, each in a folder of its own (29 and 31 checks, 24 minutes 1 second for the two). A whole `make signoff` at 2e3be2d has not run to its end: started in the same clone, it was stopped after `channel`, `whirligig`, `channel_eco`, `whirligig_eco` and `channel_spares` had passed again. No RTL changed: the cycle behaviour is release 1.4's at every port, register and SRAM pin.
 
 <img src="runs/whirligig_1200_routed.png" width="320" alt="Routed top level of release 2.0 with each SRAM's clock gate and own clock buffer boxed"> <img src="runs/channel_1200_routed.png" width="320" alt="Routed channel of release 2.0">
 
@@ -79,7 +103,7 @@ The figures below come from the layouts of commit da0bd00 (run 17); the build fr
 * How (run 17): the grade's own top tree script keeps each SRAM's wrapper gate ahead of its own clock buffer, and the tree stage fails when a macro's clock does not pass through its gate; every hold repair takes delay cells off stems shared with setup-critical paths and keeps them off the receive lanes; detailed routes start on M2; the channel is repaired after routing with its 10 ps hold margin and the matched delay is its last change; the top reads the channel's routed views.
 * Records: run 16 (trials) and run 17 (sign-off), `runs/grade_signoff.txt` (stage table against trial 2, design figures, sign-off figures), `runs/grade_power.txt` (power by group against release 1.4).
 * CI (`.ci/run`) from a fresh clone of d301b53 with an empty HOME took 14 minutes 1 second, beside `make signoff`, and ended `11 passed, 0 failed`, the grade's bench and early checks among them. Commit 2e3be2d changes no CI step.
-* Open: the channel has 0.12% of utilization and 1.4% of power left, so it has no room for a base-layer ECO, and a metal-only fix reaches none of its stages at 0.833 ns (at the top only the AHB slave and the register bridge); the gated SRAM clocks arrive about 60 ps after the registers' mean and take 1,509 hold cells at the top; the thin transmit window as in every release. The review table lists every weakness.
+* Open: the channel has 0.12% of utilization and 1.4% of power left, so it has no room for a base-layer ECO, and a metal-only fix reaches none of its stages at 0.833 ns (at the top only the AHB slave and the register bridge); the gated SRAM clocks arrive about 60 ps after the registers' mean and take 1,509 hold cells at the top (release 2.1 closes this); the thin transmit window as in every release. The review table lists every weakness.
 
 ## Release 1.4
 
@@ -138,7 +162,7 @@ The test command is `make ci`. It runs the sign-off command's function checks at
 |---|---|
 | `make ci` | the checks that CI runs on every landing (about 13 minutes) |
 | `make synth`, `make place`, `make route` | a level's stages, each saved as a database and DEF under `build/LEVEL/` |
-| `make signoff` | rebuilds every level of release 1.1 from the RTL to GDS, the flow's own ECO stages included, runs the sign-off command at each level and the project's own checks, then does the same for release 1.2 (`make eco-signoff`), release 1.3 (`make spares-signoff`), release 1.4 (`make metal-signoff`) and release 2.0 (`make grade-signoff`) |
+| `make signoff` | rebuilds every level of release 1.1 from the RTL to GDS, the flow's own ECO stages included, runs the sign-off command at each level and the project's own checks, then does the same for release 1.2 (`make eco-signoff`), release 1.3 (`make spares-signoff`), release 1.4 (`make metal-signoff`), release 2.0 (`make grade-signoff`) and release 2.1 (`make clocks-signoff`) |
 | `make views` | the hand-off views of both levels under `build/views/`: GDS, LEF, Liberty per mode and corner, netlist, SPEF at SS and FF, and SDC for `func` and `shift`, listed with size and SHA-256 |
 | `make views-compare` | the top's Liberty views of each mode beside flat timing of the same layout in that mode at SS and FF |
 | `make own-checks` | flat timing, clock skew and insertion, the lane-group table, utilization and SLVT share, the reset and scan-shift simulations, and the clock-path slew check; the last line counts the checks passed, failed and not applicable |
@@ -156,7 +180,10 @@ The test command is `make ci`. It runs the sign-off command's function checks at
 | `make grade-checks`, `make grade-spare-delay`, `make grade-handoff-views` | the own checks at 0.833 ns with the grade's constraints (plus read latency and the period of every session), the spare delay table on the grade's runs, and the hand-off views with self-contained `func` SDC (`build/views_1200/`); `make cases-grade-checks` and `make cases-sram-clock` show their checks failing on bad inputs |
 | `make grade-signoff-table`, `make grade-power`, `make grade-pictures` | `runs/grade_signoff.txt`, `runs/grade_power.txt` and the grade's placed and routed pictures; `make cases-grade-signoff-table` and `make cases-grade-power` show the scripts failing on bad inputs |
 | `make grade-table`, `make grade-reference` | the grade's stage tables, design figures and worst paths at placement and global route (`runs/grade_trialN.txt`), and the same tables on release 1.1's databases; `make cases-grade` shows their scripts failing on bad inputs |
-| `make release-inputs-check` | runs every stage target of releases 1.1 to 1.4 and fails if any is redone (`make cases-release-inputs` shows it failing) |
+| `make release-inputs-check` | runs every stage target of releases 1.1 to 2.0 and fails if any is redone (`make cases-release-inputs` shows it failing) |
+| `make clocks-signoff` | release 2.1: the ECO on release 2.0's routed top to GDS, sign-off of `whirligig_1200_clocks`, its own checks, hand-off views and records; `make clocks-release` signs it off again under `--release` in `build/signoff_release/` |
+| `make clocks-whirligig`, `make clocks-checks`, `make clocks-handoff-views` | the ECO's stages under `build/whirligig_1200_clocks/`, the own checks with the SRAM pins' range, the 45 ps skew limit and the hold-cell count (`build/checks_1200_clocks/`), and the hand-off views against release 2.0's (`build/views_1200_clocks/`) |
+| `make clocks-diagnosis`, `make clocks-clock-nets`, `make clocks-timing`, `make clocks-power`, `make clocks-records` | the records of run 18; `make cases-clocks-checks`, `cases-clocks-views-against`, `cases-clocks-diagnosis` and `cases-clocks-clock-nets` show their checks failing on bad inputs |
 | `make bench-periods` | the testbench on release 1.4's RTL at 0.80, 0.833, 0.941 and 1.00 ns, and on release 1.3's with the write sweep, which must fail in the sweep (`make cases-bench-periods` shows the summary failing) |
 | `make metal-checks`, `make metal-views`, `make metal-views-compare`, `make metal-views-against` | the own checks, hand-off views, view comparison of release 1.4, and its top's views against release 1.3's (`cases-metal-views-against` shows that comparison failing on bad inputs) |
 
