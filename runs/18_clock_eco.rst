@@ -111,10 +111,14 @@ Sign-off
 
 ``whirligig_1200_clocks`` ends SIGNOFF PASS, 30 checks, ``frozen`` with no change to ports, pins, pin order, outline or logic, and ``goals`` with 68.534 mW; a run with ``--record`` wrote its row of ``runs/signoff.csv``. ``make clocks-release`` then ended SIGNOFF PASS under ``--release`` in ``build/signoff_release/whirligig_1200_clocks``, 31 checks, in 18 minutes 48 seconds. ``make clocks-checks`` gives 9 passed, 0 failed, 1 not applicable (clock-path slew, as in every release): flat timing, skew with every SRAM pin inside the flip-flops' range at both corners, lane groups, design figures, reset and scan-shift simulations, read latency, the period of every session at 833 ps, and the hold-cell count. ``make cases-clocks-checks`` shows the range check and the hold-cell limit failing on release 2.0's layout.
 
+Release run
+-----------
+
+``make signoff THREADS=10`` ran from a clean clone of commit 714e2f5 inside the workplace with an empty build folder, and ended with no failure after 3 hours 11 minutes 23 seconds. It built every release from its RTL and signed off all ten configurations with the lock: ``channel`` 28 checks, ``whirligig`` 30, ``channel_eco`` 29, ``whirligig_eco`` 31, ``channel_spares`` 29, ``whirligig_spares`` 31, ``whirligig_metal`` 32, ``channel_1200`` 29, ``whirligig_1200`` 31 and ``whirligig_1200_clocks`` 31 (``record`` compared against the committed figures), all SIGNOFF PASS. The own checks passed (6, 0 and 1 for each release up to 1.4, 8, 0 and 1 for release 2.0, 9, 0 and 1 for release 2.1), as did the spare maps, release 1.4's change list and mask comparison, both grades' hand-off views, the views comparison against release 2.0 and the timing table (no figure more than 2 ps lower). Release 2.0's and 2.1's final DEFs equal the working tree's byte for byte. Every record and picture that the run rewrote, ``runs/metal_masks.txt`` included, equals the committed file, and ``git status`` showed no change at its end. In the same clone, ``make clocks-release THREADS=10`` then ended ``whirligig_1200_clocks`` SIGNOFF PASS under ``--release`` again, 31 checks, in 15 minutes 27 seconds. CI (``.ci/run``) from a fresh clone of commit f25bc6f with an empty HOME took 13 minutes 41 seconds beside it and ended ``11 passed, 0 failed``.
+
 What failed or went unchecked
 -----------------------------
 
 * The first own checks, run while a sign-off run of the same configuration was emptying its folder, read no netlist and failed flat timing, skew and the period check. Run again afterwards, they passed. ``make clocks-signoff`` runs them after the sign-off run.
 * The port-path rule keeps 40 delay cells that the hold margin alone would let go.
 * Removal is judged chain by chain. Two chains in series on one path would each count the whole path's slack; no endpoint fell under the margin, but the stage does not prove that it cannot.
-* The first whole ``make signoff`` from an empty build at this release is recorded in the README and in the runs table when it ends.

@@ -41,7 +41,7 @@ Figures come from release 1.4 (run 15), the part to take at 1.0625 GHz (releases
 
 ## Status
 
-Whirligig-ECC is **signed off** in all six releases. Release 2.1 (run 18), the 1.2 GHz part to take, is release 2.0 with its SRAM clocks balanced by an ECO on its routed top; `whirligig_1200_clocks` ends SIGNOFF PASS and again under `signoff run --release`, with its own targets met (see its section below); a whole `make signoff` from an empty build at release 2.1 has not yet run to its end. Release 2.0 (run 17), the 1.2 GHz grade, ends SIGNOFF PASS at `channel_1200` and `whirligig_1200` with its power goals met and every own check passing at 0.833 ns, in a build from an empty folder beside every earlier release, and again under `signoff run --release`; see its section below. Release 1.4 (run 15) ends SIGNOFF PASS at `whirligig_metal` in `make signoff` from a clean clone of commit 1f6506f and again under `signoff run --release`, with its power goal met, its fault caught, no base layer changed and every own check passing on its layout. In the same run releases 1.1 to 1.3 ended SIGNOFF PASS at all six of their configurations with their layouts byte for byte those of runs 12 to 14. `signoff/pending` is empty.
+Whirligig-ECC is **signed off** in all six releases. Release 2.1 (run 18), the 1.2 GHz part to take, is release 2.0 with its SRAM clocks balanced by an ECO on its routed top; `whirligig_1200_clocks` ends SIGNOFF PASS and again under `signoff run --release`, with its own targets met (see its section below). `make signoff THREADS=10` from a clean clone of commit 714e2f5 inside the workplace, with an empty build folder, built and signed off every release from 1.1 to 2.1 in 3 hours 11 minutes 23 seconds with no failure, and left the checkout clean. Release 2.0 (run 17), the 1.2 GHz grade, ends SIGNOFF PASS at `channel_1200` and `whirligig_1200` with its power goals met and every own check passing at 0.833 ns, in a build from an empty folder beside every earlier release, and again under `signoff run --release`; see its section below. Release 1.4 (run 15) ends SIGNOFF PASS at `whirligig_metal` in `make signoff` from a clean clone of commit 1f6506f and again under `signoff run --release`, with its power goal met, its fault caught, no base layer changed and every own check passing on its layout. In the same run releases 1.1 to 1.3 ended SIGNOFF PASS at all six of their configurations with their layouts byte for byte those of runs 12 to 14. `signoff/pending` is empty.
 
 * Closed: every check of the sign-off command at both levels of every release, `goals`, `frozen` and `faults` included; the marked-bit race of the counter engines, open since the first full pass (run 15); the grade's late SRAM clocks and the hold cells that they called for (run 18).
 * Own checks: on the layouts of each release up to 1.4 six pass (release 2.0 eight, release 2.1 nine, with the read latency, the sessions' period and, in 2.1, the hold-cell count), and the seventh, clock-path slew, is not applicable, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit. The spare map passes at both levels of release 1.3 and at the top of release 1.4, the change list matches release 1.4's layout, and the mask comparison finds no base layer changed.
@@ -71,11 +71,13 @@ Release 2.1 is release 2.0 with each SRAM's clock gate taking its clock one stag
 
 * How (run 18): the gates move to the nets one level up (four gates on each of two nets), two own buffers are resized where their SRAM pins fell outside the flip-flops' range, delay cells come out chain by chain from hold slack tables in both modes at SS and FF, with lanes and port paths kept, and the post-route repair runs hold repair only when an endpoint off the lanes is under the margin.
 * Records: run 18, `runs/sram_clock_paths.txt` (clock paths to the SRAMs in releases 1.2, 2.0 and 2.1), `runs/clocks_clock_nets.txt`, `runs/clocks_hold_cells.txt`, `runs/clocks_figures.txt`, `runs/clocks_timing.txt`, `runs/clocks_power.txt`, `runs/clocks_views_against.txt`.
-* Open: the whole `make signoff` from an empty build at this release is recorded here when it has run; the removal is judged chain by chain, so two chains in series on one path are not proved safe together, although every endpoint's hold is read on the result; the weaknesses of release 2.0 below stand, except the late SRAM clocks.
+* Release run: `make signoff THREADS=10` from a clean clone of commit 714e2f5 inside the workplace, with an empty build folder, ran to its end in 3 hours 11 minutes 23 seconds (run 18). All ten configurations ended SIGNOFF PASS with the lock: `channel` 28 checks, `whirligig` 30, `channel_eco` 29, `whirligig_eco` 31, `channel_spares` 29, `whirligig_spares` 31, `whirligig_metal` 32, `channel_1200` 29, `whirligig_1200` 31 and `whirligig_1200_clocks` 31. The own checks gave 6 passed, 0 failed, 1 not applicable for each release up to 1.4, 8, 0 and 1 for release 2.0 and 9, 0 and 1 for release 2.1, and the spare maps, change list, mask comparison, hand-off views and views comparison passed. Its final DEFs of releases 2.0 and 2.1 equal the working tree's byte for byte, and every record and picture that it rewrote equals the committed one, so `git status` was clean at its end. In the same clone `make clocks-release THREADS=10` ended `whirligig_1200_clocks` SIGNOFF PASS under `--release` again (31 checks, 15 minutes 27 seconds).
+* CI (`.ci/run`) from a fresh clone of commit f25bc6f with an empty HOME, beside `make signoff`, took 13 minutes 41 seconds and ended `11 passed, 0 failed`.
+* Open: the removal is judged chain by chain, so two chains in series on one path are not proved safe together, although every endpoint's hold is read on the result; the weaknesses of release 2.0 below stand, except the late SRAM clocks.
 
 ## Release 2.0: the 1.2 GHz grade
 
-Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and every forwarded clock), built anew from release 1.4's RTL in release 1.4's outlines, pins and floorplan, as configurations `channel_1200` and `whirligig_1200` on their own locked limits. Release 2.0 was the part to take at 1.2 GHz until release 2.1, and stays buildable and signed off; release 1.4 is the part to take at 1.0625 GHz. Release 2.0 is commit 2e3be2d (run 17). `make signoff THREADS=10` from a clean clone of commit d301b53 inside the workplace, with an empty build folder, built every release from its RTL in 2 hours 35 minutes: all seven configurations of releases 1.1 to 1.4 and both of the grade ended SIGNOFF PASS with the lock, and the own checks passed (6 passed, 0 failed, 1 not applicable for each release, 8, 0 and 1 for the grade). It then failed at its last step, because the grade's abstract check read release 1.4's top abstract, which no target of `make signoff` wrote. Commit 2e3be2d gives the check its prerequisites, and the grade's part of `make signoff` then passed in the same clone at that commit (30 minutes 25 seconds, every stage's inputs unchanged, records equal to the committed ones). `make grade-release THREADS=10` in the same clone then ended both SIGNOFF PASS under `signoff run --release`, each in a folder of its own (29 and 31 checks, 24 minutes 1 second for the two). A whole `make signoff` at 2e3be2d has not run to its end: started in the same clone, it was stopped after `channel`, `whirligig`, `channel_eco`, `whirligig_eco` and `channel_spares` had passed again. No RTL changed: the cycle behaviour is release 1.4's at every port, register and SRAM pin.
+Release 2.0 is the block at 1.2 GHz (0.833 ns on core_clk, every strobe and every forwarded clock), built anew from release 1.4's RTL in release 1.4's outlines, pins and floorplan, as configurations `channel_1200` and `whirligig_1200` on their own locked limits. Release 2.0 was the part to take at 1.2 GHz until release 2.1, and stays buildable and signed off; release 1.4 is the part to take at 1.0625 GHz. Release 2.0 is commit 2e3be2d (run 17). `make signoff THREADS=10` from a clean clone of commit d301b53 inside the workplace, with an empty build folder, built every release from its RTL in 2 hours 35 minutes: all seven configurations of releases 1.1 to 1.4 and both of the grade ended SIGNOFF PASS with the lock, and the own checks passed (6 passed, 0 failed, 1 not applicable for each release, 8, 0 and 1 for the grade). It then failed at its last step, because the grade's abstract check read release 1.4's top abstract, which no target of `make signoff` wrote. Commit 2e3be2d gives the check its prerequisites, and the grade's part of `make signoff` then passed in the same clone at that commit (30 minutes 25 seconds, every stage's inputs unchanged, records equal to the committed ones). `make grade-release THREADS=10` in the same clone then ended both SIGNOFF PASS under `signoff run --release`, each in a folder of its own (29 and 31 checks, 24 minutes 1 second for the two). A whole `make signoff` at 2e3be2d did not run to its end: started in the same clone, it was stopped after `channel`, `whirligig`, `channel_eco`, `whirligig_eco` and `channel_spares` had passed again. The whole `make signoff` of run 18, at commit 714e2f5, which leaves every file of release 2.0 as it is, then ran to its end from an empty build folder with both of release 2.0's configurations at SIGNOFF PASS and its final DEFs byte for byte those of run 17's build from an empty folder at commit d301b53. No RTL changed: the cycle behaviour is release 1.4's at every port, register and SRAM pin.
 
 <img src="runs/whirligig_1200_routed.png" width="320" alt="Routed top level of release 2.0 with each SRAM's clock gate and own clock buffer boxed"> <img src="runs/channel_1200_routed.png" width="320" alt="Routed channel of release 2.0">
 
