@@ -57,7 +57,7 @@ Release 2.1 is release 2.0 with each SRAM's clock gate taking its clock one stag
 
 | target | required | measured | run, checked by |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, and under `--release` | 30 checks; 31 under `--release` | run 18, sign-off |
+| sign-off | SIGNOFF PASS, and under `--release` | 31 checks in `make signoff` and under `--release` (30 in the run that recorded the figures) | run 18, sign-off |
 | SRAM clock pins | inside the top's flip-flops at SS and FF | 238.4 to 244.8 ps against 232.2 to 245.2 ps at SS, 147.0 to 155.6 ps against 146.2 to 159.7 ps at FF (release 2.0: 277.5 to 286.9 ps at SS, every pin outside) | run 18, own clock report |
 | core_clk skew and insertion | 45 ps at SS, 595 ps | 31.9 ps and 245.2 ps at SS, 19.9 ps and 159.7 ps at FF (release 2.0: 73.6 ps at SS) | run 18, own flat clock report |
 | hold cells at the top | 1,000 | 350, 193 of them on SRAM pins (release 2.0: 1,509 and 906) | run 18, own hold-cell count |
@@ -67,7 +67,7 @@ Release 2.1 is release 2.0 with each SRAM's clock gate taking its clock one stag
 | power | 68.60 mW block | 68.534 mW (estimate: SRAMs by typical views) | run 18, sign-off `power` and `goals` |
 | static IR | 2% top | 0.82% | run 18, sign-off `ir` |
 | utilization, SLVT share | 54% top, 35% | 52.21%, 7.0% | run 18, own design figures |
-| flat timing, lane groups, scan shift, reset, read latency | as release 2.0 | all pass at 0.833 ns; host inputs +115.0 ps setup at SS, +28.4 ps hold at FF; read latency within 7 cycles | run 18, `make clocks-checks` (9 passed, 0 failed, 1 not applicable) |
+| flat timing, lane groups, scan shift, reset, read latency | as release 2.0 | all pass at 0.833 ns; host inputs +115.0 ps setup at SS, +28.4 ps hold at FF; read latency 6.48 cycles at SS and 6.22 at FF (7) | run 18, `make clocks-checks` (9 passed, 0 failed, 1 not applicable) |
 
 * How (run 18): the gates move to the nets one level up (four gates on each of two nets), two own buffers are resized where their SRAM pins fell outside the flip-flops' range, delay cells come out chain by chain from hold slack tables in both modes at SS and FF, with lanes and port paths kept, and the post-route repair runs hold repair only when an endpoint off the lanes is under the margin.
 * Records: run 18, `runs/sram_clock_paths.txt` (clock paths to the SRAMs in releases 1.2, 2.0 and 2.1), `runs/clocks_clock_nets.txt`, `runs/clocks_hold_cells.txt`, `runs/clocks_figures.txt`, `runs/clocks_timing.txt`, `runs/clocks_power.txt`, `runs/clocks_views_against.txt`.
