@@ -72,7 +72,7 @@ Release 2.1 is release 2.0 with each SRAM's clock gate taking its clock one stag
 * How (run 18): the gates move to the nets one level up (four gates on each of two nets), two own buffers are resized where their SRAM pins fell outside the flip-flops' range, delay cells come out chain by chain from hold slack tables in both modes at SS and FF, with lanes and port paths kept, and the post-route repair runs hold repair only when an endpoint off the lanes is under the margin.
 * Records: run 18, `runs/sram_clock_paths.txt` (clock paths to the SRAMs in releases 1.2, 2.0 and 2.1), `runs/clocks_clock_nets.txt`, `runs/clocks_hold_cells.txt`, `runs/clocks_figures.txt`, `runs/clocks_timing.txt`, `runs/clocks_power.txt`, `runs/clocks_views_against.txt`.
 * Release run: `make signoff THREADS=10` from a clean clone of commit 714e2f5 inside the workplace, with an empty build folder, ran to its end in 3 hours 11 minutes 23 seconds (run 18). All ten configurations ended SIGNOFF PASS with the lock: `channel` 28 checks, `whirligig` 30, `channel_eco` 29, `whirligig_eco` 31, `channel_spares` 29, `whirligig_spares` 31, `whirligig_metal` 32, `channel_1200` 29, `whirligig_1200` 31 and `whirligig_1200_clocks` 31. The own checks gave 6 passed, 0 failed, 1 not applicable for each release up to 1.4, 8, 0 and 1 for release 2.0 and 9, 0 and 1 for release 2.1, and the spare maps, change list, mask comparison, hand-off views and views comparison passed. Its final DEFs of releases 2.0 and 2.1 equal the working tree's byte for byte, and every record and picture that it rewrote equals the committed one, so `git status` was clean at its end. In the same clone `make clocks-release THREADS=10` ended `whirligig_1200_clocks` SIGNOFF PASS under `--release` again (31 checks, 15 minutes 27 seconds).
-* CI (`.ci/run`) from a fresh clone of commit f25bc6f with an empty HOME, beside `make signoff`, took 13 minutes 41 seconds and ended `11 passed, 0 failed`.
+* CI (`.ci/run`) from a fresh clone of commit f25bc6f with an empty HOME, beside `make signoff`, took 13 minutes 41 seconds and ended `11 passed, 0 failed`; from a fresh clone of commit 16be6de, alone, 11 minutes 13 seconds with the same result.
 * Open: the removal is judged chain by chain, so two chains in series on one path are not proved safe together, although every endpoint's hold is read on the result; the weaknesses of release 2.0 below stand, except the late SRAM clocks.
 
 ## Release 2.0: the 1.2 GHz grade
