@@ -2,6 +2,7 @@
 module event_unit (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // CHANNEL
   input  logic [1:0]  event_valid,
@@ -150,6 +151,7 @@ module event_unit (
 
   log_ram u_log_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .ce_in(log_ram_enable),
     .we_in(log_ram_write_enable),
     .addr_in(log_ram_address),
@@ -194,6 +196,7 @@ module event_unit (
 
   counter_ram u_counter_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .ce_in(counter_ram_enable),
     .we_in(counter_ram_write_enable),
     .addr_in(counter_ram_address),

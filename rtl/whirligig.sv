@@ -170,6 +170,7 @@ module whirligig (
   event_unit u_event_unit_0 (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .event_valid(event_valid[0]),
     .event_type(event_type[0]),
     .event_syndrome(event_syndrome[0]),
@@ -240,6 +241,7 @@ module whirligig (
   event_unit u_event_unit_1 (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .event_valid(event_valid[1]),
     .event_type(event_type[1]),
     .event_syndrome(event_syndrome[1]),
@@ -310,6 +312,7 @@ module whirligig (
   event_unit u_event_unit_2 (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .event_valid(event_valid[2]),
     .event_type(event_type[2]),
     .event_syndrome(event_syndrome[2]),
@@ -380,6 +383,7 @@ module whirligig (
   event_unit u_event_unit_3 (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .event_valid(event_valid[3]),
     .event_type(event_type[3]),
     .event_syndrome(event_syndrome[3]),
