@@ -55,16 +55,12 @@ module ahb_slave (
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
-      request_address <= '0;
-      request_write <= 1'b0;
     end else begin
       case (state)
         READY: begin
           ahb_hresp <= 1'b0;
           if (transfer) begin
             ahb_hreadyout <= 1'b0;
-            request_address <= ahb_haddr[15:2];
-            request_write <= ahb_hwrite;
             if (legal) begin
               state <= REQUEST;
             end else begin
@@ -99,5 +95,15 @@ module ahb_slave (
   end
 
   assign request_valid = state == REQUEST;
+
+  // HELD REQUEST
+  // The core side can still capture the address and direction for a few edges after the request
+  // drops, so they have no reset and change only when a new transfer is taken.
+  always_ff @(posedge hclk) begin
+    if (reset_n && state == READY && transfer) begin
+      request_address <= ahb_haddr[15:2];
+      request_write <= ahb_hwrite;
+    end
+  end
 
 endmodule

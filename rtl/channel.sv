@@ -54,30 +54,34 @@ module channel #(
   logic [1:0][3:0]            write_gray;
   logic [1:0]                 released;
   logic [1:0]                 has_entry;
+  logic [1:0][3:0]            difference;
   logic [1:0][3:0]            fill;
   logic [1:0][CODE_BITS-1:0]  rx_codeword;
-  logic [1:0][CODE_BITS-1:0][1:0] rx_shift;
+  logic [1:0][13:0]           beat_map;
   logic [1:0][7:0]            syndrome;
   logic                       start;
   logic                       read_enable;
+  logic                       load_fill;
+  logic                       squash;
   logic [1:0]                 hold;
   logic [1:0]                 slip;
   logic [1:0]                 training_error;
 
   // RESET AND CONFIGURATION
+  // Transmit enable follows its input through a reset too, so that the first cycle after a reset
+  // does not see transmit disabled and report it stopped.
   always_ff @(posedge core_clk) begin
     core_reset_n <= core_rst_n;
+    tx_enable <= cfg_tx_enable;
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      tx_enable <= 1'b0;
       rx_enable <= 1'b0;
       rx_train <= 1'b0;
       tx_map <= '1;
       rx_map <= '1;
     end else begin
-      tx_enable <= cfg_tx_enable;
       rx_enable <= cfg_rx_enable;
       rx_train <= cfg_rx_train;
       tx_map <= cfg_tx_map;
@@ -138,15 +142,18 @@ module channel #(
       .start         (start),
       .read_enable   (read_enable),
       .hold          (hold[g]),
+      .load_fill     (load_fill),
       .released      (released[g]),
       .has_entry     (has_entry[g]),
+      .difference    (difference[g]),
       .fill          (fill[g]),
       .codeword      (rx_codeword[g]),
-      .shift         (rx_shift[g])
+      .beat_map      (beat_map[g])
     );
 
     receive_decode u_receive_decode (
       .clk          (core_clk),
+      .squash       (squash),
       .codeword     (rx_codeword[g]),
       .data         (host_rd_data[64*g +: 64]),
       .uncorrectable(host_rd_error[g]),
@@ -161,7 +168,7 @@ module channel #(
       .slip          (slip[g]),
       .fill          (fill[g]),
       .training_error(training_error[g]),
-      .shift         (rx_shift[g]),
+      .map           (beat_map[g]),
       .event_valid   (event_valid[g]),
       .event_type    (event_type[2*g +: 2]),
       .event_syndrome(event_syndrome[8*g +: 8]),
@@ -180,11 +187,13 @@ module channel #(
     .rx_train      (rx_train),
     .released      (released),
     .has_entry     (has_entry),
-    .fill          (fill),
+    .difference    (difference),
     .host_rd_data  (host_rd_data),
     .host_rd_valid (host_rd_valid),
     .start         (start),
     .read_enable   (read_enable),
+    .load_fill     (load_fill),
+    .squash        (squash),
     .hold          (hold),
     .slip          (slip),
     .training_error(training_error),

@@ -203,6 +203,13 @@ module control_registers (
         end
       end
 
+      // No legal address selects nothing, but an access captured while the request fell can
+      // carry any address. It is answered with zero and writes nothing, so the bridge never hangs.
+      if (decode_valid && !select_global && !select_channel && !select_ram) begin
+        access_done <= 1'b1;
+        access_read_data <= '0;
+      end
+
       if (decode_valid && select_channel) begin
         access_done <= 1'b1;
         access_read_data <= channel_read_data;

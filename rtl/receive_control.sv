@@ -6,11 +6,13 @@ module receive_control (
   input  logic            rx_train,
   input  logic [1:0]      released,
   input  logic [1:0]      has_entry,
-  input  logic [1:0][3:0] fill,
+  input  logic [1:0][3:0] difference,
   input  logic [127:0]    host_rd_data,
   output logic            host_rd_valid,
   output logic            start,
   output logic            read_enable,
+  output logic            load_fill,
+  output logic            squash,
   output logic [1:0]      hold,
   output logic [1:0]      slip,
   output logic [1:0]      training_error,
@@ -22,6 +24,7 @@ module receive_control (
   localparam logic [63:0] TRAINING_PATTERN = 64'hC3A5_5A3C_0FF0_96E1;
 
   logic       halted;
+  logic [1:0] slipping;
   logic       beat_valid;
   logic       stop;
   logic       rx_train_last;
@@ -37,27 +40,34 @@ module receive_control (
   logic [1:0] hold_next;
 
   // START AND STOP
+  // A slip is seen on the live difference, one edge after the entry was read, while that beat is
+  // still in C1. It is squashed on its way through C2, so no beat from an entry that was not seen
+  // written reaches the host, and the slip event takes its place in C3.
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      slip[g] = running & (fill[g] > 4'd4);
+      slipping[g] = running & (difference[g] > 4'd4);
     end
   end
 
+  assign squash = |slipping;
   assign start = !running & rx_enable & !halted & (&released) & (&has_entry);
-  assign stop = !rx_enable | (|slip) | (|training_error);
+  assign stop = !rx_enable | squash | (|training_error);
   assign read_enable = running & !stop;
+  assign load_fill = read_enable | squash;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       running <= 1'b0;
       halted <= 1'b0;
+      slip <= 2'b00;
       beat_valid <= 1'b0;
       host_rd_valid <= 1'b0;
     end else begin
       running <= start | read_enable;
-      halted <= rx_enable & (halted | (|slip) | (|training_error));
+      halted <= rx_enable & (halted | squash | (|training_error));
+      slip <= slipping & ~training_error;
       beat_valid <= read_enable;
-      host_rd_valid <= beat_valid;
+      host_rd_valid <= beat_valid & !squash;
     end
   end
 

@@ -3,6 +3,7 @@ module receive_decode
   import secded_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 squash,
   input  logic [CODE_BITS-1:0] codeword,
   output logic [DATA_BITS-1:0] data,
   output logic                 uncorrectable,
@@ -57,10 +58,11 @@ module receive_decode
 
   // C2 REGISTER
   // No reset here, to keep the gate out of the correction cycle. C1 is reset to zero, so these flops hold zero from the second reset cycle on.
+  // A squashed beat, read from an entry that was not seen written, leaves zero data and no event.
   always_ff @(posedge clk) begin
-    data <= codeword[DATA_BITS-1:0] ^ flip[DATA_BITS-1:0];
-    uncorrectable <= nonzero & !any_flip;
-    syndrome <= syndrome_next;
+    data <= (codeword[DATA_BITS-1:0] ^ flip[DATA_BITS-1:0]) & {DATA_BITS{!squash}};
+    uncorrectable <= nonzero & !any_flip & !squash;
+    syndrome <= syndrome_next & {8{!squash}};
   end
 
 endmodule

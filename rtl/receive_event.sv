@@ -1,6 +1,7 @@
 // Event register of one lane group, with the codeword position mapped back to its receive lane.
 module receive_event
   import secded_pkg::*;
+  import lane_repair_pkg::*;
 (
   input  logic                      clk,
   input  logic                      reset_n,
@@ -9,7 +10,7 @@ module receive_event
   input  logic                      slip,
   input  logic [3:0]                fill,
   input  logic                      training_error,
-  input  logic [CODE_BITS-1:0][1:0] shift,
+  input  logic [13:0]               map,              // receive map that the beat was read with
   output logic                      event_valid,
   output logic [1:0]                event_type,
   output logic [7:0]                event_syndrome,
@@ -22,12 +23,19 @@ module receive_event
   localparam logic [1:0] FIFO_SLIP = 2'd2;
   localparam logic [1:0] TRAINING_ERROR = 2'd3;
 
+  logic [CODE_BITS-1:0][1:0] shift;
   logic [6:0] position;
   logic [1:0] lane_shift;
   logic [6:0] lane;
 
   // PHYSICAL LANE
   // The shift is picked by the syndrome directly, beside the position, to keep the add last.
+  always_comb begin
+    for (int c = 0; c < CODE_BITS; c++) begin
+      shift[c] = receive_shift(map, c);
+    end
+  end
+
   always_comb begin
     position = 7'd0;
     lane_shift = 2'd0;

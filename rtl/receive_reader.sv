@@ -12,11 +12,13 @@ module receive_reader
   input  logic                      start,
   input  logic                      read_enable,
   input  logic                      hold,
+  input  logic                      load_fill,
   output logic                      released,
   output logic                      has_entry,
+  output logic [3:0]                difference,   // synchronized write pointer less read pointer
   output logic [3:0]                fill,
   output logic [CODE_BITS-1:0]      codeword,
-  output logic [CODE_BITS-1:0][1:0] shift
+  output logic [13:0]               beat_map      // receive map of the beat that C2 holds
 );
 
   logic [3:0]           write_gray_sync;
@@ -26,6 +28,9 @@ module receive_reader
   logic [3:0]           read_pointer;
   logic [7:0]           read_select;
   logic [LANES-1:0]     fifo_word;
+  logic [13:0]          shift_map;
+  logic [13:0]          codeword_map;
+  logic [CODE_BITS-1:0][1:0] shift;
   logic [CODE_BITS-1:0] unshifted;
 
   // CROSSINGS
@@ -71,7 +76,10 @@ module receive_reader
 
   // READ POINTER
   // The pointer loads the synchronized write pointer at the start, so the next edge reads the
-  // entry that this edge makes visible, which is the newest one by then.
+  // entry that this edge makes visible, which is the newest one by then. If the strobe has stopped
+  // the entry is not seen written one edge after it is read, and the difference then shows a slip.
+  assign difference = write_pointer - read_pointer;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_pointer <= 4'd0;
@@ -85,18 +93,28 @@ module receive_reader
         read_pointer <= read_pointer + 4'd1;
         read_select <= {read_select[6:0], read_select[7]};
       end
-      fill <= read_enable ? write_pointer - read_pointer : 4'd0;
+      fill <= load_fill ? difference : 4'd0;
     end
   end
 
   // RECEIVE MAP
+  // The map is registered once and decoded into shifts in C1. Each beat takes the map that it was
+  // read with along to C3, where its event names the lane.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      shift <= '0;
+      shift_map <= '1;
+      codeword_map <= '1;
+      beat_map <= '1;
     end else begin
-      for (int c = 0; c < CODE_BITS; c++) begin
-        shift[c] <= receive_shift(map, c);
-      end
+      shift_map <= map;
+      codeword_map <= shift_map;
+      beat_map <= codeword_map;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CODE_BITS; c++) begin
+      shift[c] = receive_shift(shift_map, c);
     end
   end
 

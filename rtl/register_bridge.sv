@@ -4,7 +4,7 @@ module register_bridge (
   input  logic        hclk,
   input  logic        hclk_reset_n,
   input  logic        request_valid,
-  input  logic [13:0] request_address,      // held by the AHB slave while request_valid is 1
+  input  logic [13:0] request_address,      // held by the AHB slave from the request on, through an hclk reset too
   input  logic        request_write,
   input  logic [31:0] request_write_data,
   output logic        response_valid,
@@ -46,7 +46,6 @@ module register_bridge (
   always_ff @(posedge hclk) begin
     if (!hclk_reset_n) begin
       request <= 1'b0;
-      write_data <= '0;
       response_valid <= 1'b0;
       response_error <= 1'b0;
       response_read_data <= '0;
@@ -55,7 +54,6 @@ module register_bridge (
 
       if (!request && !acknowledge_synchronized && request_valid) begin
         request <= 1'b1;
-        write_data <= request_write_data;
       end
 
       if (request && acknowledge_synchronized) begin
@@ -64,6 +62,14 @@ module register_bridge (
         response_error <= result_error;
         response_read_data <= result_data;
       end
+    end
+  end
+
+  // Like the address and direction, the write data is held through an hclk reset, because the
+  // core side may capture it in the edges after the request drops.
+  always_ff @(posedge hclk) begin
+    if (hclk_reset_n && !request && !acknowledge_synchronized && request_valid) begin
+      write_data <= request_write_data;
     end
   end
 
