@@ -1,4 +1,4 @@
-.PHONY: ci ci-eco-bench ci-metal-bench ci-grade-bench ci-equivalence ci-early-channel ci-early-whirligig ci-early-channel-1200 \
+.PHONY: ci ci-grade-bench ci-equivalence ci-early-channel ci-early-whirligig ci-early-channel-1200 \
 	ci-early-whirligig-1200 ci-floorplan check-floorplan-selftest
 
 # CONTINUOUS INTEGRATION
@@ -6,9 +6,7 @@
 # build nothing and take longest, so they run beside the other steps, which run in turn.
 CI = $(BUILD)/ci
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-# Release 1.2's bench left CI with release 2.0: its RTL is frozen and the testbench is locked from
-# then on, so it would repeat the same result at every landing (make ci-eco-bench still runs it).
-CI_STEPS = function-channel function-whirligig metal-bench grade-bench flow equivalence early-channel early-whirligig \
+CI_STEPS = function-channel function-whirligig grade-bench flow equivalence early-channel early-whirligig \
 	early-channel-1200 early-whirligig-1200 floorplan
 CI_BESIDE = function-whirligig
 
@@ -41,19 +39,9 @@ ci:
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/$*_function
 
-# RELEASE 1.2 ECO
-# The ECO's patch applied to a copy of the RTL, and the testbench on it.
-ci-eco-bench: eco-rtl
-	signoff run signoff/whirligig_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI)/whirligig_eco_bench
-
-# RELEASE 1.4 METAL-ONLY ECO
-# Both patches applied to a copy of the RTL, and the testbench on it with the AHB write sweep.
-ci-metal-bench: metal-rtl
-	signoff run signoff/whirligig_metal.toml --only lock,design,bench -j $(THREADS) --out $(CI)/whirligig_metal_bench
-
-# RELEASE 2.0 AT 1.2 GHZ
-# Release 1.4's RTL at 0.833 ns, and the testbench on it with the AHB write sweep.
-ci-grade-bench: grade-rtl
+# THE 1.2 GHZ GRADE
+# The RTL at 0.833 ns, and the testbench on it with the AHB write sweep.
+ci-grade-bench:
 	signoff run signoff/whirligig_1200.toml --only lock,design,bench -j $(THREADS) --out $(CI)/whirligig_1200_bench
 
 # EQUIVALENCE
@@ -69,10 +57,10 @@ ci-early-channel: channel-stitch
 ci-early-whirligig: whirligig-synth
 	signoff run signoff/whirligig.toml --early $(W)/synth.v -j $(THREADS) --out $(CI)/whirligig_early
 
-ci-early-channel-1200: grade-channel-stitch
+ci-early-channel-1200: channel_1200-stitch
 	signoff run signoff/channel_1200.toml --early $(C12)/6_stitched.def -j $(THREADS) --out $(CI)/channel_1200_early
 
-ci-early-whirligig-1200: grade-whirligig-synth
+ci-early-whirligig-1200: whirligig_1200-synth
 	signoff run signoff/whirligig_1200.toml --early $(W12)/synth.v -j $(THREADS) --out $(CI)/whirligig_1200_early
 
 # FLOORPLAN AND SCAN

@@ -13,10 +13,9 @@ check-hold-cells:
 	status=$$?; cat $(HOLD_CELLS)/hold_cells.txt; exit $$status
 
 # BAD INPUTS
-# Release 2.0's layout, with the grade's settings, must fail both checks at release 2.1's limits.
-# A case gives the limits in its 'settings:' line and the failing rows in its 'expect:' lines,
-# fields apart by '|', and every one of those rows must fail.
-CLOCKS_CASES ?= $(BUILD)/checks_1200_clocks/cases
+# The grade's layout, with the settings that a case gives in its 'settings:' line, must fail in the
+# rows of its 'expect:' lines, fields apart by '|', every one of them.
+CLOCKS_CASES ?= $(BUILD)/checks_1200/clocks_cases
 clocks_case_settings = $(filter-out CHECKS=%,$(grade_check_settings)) CHECKS=$(CLOCKS_CASES)
 case_settings = $$(sed -n 's/^\# settings: //p' $(1))
 
@@ -30,12 +29,12 @@ endef
 
 cases-clocks-checks:
 	@mkdir -p $(CLOCKS_CASES)
-	@case=tests/cases/clocks_skew_release_20.txt; rows=$(CLOCKS_CASES)/clock_skew.rows; \
+	@case=tests/cases/clocks_skew_sram_late.txt; rows=$(CLOCKS_CASES)/clock_skew.rows; \
 	if $(MAKE) --no-print-directory check-clock-skew $(clocks_case_settings) $(call case_settings,$$case) \
 		> $(CLOCKS_CASES)/clock_skew.log 2>&1; then echo "$$case: the check passed on a bad input"; exit 1; fi; \
 	cat $(CLOCKS_CASES)/clock_skew/core_clk_SS.tsv $(CLOCKS_CASES)/clock_skew/core_clk_FF.tsv | tr '\t' '|' > $$rows; \
 	$(call expect_failures,$$case,$$rows)
-	@case=tests/cases/clocks_hold_cells_release_20.txt; rows=$(CLOCKS_CASES)/hold_cells/hold_cells.txt; \
+	@case=tests/cases/clocks_hold_cells_limit.txt; rows=$(CLOCKS_CASES)/hold_cells/hold_cells.txt; \
 	if $(MAKE) --no-print-directory check-hold-cells $(clocks_case_settings) $(call case_settings,$$case) \
 		> $(CLOCKS_CASES)/hold_cells.log 2>&1; then echo "$$case: the check passed on a bad input"; exit 1; fi; \
 	$(call expect_failures,$$case,$$rows)

@@ -2,9 +2,9 @@
 	grade-views-period grade-abstract-check cases-grade-checks cases-read-latency cases-clock-period \
 	cases-grade-spare-delay cases-grade-views-period cases-grade-views-sdc cases-grade-abstract
 
-# RELEASE 2.0 OWN CHECKS, SPARE DELAY AND HAND-OFF VIEWS
-# The releases' own checks, spare delay table and views on the grade's layouts and sign-off runs, at
-# the grade's period and with the grade's constraints wherever a script reads constraints.
+# THE GRADE'S OWN CHECKS, SPARE DELAY AND HAND-OFF VIEWS
+# The own checks, spare delay table and views on the grade's layouts and sign-off runs, at the
+# grade's period and with the grade's constraints wherever a script reads constraints.
 GRADE_CONSTRAINTS = constraints/grade_1200
 GRADE_LAYOUT_channel = $(C12)
 GRADE_LAYOUT_whirligig = $(W12)
@@ -21,12 +21,16 @@ grade_reset_rtl = $(whirligig_1200_rtl) $(filter-out $(whirligig_1200_rtl),$(cha
 
 # OWN CHECKS
 # Clock-path slew is looked for in the grade's constraints and in the shared files that they source.
+# Release 2.1's targets stand too: every SRAM clock pin inside the top's flip-flops' range, skew at
+# most 45 ps at SS, and at most 1,000 hold cells at the top.
 grade_check_settings = $(grade_layouts) CHECKS=$(GRADE_CHECKS) CONSTRAINTS=$(GRADE_CONSTRAINTS) \
 	RESET_RTL="$(strip $(grade_reset_rtl))" RESET_PERIOD=$(grade_period) CLOCK_PERIOD=$(grade_period) \
-	CLOCK_SLEW_SDC="constraints/*.sdc $(GRADE_CONSTRAINTS)/*.sdc"
+	CLOCK_SLEW_SDC="constraints/*.sdc $(GRADE_CONSTRAINTS)/*.sdc" SRAM_RANGE=1 SKEW_LIMIT_SS=45
+GRADE_CHECKS = $(BUILD)/checks_1200
 
-grade-checks: grade-rtl
-	$(MAKE) --no-print-directory own-checks $(grade_check_settings) OWN_CHECKS="$(OWN_CHECKS) read-latency clock-period"
+grade-checks:
+	$(MAKE) --no-print-directory own-checks $(grade_check_settings) \
+		OWN_CHECKS="$(OWN_CHECKS) read-latency clock-period hold-cells"
 
 # READ LATENCY
 # The bench's worst read latency on RTL, with the training offset of 1. The specification gives it
@@ -109,26 +113,20 @@ grade-handoff-views: grade-handoff-sdc
 grade-views-period:
 	python3 scripts/handoff_checks.py period $(GRADE_VIEWS) $(VIEW_LEVELS) --clock core_clk --period $(grade_period)
 
-# The grade keeps release 1.4's outlines and pins at both levels. Release 1.4's channel is release
-# 1.3's. Release 1.4's top abstract is written here if no earlier target wrote it.
+# The grade keeps release 1.5's outlines and pins at both levels.
 GRADE_ABSTRACT = $(GRADE_LAYOUT_channel)/channel.lef
 GRADE_TOP_ABSTRACT = $(GRADE_LAYOUT_whirligig)/whirligig.lef
-grade-abstract-check: $(CS)/channel.lef $(WM)/whirligig.lef $(GRADE_ABSTRACT) $(GRADE_TOP_ABSTRACT)
+grade-abstract-check: $(C)/channel.lef $(W)/whirligig.lef $(GRADE_ABSTRACT) $(GRADE_TOP_ABSTRACT)
 	@status=0; \
-	python3 scripts/handoff_checks.py abstract $(CS)/channel.lef $(GRADE_ABSTRACT) || status=1; \
-	python3 scripts/handoff_checks.py abstract $(WM)/whirligig.lef $(GRADE_TOP_ABSTRACT) --macro whirligig || status=1; \
+	python3 scripts/handoff_checks.py abstract $(C)/channel.lef $(GRADE_ABSTRACT) || status=1; \
+	python3 scripts/handoff_checks.py abstract $(W)/whirligig.lef $(GRADE_TOP_ABSTRACT) --macro whirligig || status=1; \
 	exit $$status
-
-# The top's abstract, written as the channel's is.
-$(W12)/whirligig.lef: $(W12)/final.odb FORCE
-	$(call hashed,$< $(call grade_files,whirligig,abstract.tcl),\
-		$(whirligig_1200_env) $(call layout,$(W12)/abstract.log,$(GRADE_FLOW)/abstract.tcl))
 
 # BAD INPUTS
 # Each new check fails on its case, and the reset simulation's cases still fail on the grade's RTL.
 GRADE_CHECK_CASES = $(GRADE_CHECKS)/grade_cases
 
-cases-grade-checks: grade-rtl
+cases-grade-checks:
 	@status=0; \
 	for target in cases-read-latency cases-clock-period cases-reset-simulation; do \
 		$(MAKE) --no-print-directory $$target $(grade_check_settings) CASES=$(GRADE_CHECK_CASES) || status=1; \
@@ -199,12 +197,12 @@ cases-grade-views-sdc:
 	grep DIFFERENT $$copy.log; grep -F -- "$$expect" $$copy.log > /dev/null || { echo "$$case: failed, but not with '$$expect'"; exit 1; }; \
 	echo "$$case: failed, as it must"
 
-cases-grade-abstract: $(CS)/channel.lef $(GRADE_ABSTRACT)
+cases-grade-abstract: $(C)/channel.lef $(GRADE_ABSTRACT)
 	@case=tests/cases/grade_abstract_pin_moved.sed; copy=$(GRADE_CHECK_CASES)/abstract.lef; \
 	expect="$$(sed -n 's/^# expect: //p' $$case)"; mkdir -p $$(dirname $$copy); \
 	sed -f $$case $(GRADE_ABSTRACT) > $$copy || exit 1; \
 	if cmp -s $$copy $(GRADE_ABSTRACT); then echo "$$case: changed nothing"; exit 1; fi; \
-	if python3 scripts/handoff_checks.py abstract $(CS)/channel.lef $$copy > $$copy.log; \
+	if python3 scripts/handoff_checks.py abstract $(C)/channel.lef $$copy > $$copy.log; \
 	then echo "$$case: the check passed on a bad input"; exit 1; fi; \
 	grep '^FAIL' $$copy.log | grep -F -- "$$expect" || { echo "$$case: failed, but not with '$$expect'"; exit 1; }; \
 	echo "$$case: failed, as it must"

@@ -1,21 +1,25 @@
 .PHONY: bench-periods cases-bench-periods
 
 # TESTBENCH AT OTHER CORE PERIODS
-# Release 1.4's RTL at the ends of the core_clk range that the write sweep is written for and at
-# both grades' periods, and release 1.3's RTL with the sweep, which must still fail in it there.
-# Each run takes a design file and configuration made from its release's own, with every clock at
-# core_clk's period moved to the run's.
+# The RTL at the ends of the core_clk range that the write sweep is written for and at both parts'
+# periods, and the RTL without the AHB write hold (the bad input of tests/faults), which must fail
+# in the sweep there. Each run takes a design file and configuration made from the top's own, with
+# every clock at core_clk's period moved to the run's.
 PERIODS = $(BUILD)/periods
-PERIODS_PASS = whirligig_metal:0.80 whirligig_metal:0.833 whirligig_metal:0.941 whirligig_metal:1.00
-PERIODS_SWEEP_FAILS = whirligig_eco:0.833 whirligig_eco:0.941
+PERIODS_PASS = whirligig:0.80 whirligig:0.833 whirligig:0.941 whirligig:1.00
+PERIODS_SWEEP_FAILS = whirligig_no_hold:0.833 whirligig_no_hold:0.941
+PERIODS_NO_HOLD = $(PERIODS)/rtl_no_hold
 period_folders = $(foreach run,$(1),$(PERIODS)/$(subst :,_,$(run)))
 
-bench-periods: metal-rtl eco-rtl
-	@mkdir -p $(PERIODS)
+bench-periods:
+	@rm -rf $(PERIODS_NO_HOLD) && mkdir -p $(PERIODS_NO_HOLD) && cp rtl/counter_engine.sv $(PERIODS_NO_HOLD)/ && \
+		sed -n '/^--- a\/rtl\//,$$p' tests/faults/ahb_write_hold_removed.patch | patch -s -p2 -d $(PERIODS_NO_HOLD)
 	@for run in $(PERIODS_PASS) $(PERIODS_SWEEP_FAILS); do \
-		name=$$(echo $$run | tr : _); \
+		name=$$(echo $$run | tr : _); design=$${run%%:*}; \
 		echo "$$name"; \
-		python3 scripts/bench_periods.py configure $${run%%:*} $${run#*:} --out $(PERIODS) || exit 1; \
+		if [ $$design = whirligig_no_hold ]; then options="whirligig --rtl $(PERIODS_NO_HOLD) --name whirligig_no_hold"; \
+		else options=$$design; fi; \
+		python3 scripts/bench_periods.py configure $$options $${run#*:} --out $(PERIODS) || exit 1; \
 		signoff run $(PERIODS)/$$name.toml --only design,bench -j $(THREADS) --out $(PERIODS)/$$name > $(PERIODS)/$$name.log 2>&1; \
 		tail -n 1 $(PERIODS)/$$name.log; \
 	done

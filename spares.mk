@@ -87,41 +87,6 @@ runs/whirligig_spares_clusters.png: $(WS)/final.gds FORCE
 	$(call hashed,$(WS)/final.gds $(WS)/final.def scripts/spare_picture.py,\
 		$(or $(PYTHON_EXE),python3) scripts/spare_picture.py $(WS)/final.gds $(WS)/final.def $@ > $(WS)/picture.log 2>&1)
 
-# SPARE MAP
-# Clusters, their places and cells by kind, utilization with and without the spares, and the
-# distance from every register to its nearest cluster, on each level's spare layout.
-SPARE_MAP_DEF_channel = $(CS)/final.def
-SPARE_MAP_DEF_whirligig = $(WS)/final.def
-SPARE_MAP_ABSTRACT = $(CS)/channel.lef
-spare_map_lefs_channel = $(cell_lefs)
-spare_map_lefs_whirligig = $(cell_lefs) $(RAM_LEFS) $(SPARE_MAP_ABSTRACT)
-spare_map = python3 scripts/spare_map.py $(1) $(2) $(foreach lef,$(spare_map_lefs_$(1)),--lef $(lef)) \
-	--clusters $(SPARE_CLUSTERS_$(1))
-
-spares-map: $(SPARE_MAP_DEF_channel) $(SPARE_MAP_DEF_whirligig) $(SPARE_MAP_ABSTRACT)
-	@status=0; \
-	$(call spare_map,channel,$(SPARE_MAP_DEF_channel)) --out runs/spare_map_channel.txt || status=1; \
-	$(call spare_map,whirligig,$(SPARE_MAP_DEF_whirligig)) --out runs/spare_map_whirligig.txt || status=1; \
-	exit $$status
-
-# Each case in tests/cases/ edits a copy of the spare layout of the level that it names, and must
-# fail the map with the line that its 'expect:' comment gives.
-SPARE_MAP_CASES = $(BUILD)/checks_spares/spare_map_cases
-cases-spare-map: $(SPARE_MAP_DEF_channel) $(SPARE_MAP_DEF_whirligig) $(SPARE_MAP_ABSTRACT)
-	@mkdir -p $(SPARE_MAP_CASES)
-	@for case in tests/cases/spare_map_*.sed; do \
-		grep -qE '^# level: (channel|whirligig)$$' $$case && grep -q '^# expect: ' $$case \
-			|| { echo "$$case: no level or expect line"; exit 1; }; \
-	done
-	@$(foreach level,channel whirligig,for case in $$(grep -l '^# level: $(level)$$' tests/cases/spare_map_*.sed); do \
-		copy=$(SPARE_MAP_CASES)/$$(basename $$case .sed).def; expect="$$(sed -n 's/^# expect: //p' $$case)"; \
-		sed -f $$case $(SPARE_MAP_DEF_$(level)) > $$copy || exit 1; \
-		if cmp -s $$copy $(SPARE_MAP_DEF_$(level)); then echo "$$case: changed nothing"; exit 1; fi; \
-		if $(call spare_map,$(level),$$copy) > $$copy.log; then echo "$$case: the map passed on a bad input"; exit 1; fi; \
-		grep -F -- "$$expect" $$copy.log | grep '^FAIL' || { echo "$$case: failed, but not with '$$expect'"; exit 1; }; \
-		echo "$$case: failed, as it must"; \
-	done &&) true
-
 # OWN CHECKS AND VIEWS
 # The own checks, with the patched RTL in the reset simulation, and the views on the spare layouts
 # and their sign-off runs.
@@ -132,41 +97,6 @@ spares-checks: eco-rtl
 
 spares-views spares-views-compare: spares-%:
 	$(MAKE) --no-print-directory $* $(spares_layouts) VIEWS=$(BUILD)/views_spares
-
-# SPARE DELAY
-# Delay at SS of each spare kind reached over 25 um, beside the worst setup slack of the stages that
-# a metal fix is most likely to touch, on release 1.3's sign-off runs. SPARE_CHANNEL and SPARE_TOP
-# name other runs, such as channel_eco and whirligig_eco for release 1.2.
-SPARE_DELAY = $(BUILD)/spare_delay
-SPARE_CHANNEL = channel_spares
-SPARE_TOP = whirligig_spares
-spare_delay_libs_channel = $(LAYOUT_LIBS)
-spare_delay_libs_whirligig = $(LAYOUT_LIBS) $(BUILD)/$(SPARE_CHANNEL)/channel_ss.lib
-spare_delay_session = env LEVEL=$(1) RUN=$(BUILD)/signoff/$(2) OUT=$(SPARE_DELAY)/$(2) LIB_FILES="$(spare_delay_libs_$(1))" \
-	timeout 1800 sta -no_splash -threads 2 -exit scripts/spare_delay.tcl > $(SPARE_DELAY)/$(2).log 2>&1 \
-	|| echo "$(2): see $(SPARE_DELAY)/$(2).log" >> $(SPARE_DELAY)/failed
-
-spare-delay:
-	@rm -rf $(SPARE_DELAY) && mkdir -p $(SPARE_DELAY)
-	@($(call spare_delay_session,channel,$(SPARE_CHANNEL))) & ($(call spare_delay_session,whirligig,$(SPARE_TOP))) & wait
-	@if [ -s $(SPARE_DELAY)/failed ]; then cat $(SPARE_DELAY)/failed; exit 1; fi
-	@for run in $(SPARE_CHANNEL) $(SPARE_TOP); do \
-		python3 scripts/spare_delay.py $(SPARE_DELAY)/$$run $(BUILD)/signoff/$$run > $(SPARE_DELAY)/$$run.txt || exit 1; \
-		cat $(SPARE_DELAY)/$$run.txt; echo; \
-	done
-
-# Each case adds a stage group to the channel's run, and the script must fail on it.
-cases-spare-delay:
-	@mkdir -p $(SPARE_DELAY)/cases
-	@for case in tests/cases/spare_delay_*.tsv; do \
-		name=$$(basename $$case .tsv); expect=$$(sed -n 's/^# expect: //p' $$case); \
-		if env LEVEL=channel RUN=$(BUILD)/signoff/$(SPARE_CHANNEL) OUT=$(SPARE_DELAY)/cases/$$name EXTRA_GROUPS=$$case \
-			LIB_FILES="$(LAYOUT_LIBS)" timeout 1800 sta -no_splash -threads 2 -exit scripts/spare_delay.tcl \
-			> $(SPARE_DELAY)/cases/$$name.log 2>&1; \
-		then echo "$$case: the script passed on a bad input"; exit 1; \
-		elif ! grep -q "$$expect" $(SPARE_DELAY)/cases/$$name.log; then echo "$$case: failed, but not with '$$expect'"; exit 1; \
-		else grep -h "$$expect" $(SPARE_DELAY)/cases/$$name.log; echo "$$case: failed, as it must"; fi; \
-	done
 
 # TIMING AGAINST RELEASE 1.2
 spares-timing-table:

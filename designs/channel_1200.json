@@ -1,21 +1,21 @@
 {
   "top": "channel",
   "files": [
-    "build/rtl_1200/secded_pkg.sv",
-    "build/rtl_1200/lane_repair_pkg.sv",
-    "build/rtl_1200/channel.sv",
-    "build/rtl_1200/write_buffer.sv",
-    "build/rtl_1200/secded_encoder.sv",
-    "build/rtl_1200/transmit_lanes.sv",
-    "build/rtl_1200/clock_forward.sv",
-    "build/rtl_1200/receive_fifo.sv",
-    "build/rtl_1200/receive_reader.sv",
-    "build/rtl_1200/receive_decode.sv",
-    "build/rtl_1200/receive_event.sv",
-    "build/rtl_1200/receive_control.sv",
-    "build/rtl_1200/reset_synchronizer.sv",
-    "build/rtl_1200/synchronizer.sv",
-    "build/rtl_1200/clock_gate.sv"
+    "rtl/secded_pkg.sv",
+    "rtl/lane_repair_pkg.sv",
+    "rtl/channel.sv",
+    "rtl/write_buffer.sv",
+    "rtl/secded_encoder.sv",
+    "rtl/transmit_lanes.sv",
+    "rtl/clock_forward.sv",
+    "rtl/receive_fifo.sv",
+    "rtl/receive_reader.sv",
+    "rtl/receive_decode.sv",
+    "rtl/receive_event.sv",
+    "rtl/receive_control.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/synchronizer.sv",
+    "rtl/clock_gate.sv"
   ],
   "inc": [],
   "clocks": [
@@ -27,18 +27,18 @@
   "bench": {
     "top": "whirligig_tb",
     "files": [
-      "build/rtl_1200/whirligig.sv",
-      "build/rtl_1200/ahb_slave.sv",
-      "build/rtl_1200/register_bridge.sv",
-      "build/rtl_1200/control_registers.sv",
-      "build/rtl_1200/event_unit.sv",
-      "build/rtl_1200/log_writer.sv",
-      "build/rtl_1200/counter_engine.sv",
-      "build/rtl_1200/counter_ram.sv",
-      "build/rtl_1200/log_ram.sv",
-      "build/rtl_1200/repair_queue.sv",
-      "build/rtl_1200/irq_output.sv",
-      "build/rtl_1200/drop_counter.sv",
+      "rtl/whirligig.sv",
+      "rtl/ahb_slave.sv",
+      "rtl/register_bridge.sv",
+      "rtl/control_registers.sv",
+      "rtl/event_unit.sv",
+      "rtl/log_writer.sv",
+      "rtl/counter_engine.sv",
+      "rtl/counter_ram.sv",
+      "rtl/log_ram.sv",
+      "rtl/repair_queue.sv",
+      "rtl/irq_output.sv",
+      "rtl/drop_counter.sv",
       "model/whirligig_model_pkg.sv",
       "tb/whirligig_tb.sv"
     ],

@@ -60,7 +60,7 @@
       "+test=queue +seed=1",
       "+test=leak +seed=1",
       "+test=txfault +seed=1",
-      "+test=ahb +seed=1"
+      "+test=ahb +seed=1 +write_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,62 @@ proc driver {net} {
   return ""
 }
 
+# Sets an instance on the free sites nearest to a point (um) and holds it there, so that legalizing
+# the cells around it cannot move it. Legalized with the rest, one transmit leaf went 12 um east
+# of its place in the crowded west edge, and its wire back to the flops broke the clock slew limit.
+proc hold_on_free_sites {block inst x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[$inst getMaster] getWidth]
+  set reach [expr {round(12 * $dbu)}]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ni {PLACED FIRM LOCKED FIXED COVER}} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] > $x - $reach - $width && [$box xMin] < $x + $reach + $width &&
+        [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set spots {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    if {abs([$box yMin] - $y) > $reach} {
+      continue
+    }
+    set first [expr {max([$box xMin], $x - $reach)}]
+    set first [expr {[$box xMin] + (($first - [$box xMin] + $site - 1) / $site) * $site}]
+    for {set left $first} {$left + $width <= min([$box xMax], $x + $reach, [$core xMax])} {incr left $site} {
+      lappend spots [list [expr {abs($left - $x) + abs([$box yMin] - $y)}] $left [$box yMin] [$box yMax] [$row getOrient]]
+    }
+  }
+  foreach spot [lsort -integer -index 0 $spots] {
+    lassign $spot distance left bottom top orient
+    set free 1
+    foreach box $taken {
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $left + $width && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setOrient $orient
+      $inst setLocation $left $bottom
+      $inst setPlacementStatus FIRM
+      puts [format "%s held at %.3f %.3f um, %.3f um from its place" [$inst getName] \
+        [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$distance / double($dbu)}]]
+      return
+    }
+  }
+  error "no free sites for [$inst getName] within 12 um of its place"
+}
+
 # TRANSMIT CLOCK LEAVES
 # Each lane group's 74 transmit flops and its forwarding cell hang on one leaf buffer of their own,
 # set behind the forwarded clock's pin, so that data and forwarded clock start from the same net.
@@ -31,7 +87,9 @@ for {set g 0} {$g < 2} {incr g} {
   set location [list [expr {[[$block getCoreArea] xMin] / double($dbu) + 3.0}] [expr {[$pin yMin] / double($dbu)}]]
   set leaf [insert_buffer -buffer_cell $transmit_leaf_cell -load_pins $sinks -location $location \
     -buffer_name transmit_clock_$g -net_name transmit_clock_$g]
-  lappend transmit_leaves [$block findInst [get_full_name $leaf]]
+  set leaf [$block findInst [get_full_name $leaf]]
+  hold_on_free_sites $block $leaf {*}$location
+  lappend transmit_leaves $leaf
 }
 detailed_placement
 

@@ -24,8 +24,14 @@ def configure(args):
         sys.exit(f'designs/{args.design}.json: {len(ahb)} ahb runs, expected 1')
     if '+write_sweep' not in plusargs[ahb[0]].split():
         plusargs[ahb[0]] += ' +write_sweep'
+    if args.rtl:
+        for files in (design['files'], design['bench']['files']):
+            for i, path in enumerate(files):
+                other = os.path.join(args.rtl, os.path.basename(path))
+                if path.startswith('rtl/') and os.path.isfile(other):
+                    files[i] = other
 
-    name = f'{args.design}_{args.period_text}'
+    name = f'{args.name or args.design}_{args.period_text}'
     os.makedirs(args.out, exist_ok=True)
     design_path = os.path.join(args.out, name + '.json')
     with open(design_path, 'w') as target:
@@ -151,6 +157,8 @@ making = commands.add_parser('configure', help='design file and configuration of
 making.add_argument('design', help='name in designs/ and signoff/')
 making.add_argument('period_text', metavar='period', help='core_clk period in ns')
 making.add_argument('--out', required=True)
+making.add_argument('--rtl', help='folder whose files replace those of the same name in rtl/')
+making.add_argument('--name', help='name of the run, in place of the design name')
 judging = commands.add_parser('summary', help='judge the runs')
 judging.add_argument('--passes', nargs='*', default=[], help='run folders that must pass')
 judging.add_argument('--sweep-fails', nargs='*', default=[], help='run folders that must fail in the write sweep')

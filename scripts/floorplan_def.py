@@ -20,12 +20,13 @@ def main():
     parser.add_argument('def_file')
     parser.add_argument('--macros', required=True, help='regular expression of the macro masters to keep')
     parser.add_argument('--out', required=True)
+    parser.add_argument('--note', help='comment written as the first line')
     args = parser.parse_args()
     macro = re.compile(args.macros)
 
     with open(args.def_file) as stream:
         lines = stream.readlines()
-    out = []
+    out = [f'# {args.note}\n'] if args.note else []
     section = None
     body = []
     kept = 0

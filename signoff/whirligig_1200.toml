@@ -14,13 +14,28 @@ gds = "build/channel_1200/final.gds"
 lib = { slow = "build/channel_1200/channel_ss.lib", typical = "build/channel_1200/channel_tt.lib", fast = "build/channel_1200/channel_ff.lib" }
 report = "build/signoff/channel_1200/report.json"
 
-# RELEASE 1.4'S FLOORPLAN
+# RELEASE 1.5'S FLOORPLAN
 [frozen]
-start = "build/whirligig_metal/final.def"
+start = "build/whirligig/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.2 GHz grade is a new implementation of release 1.4's RTL that must drop into the same place on the base die, so it keeps release 1.4's ports, pins, pin order and outline"
+reason = "the 1.2 GHz grade is a new implementation of the repaired RTL that must drop into the same place on the base die as release 1.5, so it keeps release 1.5's ports, pins, pin order and outline"
 
 # GOALS
 [[goal]]
-figure = "power_mw"                # release 1.4: 59.92 mW at TT on the workload at 0.941 ns
+figure = "power_mw"                # release 2.1: 68.534 mW at TT on the workload
 max = 70.0
+
+# FAULTS
+# Each repair of the register bridge taken out again, and release 1.4's AHB write hold taken out,
+# must fail the testbench.
+[[fault]]
+patch = "tests/faults/held_request_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/unmapped_access_unanswered.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ahb_write_hold_removed.patch"
+fails = "bench"

@@ -46,7 +46,7 @@ reason = "interrupt condition, computed on core_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.request_address*", "u_ahb_slave.request_write*", "u_register_bridge.write_data*"]
-reason = "address and write data, held by the hclk side while its request is up"
+reason = "address, direction and write data, held by the hclk side from its request on, an hclk reset included, and captured only while the synchronized request is up"
 
 [[crossing]]
 scheme = "qualified"

@@ -5,17 +5,22 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # RELEASE 1.3'S CLUSTERS
-# Each spare takes its master, name, place and orientation from release 1.3's routed DEF.
+# Each spare takes its master, name, place and orientation from the table of release 1.3's clusters.
 set spares {}
-set def [open $::env(SPARES_DEF)]
-while {[gets $def line] >= 0} {
-  if {[regexp {^\s*- (spare_(\d+)_\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) (\S+)} $line -> name cluster master x y orient]} {
-    lappend spares [list $name $cluster $master $x $y $orient]
+set table [open $::env(SPARES)]
+while {[gets $table line] >= 0} {
+  if {[string match #* $line] || $line eq ""} {
+    continue
   }
+  lassign [split $line \t] name master x y orient
+  if {![regexp {^spare_(\d+)_} $name -> cluster]} {
+    error "$::env(SPARES): not a spare cell: $line"
+  }
+  lappend spares [list $name $cluster $master $x $y $orient]
 }
-close $def
+close $table
 if {[llength $spares] == 0} {
-  error "no spare cells in $::env(SPARES_DEF)"
+  error "no spare cells in $::env(SPARES)"
 }
 
 # Inputs, flop clocks included, go on the cluster's tie net, and outputs stay open.

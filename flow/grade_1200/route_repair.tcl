@@ -33,7 +33,12 @@ report_worst_slack -min
 # cells, on the branches that need it. Only the nets of the cells that change are routed again.
 global_route -start_incremental
 set states [cell_states]
+
+# The constraints hold scan_en at the mode's value, which keeps its buffer tree out of the slew and
+# load repair, while sign-off judges that tree's slew too. Repair sees the tree with the value lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

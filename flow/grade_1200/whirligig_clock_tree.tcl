@@ -16,12 +16,13 @@ proc center {box} {
 }
 
 # SRAM CLOCK GATES
-# The grade's RTL gates each SRAM's clock in its wrapper, as release 1.2 did. The tree builder
-# would hang the gates and the SRAMs on one macro tree with the channels, far from the registers
-# that they talk to, so each gate's clock leaves core_clk while the tree is built. The gate then
-# takes its clock one level up the tree, from the input of the leaf buffer nearest to its SRAM's
-# clock pin, and drives a buffer of its own beside that leaf, which drives the SRAM: the gate's
-# delay takes the place of the leaf's, and the gate never drives the macro pin itself.
+# The RTL gates each SRAM's clock in its wrapper. The tree builder would hang the gates and the
+# SRAMs on one macro tree with the channels, far from the registers that they talk to, so each
+# gate's clock leaves core_clk while the tree is built. The gate then takes its clock
+# from the input of the buffer that drives the leaf nearest to its SRAM's clock pin, and
+# drives a buffer of its own beside that leaf, which drives the SRAM. The gate stands in for that
+# buffer and its own buffer for the leaf, so the SRAM pin arrives with the leaf's registers, and
+# the gate never drives the macro pin itself.
 set rams {}
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
@@ -64,13 +65,19 @@ foreach entry $rams {
   [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+  set leaf_net [[$leaf findITerm A] getNet]
+  set upper [lindex [lmap iterm [$leaf_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  if {$upper eq ""} {
+    error "leaf [$leaf getName] of SRAM [$ram getName] has no driving buffer"
+  }
+  set upper_net [[$upper findITerm A] getNet]
+  [$gate findITerm CLK] connect $upper_net
   foreach inst [list $buffer $gate] {
     $inst setLocation {*}[center [$leaf getBBox]]
     $inst setPlacementStatus PLACED
   }
-  puts [format "SRAM %s: gate %s clocked from %s (input of %s), own clock buffer beside it, %.1f um from the pin" \
-    [$ram getName] [$gate getName] [[[$leaf findITerm A] getNet] getName] [$leaf getName] \
+  puts [format "SRAM %s: gate %s clocked from %s (input of %s, which drives %s), own clock buffer beside it, %.1f um from the pin" \
+    [$ram getName] [$gate getName] [$upper_net getName] [$upper getName] [$leaf getName] \
     [expr {[lindex $nearest 1] / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect

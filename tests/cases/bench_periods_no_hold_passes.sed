@@ -1,4 +1,4 @@
-# run: whirligig_eco_0.941
+# run: whirligig_no_hold_0.941
 # role: --sweep-fails
 # expect: the ahb run passed
 s/"status": *"fail"/"status": "pass"/g

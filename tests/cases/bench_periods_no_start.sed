@@ -1,4 +1,4 @@
-# run: whirligig_metal_0.833
+# run: whirligig_0.833
 # role: --passes
 # expect: cases found no start
 /^write sweep ran on/i\
