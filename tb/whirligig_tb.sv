@@ -190,6 +190,8 @@ module whirligig_tb;
   real         strobe_phase [8];
   real         strobe_high;
   real         strobe_low;
+  real         half_high;            // whole picoseconds, so that a burst keeps the strobe's phase
+  real         half_low;
   bit          strobe_run [8];
   logic        strobe_line [8];
   logic [73:0] rx_lanes [8];
@@ -200,6 +202,11 @@ module whirligig_tb;
   bit          domain_reset [8];     // the strobe domain's reset synchronizer has acted since power-up
   longint      fourth_edge_cycle [8];
   logic [73:0] rx_always_flip [8];
+  logic [71:0] rx_code_flip [8];     // codeword bits flipped before the lanes are spread
+  bit          quiet_group [8];      // all-zero data and filler, so that either map decodes a lone flip alike
+  bit          map_either [8];       // the receive side may still read with alternate_slots
+  logic [13:0] alternate_slots [8];
+  int          burst_periods [8];    // strobe periods left with a second edge each
   logic [73:0] plan_mask [8][1024];
   int          plan_beat [8][1024];
 
@@ -210,6 +217,7 @@ module whirligig_tb;
   logic [63:0] ring_data [8][64];
   bit          ring_error [8][64];
   event_t      ring_event [8][64];
+  event_t      ring_alternate [8][64];  // event of the beat read through alternate_slots
   bit          ring_captured [8][64];
 
   // Loopback: codewords the stack stored, with the beat that returns them
@@ -231,13 +239,34 @@ module whirligig_tb;
       wait (settings_ready);
       #(strobe_phase[n]);
       forever begin
-        stack_send(n);
-        #(strobe_low);
-        if (strobe_run[n]) begin
-          strobe_line[n] = 1'b1;
-          stack_edge(n);
+        if (burst_periods[n] > 0) begin
+
+          // Twice the rate, with edges a quarter period either side of the usual one
+          burst_periods[n]--;
+          stack_send(n);
+          #(half_low);
+          if (strobe_run[n]) begin
+            strobe_line[n] = 1'b1;
+            stack_edge(n);
+          end
+          #(strobe_low - half_low);
+          strobe_line[n] = 1'b0;
+          stack_send(n);
+          #(half_high);
+          if (strobe_run[n]) begin
+            strobe_line[n] = 1'b1;
+            stack_edge(n);
+          end
+          #(strobe_high - half_high);
+        end else begin
+          stack_send(n);
+          #(strobe_low);
+          if (strobe_run[n]) begin
+            strobe_line[n] = 1'b1;
+            stack_edge(n);
+          end
+          #(strobe_high);
         end
-        #(strobe_high);
         strobe_line[n] = 1'b0;
       end
     end
@@ -275,12 +304,15 @@ module whirligig_tb;
     if (loop_beat[n].size() != 0 && loop_beat[n][0] == beat) begin
       void'(loop_beat[n].pop_front());
       codeword = loop_word[n].pop_front();
+    end else if (quiet_group[n]) begin
+      codeword = '0;
     end else begin
       codeword = encode(stack_data(n, beat));
     end
+    codeword = codeword ^ rx_code_flip[n];
 
-    filler_low = mix({32'(seed), 32'(beat)} + 64'(n));
-    filler_high = mix(filler_low);
+    filler_low = quiet_group[n] ? '0 : mix({32'(seed), 32'(beat)} + 64'(n));
+    filler_high = quiet_group[n] ? '0 : mix(filler_low);
     lanes = spread(codeword, slots, {filler_high[9:0], filler_low});
     lanes = lanes ^ rx_always_flip[n];
     if (plan_beat[n][beat & 1023] == beat) begin
@@ -294,6 +326,10 @@ module whirligig_tb;
     ring_data[n][slot] = decoded.data;
     ring_error[n][slot] = decoded.uncorrectable;
     ring_event[n][slot] = beat_event(decoded, slots);
+    ring_alternate[n][slot] = ring_event[n][slot];
+    if (map_either[n]) begin
+      ring_alternate[n][slot] = beat_event(decode(gather(lanes, alternate_slots[n])), alternate_slots[n]);
+    end
     ring_captured[n][slot] = 0;
   endtask
 
@@ -535,7 +571,9 @@ module whirligig_tb;
   bit     reset_start [4];       // the next start is the first after a core reset
   bit     stop_ok [4];           // a stop of the stream is expected or tolerated
   bit     suspend_data [4];      // a strobe stopped under a running stream
+  bit     glitched [4];          // a strobe burst has moved the fill, so the latency is not judged
   longint delivered [4];
+  longint last_delivery [4];     // cycle of the last beat delivered
   real    worst_latency;
   int     worst_write_latency;
 
@@ -555,6 +593,7 @@ module whirligig_tb;
   logic [35:0] expect_entry [4][$];
   longint      expect_cycle [4][$];
   bit          expect_either [4][$];  // the event may stand in either group's field
+  logic [35:0] expect_alternate [4][int];  // another entry allowed at that index, for a beat read with either map
   int          expect_total [4];
   longint      corrected_total [4];
   longint      entry_total [4];
@@ -584,6 +623,7 @@ module whirligig_tb;
     logic [127:0] data;
     logic [1:0]   error;
     event_t       found [2];
+    event_t       alternate [2];
 
     if (!judging) begin
       return;
@@ -611,6 +651,7 @@ module whirligig_tb;
       fail($sformatf("channel %0d delivers beats during core reset", c));
     end
     delivered[c]++;
+    last_delivery[c] = cycle;
     if (!running[c]) begin
       if (!stream_may_start(c)) begin
         fail($sformatf("channel %0d read stream started before its receive side was released", c));
@@ -664,6 +705,7 @@ module whirligig_tb;
       n = 2 * c + g;
       slot = read_index[c][g] & 63;
       found[g] = no_event();
+      alternate[g] = no_event();
       if (ring_beat[n][slot] != read_index[c][g] || !ring_captured[n][slot]) begin
         fail($sformatf("channel %0d group %0d delivers beat %0d that the stack never strobed", c, g, read_index[c][g]));
         continue;
@@ -676,10 +718,11 @@ module whirligig_tb;
       if (latency > worst_latency) begin
         worst_latency = latency;
       end
-      if (latency > READ_LATENCY_MAX + 0.001) begin
+      if (latency > READ_LATENCY_MAX + 0.001 && !glitched[c]) begin
         fail($sformatf("channel %0d group %0d read latency %0.2f cycles", c, g, latency));
       end
       found[g] = ring_event[n][slot];
+      alternate[g] = ring_alternate[n][slot];
       if (train_armed[c] && !train_done[c] && train_match[c][g] < 0 && data[64 * g +: 64] == TRAINING_PATTERN) begin
         train_match[c][g] = cycle;
       end
@@ -695,6 +738,9 @@ module whirligig_tb;
     training_step(c);
 
     if (found[0].valid || found[1].valid) begin
+      if (event_field(alternate[0]) != event_field(found[0]) || event_field(alternate[1]) != event_field(found[1])) begin
+        expect_alternate[c][expect_entry[c].size()] = {event_field(alternate[1]), event_field(alternate[0])};
+      end
       expect_entry[c].push_back({event_field(found[1]), event_field(found[0])});
       expect_cycle[c].push_back(cycle);
       expect_either[c].push_back(0);
@@ -1120,6 +1166,7 @@ module whirligig_tb;
       expect_entry[c].delete();
       expect_cycle[c].delete();
       expect_either[c].delete();
+      expect_alternate[c].delete();
       expect_total[c] = 0;
       corrected_total[c] = 0;
       loop_beat[2 * c].delete();
@@ -1194,7 +1241,8 @@ module whirligig_tb;
       index = (expect_total[c] - skip - count + j) & 255;
       read_log_entry(c, index, entry);
       if (entry[35:0] !== expect_entry[c][first + j] &&
-          !(expect_either[c][first + j] && entry[35:0] === {expect_entry[c][first + j][17:0], expect_entry[c][first + j][35:18]})) begin
+          !(expect_either[c][first + j] && entry[35:0] === {expect_entry[c][first + j][17:0], expect_entry[c][first + j][35:18]}) &&
+          !(expect_alternate[c].exists(first + j) && entry[35:0] === expect_alternate[c][first + j])) begin
         fail($sformatf("channel %0d log entry %0d holds %h, expected %h", c, index, entry[35:0], expect_entry[c][first + j]));
       end
       if (expect_cycle[c][first + j] >= 0) begin
@@ -1532,6 +1580,38 @@ module whirligig_tb;
         check_log(c, 4);
       end
     end
+
+    map_under_errors();
+  endtask
+
+  // An RX_MAP write under a stream with an error in every beat. Group 0 of channel 0 sends all-zero
+  // beats with codeword bit 45 flipped, so a beat read with either map is corrected and its event
+  // names the lane that carried the flip: lane 45 while slot A is 127, lane 46 once it is 3. The
+  // syndrome depends on the map that read the beat. The stack moves to the new map when the write
+  // is answered, by which time the channel reads with it, and beats sent from shortly before the
+  // write until then may be read with either map.
+  task automatic map_under_errors();
+    logic [27:0] moved;
+    int          logged;
+
+    model_counters = 0;
+    moved = make_map(3, 127, 127, 127);
+    set_maps(0, MAP_UNUSED, MAP_UNUSED);
+    wait_running(0);
+    quiet_group[0] = 1;
+    alternate_slots[0] = group_slots(moved, 0);
+    map_either[0] = 1;
+    rx_code_flip[0] = 72'd1 << 45;
+    logged = expect_total[0];
+    wait_cycles(8);
+    reg_write(channel_register(0, 'h0C), 32'(moved));
+    rx_map[0] = moved;
+    map_either[0] = 0;
+    wait_cycles(6);
+    rx_code_flip[0] = '0;
+    wait_cycles(10);
+    quiet_group[0] = 0;
+    check_log(0, expect_total[0] - logged);
   endtask
 
   // Maps with slots at the ends, side by side, repeated and in either order
@@ -1700,6 +1780,8 @@ module whirligig_tb;
   endtask
 
   task automatic test_strobes();
+    int stopped_beat;
+
     start_run();
     for (int c = 0; c < 4; c++) begin
       host_mode[c] = 2;
@@ -1725,17 +1807,28 @@ module whirligig_tb;
     settle_after_reset();
     wait_cycles(100);
 
-    // A strobe that stops under a running stream
+    // A strobe that stops under a running stream. Every beat delivered is judged, so an entry read
+    // again after the strobe stopped fails as a beat the stack never strobed. Its last edge captures
+    // stopped_beat, which is never written. The two entries after the last one written hold beats
+    // eight writes old, which carry errors, so an old entry decoded again also logs its event again.
     stop_ok[0] = 1;
     start_ok[0] = 0;
-    suspend_data[0] = 1;
+    stopped_beat = current_beat(1) + 12;
+    plan_error(1, stopped_beat - 8, lane_mask(20));
+    plan_error(1, stopped_beat - 7, lane_mask(21));
+    plan_error(1, stopped_beat - 3, lane_mask(22));
+    while (current_beat(1) != stopped_beat) begin
+      @(posedge tsv_rx_strb[1]);
+    end
     strobe_run[1] = 0;
     wait_cycles(30);
     if (running[0]) begin
       fail("channel 0 still streams with a stopped strobe");
     end
+
+    // The beat read from the unwritten entry is dropped, and the slip event takes its place.
     expect_entry[0].push_back({event_field(slip_event(15)), 18'd0});
-    expect_cycle[0].push_back(-1);
+    expect_cycle[0].push_back(last_delivery[0] + 1);
     expect_either[0].push_back(0);
     expect_total[0]++;
     strobe_run[1] = 1;
@@ -1743,20 +1836,20 @@ module whirligig_tb;
     if (running[0]) begin
       fail("channel 0 restarted after a slip without a receive disable");
     end
-    suspend_data[0] = 0;
     set_control(0, 3'b001);
     set_control(0, 3'b011);
     wait_running(0);
     stop_ok[0] = 0;
-    check_log(0, 1);
+    check_log(0, 4);
 
-    // A strobe that stopped while receive was off has still been seen writing, so the stream starts and slips.
-    // The two stops are two strobe edges apart, so the pointer has moved an even and an odd number of pairs.
+    // A strobe that stopped while receive was off has still been seen writing, so the stream starts.
+    // Its first entry is never written, so it slips without delivering a beat, and only the slip
+    // event shows the start. The two stops are two strobe edges apart, so the pointer has moved an
+    // even and an odd number of pairs.
     for (int attempt = 0; attempt < 2; attempt++) begin
       longint delivered_before;
       set_control(0, 3'b001);
       stop_ok[0] = 1;
-      suspend_data[0] = 1;
       while (edges_since_release[0] % 4 != 2 * attempt) begin
         @(posedge tsv_rx_strb[0]);
       end
@@ -1764,16 +1857,16 @@ module whirligig_tb;
       delivered_before = delivered[0];
       set_control(0, 3'b011);
       wait_cycles(30);
-      if (delivered[0] == delivered_before || running[0]) begin
-        fail($sformatf("channel 0 delivered %0d beats with strobe 0 stopped, expected a start and a slip", delivered[0] - delivered_before));
+      if (delivered[0] != delivered_before || running[0]) begin
+        fail($sformatf("channel 0 delivered %0d beats with strobe 0 stopped, expected a start, a slip and no beat", delivered[0] - delivered_before));
       end
       expect_entry[0].push_back({18'd0, event_field(slip_event(15))});
       expect_cycle[0].push_back(-1);
       expect_either[0].push_back(0);
       expect_total[0]++;
+      check_log(0, 1);
       strobe_run[0] = 1;
       set_control(0, 3'b001);
-      suspend_data[0] = 0;
       set_control(0, 3'b011);
       wait_running(0);
       stop_ok[0] = 0;
@@ -1818,9 +1911,109 @@ module whirligig_tb;
     settle_after_reset();
     wait_cycles(100);
     for (int c = 0; c < 4; c++) begin
-      host_mode[c] = 0;
       check_log(c, 2);
     end
+
+    // Strobes that give four edges after a core reset and stop, one inside the RAM clear, whose
+    // slip event is dropped from the log, and one after it
+    stop_ok[1] = 1;
+    stop_ok[2] = 1;
+    strobe_run[3] = 0;
+    strobe_run[5] = 0;
+    core_reset(CORE_RESET_MIN);
+    fork
+      four_edges(3, CHANNEL_RESET_EDGE + 10);
+      four_edges(5, RAM_CLEAR_CYCLES + 20);
+    join
+    check_drops(1, 1, 0);
+    expect_entry[2].push_back({event_field(slip_event(15)), 18'd0});
+    expect_cycle[2].push_back(-1);
+    expect_either[2].push_back(0);
+    expect_total[2]++;
+    check_log(2, 1);
+    strobe_run[3] = 1;
+    strobe_run[5] = 1;
+    for (int c = 0; c < 4; c++) begin
+      if (c == 1 || c == 2) begin
+        set_control(c, 3'b001);
+        set_control(c, 3'b011);
+      end
+      wait_running(c);
+      stop_ok[c] = 0;
+    end
+
+    strobe_bursts();
+    for (int c = 0; c < 4; c++) begin
+      host_mode[c] = 0;
+    end
+  endtask
+
+  // Strobe n starts `delay` cycles after a core reset, gives four edges and stops. The stream
+  // starts on them, but the entry it reads first in that group is not written after the reset.
+  task automatic four_edges(int n, int delay);
+    int     c;
+    longint delivered_before;
+    c = n / 2;
+    wait_cycles(delay);
+    delivered_before = delivered[c];
+    strobe_run[n] = 1;
+    wait (domain_edges[n] >= 4);
+    strobe_run[n] = 0;
+    wait_cycles(30);
+    if (delivered[c] != delivered_before || running[c]) begin
+      fail($sformatf("channel %0d delivered %0d beats from a strobe that gave four edges after a core reset, expected a slip and no beat",
+                     c, delivered[c] - delivered_before));
+    end
+  endtask
+
+  // Bursts of k strobe periods at twice the rate on one group, k = 2 to 8. Each adds k entries to
+  // the fill, which rests at 1, so from k = 4 the fill reaches 5, a slip, while the burst still
+  // runs. Every beat delivered is judged, so none may come from an entry overwritten or not yet
+  // written. The burst edges fall a quarter period either side of the usual one, so the group is
+  // one whose burst edges keep clear of core_clk edges.
+  task automatic strobe_bursts();
+    int  n;
+    int  c;
+    real offset;
+
+    n = -1;
+    for (int candidate = 0; candidate < 8 && n < 0; candidate++) begin
+      offset = strobe_phase[candidate] / period;
+      if (offset > 0.28 && offset < 0.72 || offset > 0.78 || offset < 0.22) begin
+        n = candidate;
+      end
+    end
+    if (n < 0) begin
+      fail("no lane group has a strobe phase that keeps burst edges off core_clk edges");
+      return;
+    end
+    c = n / 2;
+
+    for (int k = 2; k <= 8; k++) begin
+      stop_ok[c] = 1;
+      glitched[c] = 1;
+      burst_periods[n] = k;
+      wait_cycles(k + 40);
+      if (running[c] == (k + 1 > FILL_MAX)) begin
+        fail($sformatf("channel %0d %s after a burst of %0d extra edges on group %0d", c,
+                       running[c] ? "still streams" : "stopped", k, n));
+      end
+      if (!running[c]) begin
+        expect_entry[c].push_back(n % 2 ? {event_field(slip_event(FILL_MAX + 1)), 18'd0} : {18'd0, event_field(slip_event(FILL_MAX + 1))});
+        expect_cycle[c].push_back(last_delivery[c] + 1);
+        expect_either[c].push_back(0);
+        expect_total[c]++;
+      end
+
+      // The burst put the group k beats ahead of the other, which the numbering takes back.
+      set_control(c, 3'b001);
+      skew[n] += k;
+      set_control(c, 3'b011);
+      wait_running(c);
+      stop_ok[c] = 0;
+      glitched[c] = 0;
+    end
+    check_log(c, 5);
   endtask
 
   task automatic test_txpause();
@@ -2049,6 +2242,8 @@ module whirligig_tb;
       reg_expect(16'h0014, requests.head());
     end
 
+    stopped_after_reset();
+
     // Both resets at their minimum together in mid-traffic
     fork
       core_reset(CORE_RESET_MIN);
@@ -2085,6 +2280,65 @@ module whirligig_tb;
       host_mode[c] = 0;
     end
     wait_cycles(20);
+  endtask
+
+  // TX_STOPPED is 0 in every cycle after a core reset, with TX_ENABLE at its reset value. Each trial
+  // places the release so that a STATUS read samples a chosen cycle after it. The read is executed
+  // four edges after the first core_clk edge that sees the bridge's request, one hclk cycle after
+  // its address phase, and returns the status registered at the edge before. Reads that reach the
+  // core side before the release are answered ERROR.
+  task automatic stopped_after_reset();
+    logic [31:0] status;
+    int          response;
+    bit [15:0]   sampled;
+    int          first;
+    bit          refused;
+
+    sampled = '0;
+    first = 16;
+    refused = 0;
+    for (int target = 12; target >= 1; target--) begin
+      real    address_phase;
+      longint request_edge;
+      longint offset;
+      core_reset_assert();
+      wait_cycles(CORE_RESET_MIN);
+      @(negedge hclk);
+      address_phase = $realtime + 3.5 * HCLK_PERIOD;
+      request_edge = edge_after(address_phase + HCLK_PERIOD);
+      fork
+        begin
+          repeat (3) @(negedge hclk);
+          ahb_transfer(0, channel_register(0, 'h04), '0, 3'd2, status, response, 1);
+        end
+        begin
+          while (cycle + 2 < request_edge + 3 - target) begin
+            @(negedge core_clk);
+          end
+          core_reset_release();
+        end
+      join
+      offset = request_edge + 3 - release_cycle;
+      if (request_edge < 0 || offset < 0 || offset > 15) begin
+        continue;
+      end
+      if (response == OKAY) begin
+        sampled[offset] = 1'b1;
+        if (offset < first) begin
+          first = int'(offset);
+        end
+        if (status[0] !== 1'b0) begin
+          fail($sformatf("STATUS %h of channel 0, sampled %0d cycles after a core reset, shows TX_STOPPED with TX_ENABLE at its reset value",
+                         status, offset));
+        end
+      end else begin
+        refused = 1;
+      end
+    end
+    if (!refused || first > 8 || sampled[first +: 8] != 8'hFF) begin
+      fail($sformatf("STATUS reads after a core reset sampled cycles %b, not eight in a row from the first one served", sampled));
+    end
+    settle_after_reset();
   endtask
 
   task automatic test_storm();
@@ -2548,6 +2802,7 @@ module whirligig_tb;
     ram_read_t   second_read;
     int          least;
     int          most;
+    longint      abandoned_read;
 
     start_run();
     settle_after_reset();
@@ -2717,6 +2972,7 @@ module whirligig_tb;
     expect_entry[0].delete();
     expect_cycle[0].delete();
     expect_either[0].delete();
+    expect_alternate[0].delete();
     expect_total[0] = 0;
     check_log(0, 0);
     check_drops(0, 8, 8);
@@ -2740,10 +2996,149 @@ module whirligig_tb;
     if (cycle - release_cycle < RAM_CLEAR_CYCLES) begin
       fail($sformatf("the access after an hclk reset ended %0d cycles after the core reset, before the abandoned read", cycle - release_cycle));
     end
+    abandoned_read = first_read_after_clear() - release_cycle;
     settle_after_reset();
+    second_hclk_reset(abandoned_read);
 
     if (write_sweep) begin
       sweep_counter_writes();
+    end
+  endtask
+
+  // First counter RAM read after the clear that follows the last core reset, or -1
+  function automatic longint first_read_after_clear();
+    for (longint at = release_cycle + RAM_CLEAR_CYCLES; at < cycle && at < release_cycle + RAM_CLEAR_CYCLES + 40; at++) begin
+      if (reads_at(at) != 0) begin
+        return at;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A second hclk reset while the core side still finishes a counter read that the first one
+  // abandoned. The master's next transfer, a THRESHOLD write, has raised its request and waits. The
+  // abandoned read takes the first slot after the clear and ends five edges after its RAM read, at
+  // edge B, and the core side takes the waiting request at B + 1 if its synchronizer still shows
+  // it. The second reset's first hclk edge H drops the request, which the first core_clk edge A
+  // after H samples, so the write is taken exactly when A - B >= 0, and after H itself when A - B
+  // is 0 or 1. Each trial places the release so that A - B is its target. A write that is taken
+  // must carry the master's address, direction and data, and the bridge must serve the next
+  // transfer. abandoned_read is the RAM read's edge less the release edge.
+  //
+  // Without delays the held bits are captured all from before H or all from after it. With
+  // FORCE_BRIDGE_CAPTURE defined, two more trials at A - B of 0 and 1 force the captured address to
+  // word 0x0205, which selects no register, as a capture that mixes old and new bits could. The
+  // access must still be answered and write nothing. These trials reach inside the design, so the
+  // bench as the sign-off builds it, on RTL and netlists, leaves them out.
+  task automatic second_hclk_reset(longint abandoned_read);
+    bit [3:0] covered;
+    int       trials;
+    covered = '0;
+    trials = 4;
+`ifdef FORCE_BRIDGE_CAPTURE
+    trials = 6;
+`endif
+    if (abandoned_read < 0) begin
+      fail("the counter read abandoned by an hclk reset never read the RAM");
+      return;
+    end
+    for (int trial = 0; trial < trials; trial++) begin
+      int          target;
+      bit          forced;
+      logic [31:0] earlier;
+      logic [31:0] later;
+      logic [31:0] control;
+      logic [31:0] data;
+      logic [31:0] written;
+      int          response;
+      int          wait_edges;
+      real         rise;
+      longint      planned;
+      longint      ended;
+      longint      sampled;
+
+      forced = trial >= 4;
+      target = forced ? trial - 4 : trial - 1;
+      written = 32'h0500 + 32'(target + 1);
+      core_reset_assert();
+      wait_cycles(CORE_RESET_MIN - 1);
+
+      // Release edge and hclk edge H with A - B equal to the target
+      wait_edges = -1;
+      for (int w = 0; w < 12 && wait_edges < 0; w++) begin
+        planned = cycle + w + 2 + abandoned_read + 5;
+        rise = hclk_after(edge_time(planned) - 3.0 * HCLK_PERIOD);
+        for (int j = 0; j < 6 && wait_edges < 0; j++) begin
+          if (rise > 0.0 && edge_after(rise + j * HCLK_PERIOD) == planned + target) begin
+            wait_edges = w;
+            rise += j * HCLK_PERIOD;
+          end
+        end
+      end
+      if (wait_edges < 0) begin
+        fail($sformatf("no release places edge A %0d edges after the end of the abandoned read", target));
+        core_reset_release();
+        settle_after_reset();
+        continue;
+      end
+      repeat (wait_edges) @(negedge core_clk);
+      core_reset_release();
+      reg_read(channel_register(2, 'h10), earlier);
+
+      fork
+        ahb_transfer(0, counter_address(1, 5), '0, 3'd2, data, response);
+        begin
+          wait_cycles(40);
+          hclk_reset(HCLK_RESET_MIN);
+        end
+      join
+      fork
+        begin
+          wait (hclk_edges >= 2);
+          @(negedge hclk);
+          ahb_transfer(1, channel_register(2, 'h10), written, 3'd2, data, response, 1);
+        end
+        begin
+          #(rise - 0.5 * HCLK_PERIOD - $realtime);
+          hclk_reset(HCLK_RESET_MIN, 1);
+        end
+`ifdef FORCE_BRIDGE_CAPTURE
+        if (forced) begin
+          #(rise + 0.1 - $realtime);
+          force dut.u_register_bridge.request_address = 14'h0205;
+          wait (cycle >= planned + target + 2);
+          @(negedge core_clk);
+          release dut.u_register_bridge.request_address;
+        end
+`endif
+      join
+      read_after_reset(channel_register(2, 'h10), later);
+      reg_read(channel_register(0, 'h00), control);
+
+      ended = first_read_after_clear() + 5;
+      sampled = planned + target;
+      if (ended != planned) begin
+        fail($sformatf("abandoned counter read ended at edge %0d, expected %0d", ended, planned));
+      end else if (forced) begin
+        if (later !== earlier) begin
+          fail($sformatf("THRESHOLD %h after a write captured as word 0x0205, expected %h", later, earlier));
+        end
+      end else begin
+        covered[target + 1] = 1'b1;
+        if (sampled >= ended && later !== written) begin
+          fail($sformatf("THRESHOLD %h after a write that the core side took with A - B = %0d, expected %h", later, sampled - ended, written));
+        end
+        if (sampled < ended && later !== earlier) begin
+          fail($sformatf("THRESHOLD %h after a write that the second hclk reset dropped, expected %h", later, earlier));
+        end
+      end
+      if (control !== 32'h3) begin
+        fail($sformatf("CONTROL of channel 0 reads %h after a second hclk reset, expected 3", control));
+      end
+      settle_after_reset();
+    end
+    if (covered != 4'hF) begin
+      fail($sformatf("second hclk reset trials covered %b of the four targets", covered));
     end
   endtask
 
@@ -3637,6 +4032,8 @@ module whirligig_tb;
       core_low = real'(period_ps - high_ps) / 1000.0;
       strobe_high = core_high;
       strobe_low = core_low;
+      half_high = real'(high_ps / 2) / 1000.0;
+      half_low = real'((period_ps - high_ps) / 2) / 1000.0;
     end
     hclk_phase = real'(mix(64'(seed) + 64'd77) % 4000) / 1000.0;
     watchdog_ns = 2.0e6;
@@ -3671,7 +4068,9 @@ module whirligig_tb;
       reset_start[c] = 0;
       stop_ok[c] = 1;
       suspend_data[c] = 0;
+      glitched[c] = 0;
       delivered[c] = 0;
+      last_delivery[c] = 0;
       train_armed[c] = 0;
       train_done[c] = 0;
       train_failed[c] = 0;
@@ -3706,6 +4105,11 @@ module whirligig_tb;
       domain_reset[n] = 0;
       fourth_edge_cycle[n] = 0;
       rx_always_flip[n] = '0;
+      rx_code_flip[n] = '0;
+      quiet_group[n] = 0;
+      map_either[n] = 0;
+      alternate_slots[n] = '1;
+      burst_periods[n] = 0;
       tx_stuck_one[n] = '0;
       tx_lenient_until[n] = 0;
       tx_last_seq[n] = -1;
@@ -3722,6 +4126,7 @@ module whirligig_tb;
         ring_data[n][i] = '0;
         ring_error[n][i] = 0;
         ring_event[n][i] = no_event();
+        ring_alternate[n][i] = no_event();
         ring_captured[n][i] = 0;
       end
     end
