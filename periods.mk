@@ -1,4 +1,4 @@
-.PHONY: bench-periods cases-bench-periods
+.PHONY: bench-periods cases-bench-periods bridge-capture
 
 # TESTBENCH AT OTHER CORE PERIODS
 # The RTL at the ends of the core_clk range that the write sweep is written for and at both parts'
@@ -43,3 +43,22 @@ cases-bench-periods:
 		grep -F -- "$$expect" $$copy.log || { cat $$copy.log; echo "$$case: failed, but not with '$$expect'"; exit 1; }; \
 		echo "$$case: failed, as it must"; \
 	done
+
+# FORCED BRIDGE CAPTURE
+# The ahb run with FORCE_BRIDGE_CAPTURE, whose two more trials force the address that the core side
+# captures after an hclk reset to a word that selects no register. The sign-off bench may not name
+# the design's inside, so this run stands apart, on the top's design file at both parts' periods.
+BRIDGE = $(BUILD)/bridge_capture
+BRIDGE_PERIODS = 0.941 0.833
+
+bridge-capture:
+	@rm -rf $(BRIDGE) && mkdir -p $(BRIDGE); status=0; \
+	for period in $(BRIDGE_PERIODS); do \
+		python3 scripts/bench_periods.py configure whirligig $$period --out $(BRIDGE) --name bridge_capture \
+			--define FORCE_BRIDGE_CAPTURE --test ahb || exit 1; \
+		signoff run $(BRIDGE)/bridge_capture_$$period.toml --only bench -j $(THREADS) --out $(BRIDGE)/run_$$period \
+			> $(BRIDGE)/run_$$period.log 2>&1; \
+		grep -E '^(PASS|FAIL|ERROR) +bench|^ +fail ' $(BRIDGE)/run_$$period.log; \
+		grep -qE '^PASS +bench' $(BRIDGE)/run_$$period.log || status=1; \
+	done; \
+	echo "forced bridge capture: $$(test $$status -eq 0 && echo passed || echo FAILED)"; exit $$status

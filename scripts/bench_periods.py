@@ -24,6 +24,12 @@ def configure(args):
         sys.exit(f'designs/{args.design}.json: {len(ahb)} ahb runs, expected 1')
     if '+write_sweep' not in plusargs[ahb[0]].split():
         plusargs[ahb[0]] += ' +write_sweep'
+    if args.define:
+        design['bench']['defines'] = sorted(set(design['bench'].get('defines', []) + args.define))
+    if args.test:
+        design['bench']['plusargs'] = [entry for entry in plusargs if f'+test={args.test}' in entry.split()]
+        if not design['bench']['plusargs']:
+            sys.exit(f'designs/{args.design}.json: no {args.test} run')
     if args.rtl:
         for files in (design['files'], design['bench']['files']):
             for i, path in enumerate(files):
@@ -159,6 +165,8 @@ making.add_argument('period_text', metavar='period', help='core_clk period in ns
 making.add_argument('--out', required=True)
 making.add_argument('--rtl', help='folder whose files replace those of the same name in rtl/')
 making.add_argument('--name', help='name of the run, in place of the design name')
+making.add_argument('--define', action='append', default=[], help='macro defined for the bench')
+making.add_argument('--test', help='keep only the runs of this test')
 judging = commands.add_parser('summary', help='judge the runs')
 judging.add_argument('--passes', nargs='*', default=[], help='run folders that must pass')
 judging.add_argument('--sweep-fails', nargs='*', default=[], help='run folders that must fail in the write sweep')

@@ -32,9 +32,12 @@ max = 70.0
 patch = "tests/faults/held_request_reset.patch"
 fails = "bench"
 
+# The forced capture that catches this one needs the design's inside, which the sign-off bench may
+# not name, so it runs apart (make bridge-capture).
 [[fault]]
 patch = "tests/faults/unmapped_access_unanswered.patch"
-fails = "bench"
+command = "make bridge-capture BRIDGE_PERIODS=0.941 THREADS=4"
+says = "never ended"
 
 [[fault]]
 patch = "tests/faults/ahb_write_hold_removed.patch"
