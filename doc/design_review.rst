@@ -1,7 +1,7 @@
 Whirligig-ECC design review
 ===========================
 
-The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as were the plans of release 1.2 (R13 and R14), release 1.3 (R15 to R17), release 1.4 (R18 to R22), release 2.0 (R23 to R26) and the grade's closure and sign-off (R27 to R30). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
+The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as were the plans of release 1.2 (R13 and R14), release 1.3 (R15 to R17), release 1.4 (R18 to R22), release 2.0 (R23 to R26), the grade's closure and sign-off (R27 to R30) and release 2.1 (R31 to R35). R41 to R44 are faults of the RTL found after release 2.1. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -355,12 +355,46 @@ The plan for balancing the grade's SRAM clocks by an ECO on release 2.0's routed
      - The bound covers the ``func`` arcs of the host, AHB and TSV ports; the scan ports' arcs are given.
      - the comparison of release 2.1's top views against release 2.0's, every bounded arc within 0.5 ps or 1% and the scan ports given (``make clocks-views-against``; ``make cases-clocks-views-against`` shows it failing on a host arc moved by 3 ps), after the delay cells on port paths were kept (run 18)
 
+RTL repair of releases 1.4 and 2.1
+----------------------------------
+
+Four faults were found in the RTL of release 1.4, which the 1.2 GHz grade also builds. Each is repaired in the RTL. The repaired RTL needs a new layout of the channel and the top in both grades, and each row is also covered by the sign-off of those layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R41
+     - A strobe that stops under a running stream leaves the fill at 0, which is not a slip, when the first entry that it did not write is read, and the slip shows only after a second such entry. Two beats captured eight writes earlier then reach the host as valid and error-free, and their corrected errors are counted twice. A strobe that gives four edges after a core reset and stops delivers its group's first beat from an entry not written since the reset.
+     - high
+     - The slip is judged on the live fill in every cycle, one cycle earlier, and the beat then in C1 is dropped in C2 (zero data, no error flag, no decode event), with the slip event in its place. No stage or cycle of latency is added.
+     - ``+test=strobes`` (a strobe stopped under a stream and after a core reset), sign-off of the new layouts
+   * - R42
+     - Every beat of group 0 carries an error at position 45, and ``RX_MAP`` moves its slot A from 127 to 3. The last beat read with the old map is corrected on lane 45, but its event names lane 46, because the event stage took the unshifter's current shifts instead of the beat's.
+     - low
+     - C1 decodes the shifts from the registered map, and each beat carries that map through C2 to C3.
+     - ``+test=errors`` (a receive map change under errors), sign-off of the new layouts
+   * - R43
+     - With ``TX_ENABLE`` at 1 throughout, ``TX_STOPPED`` is 1 in the first cycle after every core reset, because the channel's copy of the transmit enable was reset to 0. A ``STATUS`` read served right after the release returns ``TX_STOPPED`` with ``TX_ENABLE`` set.
+     - low
+     - The channel's transmit enable register follows ``cfg_tx_enable`` through a core reset too.
+     - ``+test=resets`` (``TX_STOPPED`` through a core reset), sign-off of the new layouts
+   * - R44
+     - A second hclk reset during an access abandoned by a first one clears the held address, direction and write data at the edge that drops the request, while the core side can still capture them for one or two core edges. A mix of the master's bits and zeros can then be captured. A counter address that selects nothing hangs the bridge until a core reset, and a ``THRESHOLD`` write can be performed as a ``CONTROL`` write.
+     - low
+     - The held address, direction and write data are left out of the hclk reset, because only the request qualifies them. The control registers answer every access that reaches them, one that selects no register with zero and no write.
+     - ``+test=ahb`` (hclk resets in the RAM clear), ``make bridge-capture`` (the captured address forced to a word that selects nothing), sign-off of the new layouts
+
 Open weaknesses
 ---------------
 
 Weaknesses that remain open, with no fix planned:
 
-* A second hclk reset that lands while the core side is still finishing an access abandoned by the first can make the core side perform a read of ``ID``, which has no effect and is not acknowledged.
 * Four mutants survive because no sequence at the ports or registers tells them from the design. Run 05 records each one. A fifth, the repair entry loaded in every cycle without a pending request, is caught since run 14 by the queue phase in which every lane group crosses on the same two beats.
 
   * ``TX_STOPPED`` set before the last codeword has gone, or toggling during the drain (three mutants). They differ only in the drain, which ends within 9 core_clk cycles of the write that clears ``TX_ENABLE``. The bridge finishes that write before it starts the next access, which takes at least four hclk periods (17 core_clk cycles), and no port carries the bit. The drain cannot be held longer, because the buffer sends a beat in every cycle and ``host_wr_ready`` is already low.

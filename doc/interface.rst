@@ -60,15 +60,17 @@ Host read port
 
 ``host_rd_valid[C]`` is 1 in every cycle in which the channel's read stream runs. Each such cycle delivers one beat on ``host_rd_data``, corrected, with ``host_rd_error[N]`` set when that half was uncorrectable. A half that was uncorrectable carries the received data bits unchanged. While ``host_rd_valid[C]`` is 0, ``host_rd_data`` and ``host_rd_error`` of the channel are 0.
 
-The stream starts when all of these hold: the channel's receive is enabled, neither strobe domain is in reset, and each group's synchronized write pointer has been seen to advance twice since its domain was released. At the start each group reads the newest entry that its synchronized write pointer shows. Once started, both groups read one entry every cycle. The stream stops, with ``host_rd_valid`` 0 from the next cycle, when receive is disabled, on a FIFO slip, on a training error or on a core reset. After a slip or a training error it starts again only after receive is disabled and enabled again.
+The stream starts when all of these hold: the channel's receive is enabled, neither strobe domain is in reset, and each group's synchronized write pointer has been seen to advance twice since its domain was released. At the start each group reads the newest entry that its synchronized write pointer shows. Once started, both groups read one entry every cycle. The stream stops when receive is disabled, on a FIFO slip, on a training error or on a core reset. After a slip ``host_rd_valid`` is 0 from the edge before the one that raises the slip event, and after the other causes from the next cycle. After a slip or a training error it starts again only after receive is disabled and enabled again.
 
 First beats. A channel leaves a core reset at the fourth core_clk rising edge after ``core_rst_n`` rises. Each group's strobe rising edges are numbered from then on: E1 is the first edge of ``tsv_rx_strb[N]`` after that core_clk edge, or the first edge of a strobe that starts later. The strobe domain leaves reset at E2. The FIFO's first entry holds the beat captured at E2, and each later edge adds the next beat. At any start, each group's first beat is its newest entry that the core side can see, which gives the group its shortest latency. In a simulation without delays, a group's first beat, delivered at core_clk edge D, is the one it captured between core_clk edges D - 5 and D - 4. After a core reset, with receive enabled, the stream starts on its own. Its first beat appears at the sixth core_clk edge after E4 of the group whose E4 comes later, and that group's first beat is the one it captured at E5.
 
-These edge counts are exact in a simulation without delays, for strobe edges that do not fall on a core_clk edge, and the testbench checks them there. A two-state simulation applies the asynchronous reset of a strobe domain's synchronizer only when the reset falls, so from a random power-up state they hold only for a strobe that runs during the first reset. On silicon two things may vary. The release can reach a strobe domain up to one core_clk period after its core_clk edge, so E1 can be the second strobe edge after it. Where a group's strobe edges fall close to core_clk edges, its pointer synchronizer can also see any one write a core_clk edge late, which delays the start by a cycle or lets that group start one beat later. In every case the first entry holds the beat captured at E2, and no beat is read before the core side has seen it written.
+These edge counts are exact in a simulation without delays, for strobe edges that do not fall on a core_clk edge, and the testbench checks them there. A two-state simulation applies the asynchronous reset of a strobe domain's synchronizer only when the reset falls, so from a random power-up state they hold only for a strobe that runs during the first reset. On silicon two things may vary. The release can reach a strobe domain up to one core_clk period after its core_clk edge, so E1 can be the second strobe edge after it. Where a group's strobe edges fall close to core_clk edges, its pointer synchronizer can also see any one write a core_clk edge late, which delays the start by a cycle or lets that group start one beat later. In every case the first entry holds the beat captured at E2, and no beat reaches the host from an entry that the core side has not seen written.
 
 Read latency, from a strobe edge at the pins to the edge that puts the beat on ``host_rd_data``, is at most 5.4 cycles for a group with offset 0 and at most 6.4 with offset 1, and at most 7 in all cases.
 
-FIFO fill. For each group, fill is the synchronized write pointer less the read pointer, modulo 16, where the read pointer names the entry read at the next edge. At the start it is 1. A fill outside 0 to 4 is a slip: the channel raises a slip event for that group and stops the stream. The write pointer can be up to three entries ahead of its synchronized copy, so a fill of 4 keeps the entry being read at least one write away from being overwritten.
+FIFO fill. For each group, fill is the synchronized write pointer less the read pointer, modulo 16, where the read pointer names the entry read at the next edge. It is judged in every cycle of a running stream, and at the start it is 1. A fill outside 0 to 4 is a slip: the channel raises a slip event for that group and stops the stream. A fill of 0 is not a slip, because strobe phase noise gives it with entries that were written in time. The write pointer can be up to three entries ahead of its synchronized copy, so a fill of 4 keeps the entry being read at least one write away from being overwritten.
+
+A stopped strobe therefore shows as a slip in the cycle after the edge that reads the first entry it did not write. The beat read at that edge is dropped in both halves. It is not delivered and raises no decode event, and the slip event takes its place. Every beat that reaches the host comes from an entry that the core side has seen written, at the latest at the edge that read it. The fill fields of ``STATUS`` and ``event_rx_fill`` show the fill one cycle after the cycle in which it was judged.
 
 Receive training. While ``RX_TRAIN`` is set and the stream runs, each group compares its corrected 64-bit data with the training pattern ``64'hC3A5_5A3C_0FF0_96E1``. Offsets are cleared at each start. The first match in either group starts a window. If the other group matches in the same cycle, the groups are aligned and nothing changes. If it matches in the next cycle, the group that matched first gets offset 1 and from then on reads one entry later, which repeats one of its beats once. Either outcome sets ``TRAINED``. If the other group does not match in the next cycle, or a group that already has offset 1 would need another, a training-error event is raised in the field of the group that matched first and the stream stops. After ``TRAINED`` is set, further matches are ignored until ``RX_TRAIN`` is cleared and set again.
 
@@ -250,8 +252,8 @@ Both resets are active low, asserted asynchronously and released synchronously i
 ================= ==================== =====================================================================
 reset             minimum length       effect of this reset alone
 ================= ==================== =====================================================================
-``core_rst_n``    32 core_clk cycles   Every core_clk and strobe register is reset, with the registers, RAM clear, queue and timestamp. ``host_wr_ready`` and ``host_rd_valid`` are 0, idle beats go out, and every AHB transfer gets ERROR. Every output reaches its reset value within 16 core_clk cycles of the pin falling. An AHB access whose response has not been returned yet ends with ERROR and is not repeated. One already answered keeps its response.
-``ahb_hresetn``   4 hclk cycles        The AHB slave and the hclk side of the bridge are reset. ``HREADYOUT`` is 1. An access in flight is abandoned. If the core side had already carried it out it stays done, and no access is created. The first access after the reset waits until the core side has finished with the old one.
+``core_rst_n``    32 core_clk cycles   Every core_clk and strobe register is reset, with the registers, RAM clear, queue and timestamp, except the channel's copy of ``TX_ENABLE``, which follows the register so that ``TX_STOPPED`` stays 0 while ``TX_ENABLE`` is 1. ``host_wr_ready`` and ``host_rd_valid`` are 0, idle beats go out, and every AHB transfer gets ERROR. Every output reaches its reset value within 16 core_clk cycles of the pin falling. An AHB access whose response has not been returned yet ends with ERROR and is not repeated. One already answered keeps its response.
+``ahb_hresetn``   4 hclk cycles        The AHB slave and the hclk side of the bridge are reset. ``HREADYOUT`` is 1. An access in flight is abandoned. The core side carries it out as issued or not at all, and one carried out stays done. No other access is created. The first access after the reset waits until the core side has finished with the old one.
 ================= ==================== =====================================================================
 
 A reset ends when its domain's synchronizer releases, at the second rising edge of the domain's clock after the pin rises. An AHB transfer must not start before the third hclk rising edge after ``ahb_hresetn`` rises, which holds for a master on the same reset. One offered earlier is ignored and gets a zero-wait OKAY with read data 0, because ``HREADYOUT`` stays 1 in reset.

@@ -48,12 +48,12 @@ Both reset ports are active low with asynchronous assertion. ``core_rst_n`` cove
 
 Core reset. The top's synchronizer asserts at once and resets the top's core_clk flops at the next edge. Its output is registered twice on the way to each channel, where it arrives as a synchronous ``core_rst_n``. The channel synchronizes it into each strobe domain with asynchronous assertion, so a strobe domain resets at its next strobe edge, and releases it after two strobe edges. The state of each strobe domain's reset is synchronized back into core_clk. The read side treats a strobe domain as in reset until that copy shows it released, because a stopped strobe leaves its domain's synchronous resets without effect. While core_clk is in reset, ``host_wr_ready`` and ``host_rd_valid`` are held low, the transmit flops hold the all-zero idle codeword, and the register bridge answers AHB with ERROR. After the release, the event units clear their RAMs as described under Top level.
 
-AHB reset. Only the AHB slave and the hclk side of the bridge are reset. The bridge's acknowledge synchronizer on the hclk side is left out of the reset, so it keeps following the core side. ``irq`` restarts from 0 and follows the core state again through its synchronizer.
+AHB reset. Only the AHB slave and the hclk side of the bridge are reset. The bridge's acknowledge synchronizer on the hclk side is left out of the reset, so it keeps following the core side, and so are the held address, direction and write data (see Register bridge). ``irq`` restarts from 0 and follows the core state again through its synchronizer.
 
 Register bridge
 ~~~~~~~~~~~~~~~
 
-The bridge carries one access at a time from hclk to core_clk and back by a four-phase request and acknowledge, each through a two-flop synchronizer. The hclk side holds the address, write data and direction, then raises the request. The core side captures them when it sees the request rise, normally within three core_clk cycles (2.8 ns, or 2.5 ns at 0.833 ns), which is less than one hclk cycle. An hclk reset therefore cannot clear them before they are captured, and an access performed by the core side is one that the master issued. The exception is a second hclk reset that lands while the core side is still finishing an access abandoned by an earlier one. The core side can then capture the reset values of the held registers and perform a read of ``ID``, which has no side effect and is not acknowledged. The core side performs the access, loads its response register (read data and ERROR flag) and raises the acknowledge. The hclk side ends the transfer when the synchronized acknowledge rises and then drops the request. The core side drops the acknowledge when the request falls. A request starts only while the synchronized acknowledge is low.
+The bridge carries one access at a time from hclk to core_clk and back by a four-phase request and acknowledge, each through a two-flop synchronizer. The hclk side holds the address, write data and direction, then raises the request. The core side captures them when it sees the request rise, normally within three core_clk cycles (2.8 ns, or 2.5 ns at 0.833 ns). The held registers are left out of the hclk reset and change only for a new transfer, because the core side can still capture them for one or two core edges after an hclk reset drops the request. Only the request qualifies them. An access that the core side performs is therefore one that the master issued, and an hclk reset creates no access. The control registers answer every access that reaches them, and one that selects no register gets zero and writes nothing, so no captured address can hang the bridge. The core side performs the access, loads its response register (read data and ERROR flag) and raises the acknowledge. The hclk side ends the transfer when the synchronized acknowledge rises and then drops the request. The core side drops the acknowledge when the request falls. A request starts only while the synchronized acknowledge is low.
 
 The resets act on this handshake as follows:
 
@@ -111,11 +111,13 @@ C2     core_clk  syndrome, decode and correction, registered into ``host_rd_data
 C3     core_clk  event register, codeword position mapped to the physical receive lane
 ====== ========= ===============================================================================
 
-Start rule. The channel starts its stream in the first core_clk cycle in which the conditions listed in the *Whirligig-ECC interface* note, section "Host read port", hold for both groups. At the start each group's read pointer is loaded from its own synchronized write pointer, at the newest entry that pointer shows. The stream thus starts correctly whichever strobe began first or whichever domain was released first. The two halves of a beat can still sit one entry apart, because the two strobes reach the synchronizers at different phases. Receive training removes that offset. Once started, both groups read one entry every cycle, so the latency stays fixed while the link runs.
+Start rule. The channel starts its stream in the first core_clk cycle in which the conditions listed in the *Whirligig-ECC interface* note, section "Host read port", hold for both groups. At the start each group's read pointer is loaded with its own synchronized write pointer, so the next edge reads the entry that the start edge makes visible when the strobe runs, the newest one by then. An entry that the strobe did not write is dropped by the slip check below. The stream thus starts correctly whichever strobe began first or whichever domain was released first. The two halves of a beat can still sit one entry apart, because the two strobes reach the synchronizers at different phases. Receive training removes that offset. Once started, both groups read one entry every cycle, so the latency stays fixed while the link runs.
 
 FIFO fill. The strobes are mesochronous, so the fill does not drift. It rests at 1 after the start (2 for a group with offset 1) and moves by one where a pointer change falls near a core_clk sampling edge. A slip is therefore a real fault, such as a stopped or glitched strobe. It is detected while the writer is still at least one cycle away from overwriting the entry being read.
 
-C2 holds the whole syndrome tree, the 8-bit decode for 72 positions and the correction XOR in one cycle, because the host schedules around the read latency and no stage may be added. Each syndrome bit fans out to 72 decoders, so the decode is written as a balanced tree with both polarities of the syndrome built once. The mapping from codeword position to physical lane is done in C3, outside the correction cycle. The receive map is carried with the beat from C1 to C3, so an event names the lane that its beat actually used.
+The slip is judged on the live fill, taken from the synchronized write pointer and the read pointer without a register, so the beat read from the first entry that a stopped strobe did not write is still in C1 when its slip is seen. At the next edge C2 loads zero data, no error flag and a zero syndrome for both halves of that beat, and the slip event takes its place in C3. The check adds no stage and no cycle of latency.
+
+C2 holds the whole syndrome tree, the 8-bit decode for 72 positions and the correction XOR in one cycle, because the host schedules around the read latency and no stage may be added. Each syndrome bit fans out to 72 decoders, so the decode is written as a balanced tree with both polarities of the syndrome built once. The mapping from codeword position to physical lane is done in C3, outside the correction cycle. C1 decodes its lane shifts from the registered receive map, and each beat carries the map that it was read with through C2 to C3, so its event names the lane that the beat actually used.
 
 Receive training
 ~~~~~~~~~~~~~~~~
