@@ -1,34 +1,34 @@
 name,figure,value
 channel,bench_link_gbps,136.03
-channel,cell_area_um2,2069.54
+channel,cell_area_um2,2073.96
 channel,core_area_um2,4288.74
 channel,die_area_um2,4389.4
 channel,excepted_endpoints,928
 channel,exceptions,7
-channel,hold_slack_ns,0.003547
+channel,hold_slack_ns,0.000739
 channel,max_delays_ns,10.941
 channel,multicycles,-1
 channel,period_ns,0.941
-channel,power_mw,6.8834
-channel,setup_slack_ns,0.004637
-channel,synth_cells,9864
-channel,timed_endpoints,14142
-channel,wire_length_um,69222.9
+channel,power_mw,6.40558
+channel,setup_slack_ns,0.002636
+channel,synth_cells,10799
+channel,timed_endpoints,13334
+channel,wire_length_um,68513.5
 channel_1200,bench_link_gbps,153.66
-channel_1200,cell_area_um2,2122.37
+channel_1200,cell_area_um2,2059.73
 channel_1200,core_area_um2,4288.74
 channel_1200,die_area_um2,4389.4
 channel_1200,excepted_endpoints,928
 channel_1200,exceptions,7
-channel_1200,hold_slack_ns,0.005288
+channel_1200,hold_slack_ns,0.004168
 channel_1200,max_delays_ns,10.833
 channel_1200,multicycles,-1
 channel_1200,period_ns,0.833
-channel_1200,power_mw,7.88572
-channel_1200,setup_slack_ns,0.00546
-channel_1200,synth_cells,9788
-channel_1200,timed_endpoints,14142
-channel_1200,wire_length_um,70316.3
+channel_1200,power_mw,7.15365
+channel_1200,setup_slack_ns,0.003741
+channel_1200,synth_cells,10504
+channel_1200,timed_endpoints,13334
+channel_1200,wire_length_um,68146.5
 channel_eco,bench_link_gbps,136.03
 channel_eco,cell_area_um2,2041.67
 channel_eco,core_area_um2,4288.74
@@ -60,35 +60,35 @@ channel_spares,synth_cells,9864
 channel_spares,timed_endpoints,14142
 channel_spares,wire_length_um,68683.3
 whirligig,bench_link_gbps,136.03
-whirligig,cell_area_um2,2716.08
+whirligig,cell_area_um2,2739.45
 whirligig,core_area_um2,31092.5
 whirligig,die_area_um2,31778.3
 whirligig,excepted_endpoints,1532
 whirligig,exceptions,9
-whirligig,hold_slack_ns,0.005096
+whirligig,hold_slack_ns,0.005953
 whirligig,max_delays_ns,10.941
 whirligig,multicycles,-1
 whirligig,period_ns,0.941
-whirligig,power_mw,79.864
-whirligig,setup_slack_ns,0.011084
-whirligig,synth_cells,13971
-whirligig,timed_endpoints,21042
-whirligig,wire_length_um,136984
+whirligig,power_mw,58.3789
+whirligig,setup_slack_ns,0.004727
+whirligig,synth_cells,14003
+whirligig,timed_endpoints,21058
+whirligig,wire_length_um,137600
 whirligig_1200,bench_link_gbps,153.66
-whirligig_1200,cell_area_um2,2831.36
+whirligig_1200,cell_area_um2,2752.84
 whirligig_1200,core_area_um2,31092.5
 whirligig_1200,die_area_um2,31778.3
 whirligig_1200,excepted_endpoints,1532
 whirligig_1200,exceptions,9
-whirligig_1200,hold_slack_ns,0.00773
+whirligig_1200,hold_slack_ns,0.004186
 whirligig_1200,max_delays_ns,10.833
 whirligig_1200,multicycles,-1
 whirligig_1200,period_ns,0.833
-whirligig_1200,power_mw,68.5399
-whirligig_1200,setup_slack_ns,0.008283
-whirligig_1200,synth_cells,14397
+whirligig_1200,power_mw,65.5953
+whirligig_1200,setup_slack_ns,0.011136
+whirligig_1200,synth_cells,14234
 whirligig_1200,timed_endpoints,21058
-whirligig_1200,wire_length_um,135960
+whirligig_1200,wire_length_um,131728
 whirligig_1200_clocks,bench_link_gbps,153.66
 whirligig_1200_clocks,cell_area_um2,2760.43
 whirligig_1200_clocks,core_area_um2,31092.5
