@@ -131,12 +131,12 @@ A repair request names the channel, the lane group, the physical receive lane p 
 Each map change in this block must be matched by the same change in the stack, which sends and receives on the same physical lanes. The stack's repair interface is outside this block.
 
 #. On ``irq``, read ``REPAIR_HEAD``. Write the value read to ``REPAIR_POP`` to remove it.
-#. Note ``LOG_POINTER``. Put lane p into a free slot of the group's receive map (``RX_MAP``), with the matching change in the stack.
+#. Write 0 to the channel's ``THRESHOLD``, so that the test files no request. Note ``LOG_POINTER``. Put lane p into a free slot of the group's receive map (``RX_MAP``), with the matching change in the stack.
 #. Write fresh test data to a scratch region through the channel and read it back. Fresh data is needed, because data already stored through a broken transmit lane keeps its error.
 #. Read the log entries written since the noted pointer. A corrected event at position c has the syndrome h(c) from the SEC-DED table of the interface note. Ignore the few entries logged while the map changed.
-#. If corrected events at position c continue on another receive lane, the fault follows the codeword position and lies on the transmit side. Restore the receive map slot to 127. Clear ``TX_ENABLE``, wait for ``TX_STOPPED``, put the physical transmit lane that carries c into a free slot of ``TX_MAP`` (see the interface note, section "Transmit lanes"), make the matching change in the stack and set ``TX_ENABLE`` again.
+#. If corrected events at position c continue on another receive lane, the fault follows the codeword position and lies on the transmit side. Write 0 to the counter of the receive lane that carried c while the map was moved. Restore the receive map slot to 127. Clear ``TX_ENABLE``, wait for ``TX_STOPPED``, put the physical transmit lane that carries c into a free slot of ``TX_MAP`` (see the interface note, section "Transmit lanes"), make the matching change in the stack and set ``TX_ENABLE`` again.
 #. If the errors at position c stop, receive lane p was at fault, and the receive map change is kept.
-#. Write 0 to the counter of lane p, which clears its count and its marked bit.
+#. Write 0 to the counter of lane p, which clears its count and its marked bit, and write ``THRESHOLD`` back.
 
 A group has two slots per direction. When the direction that failed has no free slot left, the group cannot be repaired further, and the fault is reported to the system instead.
 
@@ -244,7 +244,7 @@ Release 1.4
 Release 1.4 makes an AHB write to a counter final. Before it, a write issued after an event that crossed the threshold but before that request's mark was overwritten by the mark: the counter kept the written count with the marked bit set, and the lane filed no further request until software wrote it again. Step 7 of "Lane repair" above could therefore leave a lane that was never offered for repair again. From release 1.4 the counter engine holds a waiting write while an event update is in flight or a repair request is pending, and lets the mark go first. Software sees the following:
 
 * A counter write always leaves the word that it wrote (with the current epoch). The next event or refresh updates it from there.
-* A counter write waits for its slot for up to 18 core cycles, and is answered at most 22 core cycles after the register bridge passes it on, against 2 and 6 before, so it can take 16 core cycles (about 15 ns) longer. At the AHB port, from the address phase to ``HREADYOUT``, a counter write takes at most 47.3 ns and a read 32.2 ns at the specified clocks. The testbench holds every access to these bounds, and the longest write it saw took 44.0 ns. Reads of the counter window and every access to the log window are not held.
+* A counter write waits for its slot for up to 18 core cycles, and is answered at most 22 core cycles after the register bridge passes it on, against 2 and 6 before, so it can take 16 core cycles (about 15 ns) longer. At the AHB port, from the hclk edge that samples the address to the hclk edge that drives ``HREADYOUT`` high, a counter write takes at most 47.3 ns and every other access 32.2 ns at the specified clocks, outside resets and the RAM clear. The testbench holds every access to these bounds, and the longest write it saw took 44.0 ns. Reads of the counter window and every access to the log window are not held.
 * A lane whose counter is written while its request is pending files its next request when it crosses again, as for any other lane.
 
 The channel is that of release 1.3. At the top only metal and vias changed: 28 spares of four clusters, one beside each event unit's counter engine, now carry the fix, and every other spare is still tied and idle. No cell moved, and the ports, pins, outline, clock trees and port timing are those of release 1.3 (run 15).

@@ -60,19 +60,19 @@ Host read port
 
 ``host_rd_valid[C]`` is 1 in every cycle in which the channel's read stream runs. Each such cycle delivers one beat on ``host_rd_data``, corrected, with ``host_rd_error[N]`` set when that half was uncorrectable. A half that was uncorrectable carries the received data bits unchanged. While ``host_rd_valid[C]`` is 0, ``host_rd_data`` and ``host_rd_error`` of the channel are 0.
 
-The stream starts when all of these hold: the channel's receive is enabled, neither strobe domain is in reset, and each group's synchronized write pointer has been seen to advance twice since its domain was released. At the start each group reads the newest entry that its synchronized write pointer shows. Once started, both groups read one entry every cycle. The stream stops when receive is disabled, on a FIFO slip, on a training error or on a core reset. After a slip ``host_rd_valid`` is 0 from the edge before the one that raises the slip event, and after the other causes from the next cycle. After a slip or a training error it starts again only after receive is disabled and enabled again.
+The stream starts when all of these hold: the channel's receive is enabled, neither strobe domain is in reset, and each group's synchronized write pointer has been seen to advance twice since its domain was released. At the start each group reads the newest entry that its synchronized write pointer shows. Once started, both groups read one entry every cycle. The stream stops when receive is disabled, on a FIFO slip, on a training error or on a core reset. ``host_rd_valid`` is 0 from the second core_clk edge after the channel registers ``cfg_rx_enable`` low, from the edge after the one that raises a training-error event, and from the edge before the one that raises a slip event. After a slip or a training error the stream starts again only after receive is disabled and enabled again. ``RX_RUNNING``, as the channel drives it on ``event_rx_running``, rises two cycles before the first beat on ``host_rd_valid``. It falls one cycle before ``host_rd_valid`` does when receive is disabled or a training error stops the stream, and in the same cycle as ``host_rd_valid`` after a slip.
 
 First beats. A channel leaves a core reset at the fourth core_clk rising edge after ``core_rst_n`` rises. Each group's strobe rising edges are numbered from then on: E1 is the first edge of ``tsv_rx_strb[N]`` after that core_clk edge, or the first edge of a strobe that starts later. The strobe domain leaves reset at E2. The FIFO's first entry holds the beat captured at E2, and each later edge adds the next beat. At any start, each group's first beat is its newest entry that the core side can see, which gives the group its shortest latency. In a simulation without delays, a group's first beat, delivered at core_clk edge D, is the one it captured between core_clk edges D - 5 and D - 4. After a core reset, with receive enabled, the stream starts on its own. Its first beat appears at the sixth core_clk edge after E4 of the group whose E4 comes later, and that group's first beat is the one it captured at E5.
 
 These edge counts are exact in a simulation without delays, for strobe edges that do not fall on a core_clk edge, and the testbench checks them there. A two-state simulation applies the asynchronous reset of a strobe domain's synchronizer only when the reset falls, so from a random power-up state they hold only for a strobe that runs during the first reset. On silicon two things may vary. The release can reach a strobe domain up to one core_clk period after its core_clk edge, so E1 can be the second strobe edge after it. Where a group's strobe edges fall close to core_clk edges, its pointer synchronizer can also see any one write a core_clk edge late, which delays the start by a cycle or lets that group start one beat later. In every case the first entry holds the beat captured at E2, and no beat reaches the host from an entry that the core side has not seen written.
 
-Read latency, from a strobe edge at the pins to the edge that puts the beat on ``host_rd_data``, is at most 5.4 cycles for a group with offset 0 and at most 6.4 with offset 1, and at most 7 in all cases.
+Read latency, from a strobe edge at the pins to the edge that puts the beat on ``host_rd_data``, is at most 5.4 cycles for a group with offset 0 and at most 6.4 with offset 1 for a strobe of steady phase, and at most 7 in all cases, phase noise included.
 
 FIFO fill. For each group, fill is the synchronized write pointer less the read pointer, modulo 16, where the read pointer names the entry read at the next edge. It is judged in every cycle of a running stream, and at the start it is 1. A fill outside 0 to 4 is a slip: the channel raises a slip event for that group and stops the stream. A fill of 0 is not a slip, because strobe phase noise gives it with entries that were written in time. The write pointer can be up to three entries ahead of its synchronized copy, so a fill of 4 keeps the entry being read at least one write away from being overwritten.
 
 A stopped strobe therefore shows as a slip in the cycle after the edge that reads the first entry it did not write. The beat read at that edge is dropped in both halves. It is not delivered and raises no decode event, and the slip event takes its place. Every beat that reaches the host comes from an entry that the core side has seen written, at the latest at the edge that read it. The fill fields of ``STATUS`` and ``event_rx_fill`` show the fill one cycle after the cycle in which it was judged.
 
-Receive training. While ``RX_TRAIN`` is set and the stream runs, each group compares its corrected 64-bit data with the training pattern ``64'hC3A5_5A3C_0FF0_96E1``. Offsets are cleared at each start. The first match in either group starts a window. If the other group matches in the same cycle, the groups are aligned and nothing changes. If it matches in the next cycle, the group that matched first gets offset 1 and from then on reads one entry later, which repeats one of its beats once. Either outcome sets ``TRAINED``. If the other group does not match in the next cycle, or a group that already has offset 1 would need another, a training-error event is raised in the field of the group that matched first and the stream stops. After ``TRAINED`` is set, further matches are ignored until ``RX_TRAIN`` is cleared and set again.
+Receive training. While ``RX_TRAIN`` is set and the stream runs, each group compares its corrected 64-bit data with the training pattern ``64'hC3A5_5A3C_0FF0_96E1``. Offsets are cleared at each start. The first match in either group starts a window. If the other group matches in the same cycle, the groups are aligned and nothing changes. If it matches in the next cycle, the group that matched first gets offset 1 and from then on reads one entry later, which repeats one of its beats once. Either outcome sets ``TRAINED``. If the other group does not match in the next cycle, or a group that already has offset 1 would need another, a training-error event is raised in the field of the group that matched first and the stream stops. If the stream stops inside a training window, whether the window raises a training error is free. ``TRAINED`` clears at each start of the stream and when ``RX_TRAIN`` is set again. After ``TRAINED`` is set, further matches are ignored until ``RX_TRAIN`` is cleared and set again.
 
 SEC-DED code
 ------------
@@ -97,7 +97,7 @@ Check bit j is the XOR of the data bits whose column has bit j set. The syndrome
 Events
 ------
 
-Each lane group can raise one event per cycle. An event has a type, a syndrome, a codeword position and a physical receive lane.
+Each lane group can raise one event per cycle. A training error takes that cycle ahead of a decode event of the same group, which is then not raised. A slip takes the cycle of the dropped beat, so it displaces no decode event. An event has a type, a syndrome, a codeword position and a physical receive lane.
 
 ====== =============== ====================================================================
 type   name            fields
@@ -188,7 +188,7 @@ address                             contents
 Transmit control
 ----------------
 
-Clearing ``TX_ENABLE`` lowers ``host_wr_ready`` of the channel. Every beat already accepted is still launched, in order and within 6 cycles of its acceptance. Once the last one has launched, ``TX_STOPPED`` is set and idle beats go out. ``host_wr_ready`` stays 0 until ``TX_ENABLE`` is set again, which clears ``TX_STOPPED``. Software changes ``TX_MAP`` only while ``TX_STOPPED`` is 1. A ``TX_MAP`` write at another time takes effect at a beat boundary, and beats around it can be received with errors.
+Clearing ``TX_ENABLE`` lowers ``host_wr_ready`` of the channel. Every beat already accepted is still launched, in order and within 6 cycles of its acceptance. Once the last one has launched, ``TX_STOPPED`` is set and idle beats go out. ``host_wr_ready`` stays 0 until ``TX_ENABLE`` is set again, which clears ``TX_STOPPED``. Software changes ``TX_MAP`` only while ``TX_STOPPED`` is 1. A ``TX_MAP`` write at another time takes effect at a beat boundary within 4 cycles of the write reaching the core domain, and beats around it can be received with errors.
 
 An ``RX_MAP`` write takes effect at a beat boundary within 4 cycles of the write reaching the core domain. Beats decoded around the change can show errors, which are reported as events.
 
@@ -207,7 +207,7 @@ bits   field
 
 An 18-bit event field is [17] valid, [16:15] type, [14:7] syndrome, [6:0] lane. A group with no event in that cycle has an all-zero field. The timestamp of a decode event is a fixed number of cycles, at most 12, after the edge that delivered its beat on ``host_rd_data``. A strobe that stops under a running stream gives a slip event with a fill of 15 in its own group's field.
 
-The log writer keeps a queue of 4 entries. An entry that finds the queue full is dropped and ``LOG_DROPS`` is incremented once, whether the entry held one event or two. An AHB read of the log window takes one RAM cycle from the writer.
+The log writer keeps a queue of 4 entries. An entry that finds the queue full is dropped and ``LOG_DROPS`` is incremented once, whether the entry held one event or two. An AHB read of the log window takes one RAM cycle from the writer. In a storm of one entry per cycle the queue absorbs two AHB log reads, and each further read drops one entry.
 
 Lane counters
 -------------
@@ -222,7 +222,7 @@ bits   field
 28     marked: a repair request was accepted
 ====== ==========================================
 
-The epoch E is a 12-bit counter that advances every 16 x (``LEAK_INTERVAL`` + 1) cycles and restarts at 0 on a core reset. Every corrected event on lane i of group g updates counter {g, i}: the stored count, less the epochs elapsed since its write ((E - epoch) mod 4096) and not below 0, plus 1. The word is written back with the new count and the current epoch, so each elapsed epoch removes one count. An AHB read of a counter returns the leaked count, the current epoch and the marked bit, without changing the word. An AHB write stores the written count and marked bit with the current epoch.
+The epoch E is a 12-bit counter that advances every 16 x (``LEAK_INTERVAL`` + 1) cycles and restarts at 0 on a core reset. After a ``LEAK_INTERVAL`` write, the epoch in progress ends within 16 x (L + 1) cycles with the new L. Every corrected event on lane i of group g updates counter {g, i}: the stored count, less the epochs elapsed since its write ((E - epoch) mod 4096) and not below 0, plus 1. The word is written back with the new count and the current epoch, so each elapsed epoch removes one count. An AHB read of a counter returns the leaked count, the current epoch and the marked bit, without changing the word. An AHB write stores the written count and marked bit with the current epoch.
 
 The counter engine does one read-modify-write every two cycles. Every eighth slot is a refresh, which rewrites the next counter in address order with its leaked count, the current epoch and the marked bit unchanged, so that every counter is rewritten about every 4,096 cycles (an AHB access can delay a refresh by one slot), long before its epoch can wrap. AHB reads of the counter window take the next slot ahead of a refresh, and a refresh goes ahead of events. An AHB write takes the next slot in which no event update is in flight and no repair request is pending, after the mark of that request, so a write is final: the counter holds the written word until the next event or refresh updates it. A counter write waits at most 18 core cycles for its slot (22 cycles from the request to the answer), against 2 for a read. Corrected events wait for a slot in a queue of 8 entries. Each corrected event that finds the queue full is dropped and counted in ``COUNT_DROPS``, so it can grow by 2 in one cycle. An AHB access and an event update of the same counter take effect in slot order, each on the other's result.
 
