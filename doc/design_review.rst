@@ -399,7 +399,7 @@ Weaknesses that remain open, with no fix planned:
 
   * ``TX_STOPPED`` set before the last codeword has gone, or toggling during the drain (three mutants). They differ only in the drain, which ends within 9 core_clk cycles of the write that clears ``TX_ENABLE``. The bridge finishes that write before it starts the next access, which takes at least four hclk periods (17 core_clk cycles), and no port carries the bit. The drain cannot be held longer, because the buffer sends a beat in every cycle and ``host_wr_ready`` is already low.
   * The look-ahead limit of ``host_wr_ready`` with the accepted beat always counted. The buffer drains one beat per cycle, so it never holds more than one beat, and the limit of three queued beats is never reached with or without the accepted one. That part of the ready logic serves no function at depth 4.
-* The channel's transmit window has 4.6 ps of setup and 3.5 ps of hold at SS. Run 10 breaks it down, and no part of it has its cause in the layout beyond 2.9 ps of clock wire between lanes.
+* The channel's transmit window has 4.6 ps of setup and 3.5 ps of hold at SS. Run 10 breaks it down, and no part of it has its cause in the layout beyond 2.9 ps of clock wire between lanes. Release 1.5's channel has 2.6 ps and 0.7 ps, release 2.2's 3.7 ps and 4.2 ps (run 19).
 * The timing views' delay arcs are written without the 5% derate, and the views carry no credit for the clock path that a forwarded clock shares with its lanes. The top's sign-off reads the channel's views as given, so its slack on paths out of a channel is about 5% of the channel's arc short of the truth. Flat timing of the whole block, which derates every cell once, is the check of those paths (run 11).
 * Release 1.1 keeps the ``shift`` hold padding that the receive lanes' old budget asked for, 296 hold buffers in each channel and 18 at the top. Release 1.2 removes all of the channel's and 16 of the top's. Two top cells stay on ``wd_in[36]`` of the third event unit's log RAM, which would keep only 7.7 ps of hold at FF in both modes without them, under the flow's 10 ps margin (run 13).
 * The SRAM models judge their accesses against the specification's slots by time. The log reads' minimum gap of 8 ns assumes the specification's 4.0 ns hclk, the counter RAM's two-cycle grid is read from "reads and writes alternating", and the counter RAMs' access counts are predicted only in the workload window (run 14).
@@ -420,4 +420,7 @@ Weaknesses that remain open, with no fix planned:
 * The grade holds its receive lanes from hold repair by the ports' names, so the flow would not pad a lane that needed hold. The own flat check and sign-off read their hold, +126.5 ps at SS (run 17).
 * The grade's handed-off ``func`` SDC is written by the timer, so it keeps no comments, and the written reasons of the exceptions stay in the source constraints. The writer drops the top's 1.0 derates on the channel instances, and the script appends them (run 17).
 * Sign-off's DRC reads a sample of windows (36 of 50 in a channel, 68 of 340 at the top), and the grade's first channel route broke a rule in one of them (run 17).
-* The grade's ``shift`` hold script repeats release 1.1's, whose file must keep its content so that release 1.1 rebuilds unchanged.
+* Two or three extra strobe edges in a row raise the fill without a slip, so the group's later beats are read that many cycles later, and the read latency can pass 7 cycles with no event (run 19).
+* ``TX_STOPPED`` is observed through ``STATUS``, first served four cycles after a core reset ends, because the testbench may not name the design's inside. For the same reason the capture of an address that selects nothing is forced in a run of its own (``make bridge-capture``), outside the sign-off bench (run 19).
+* Release 2.2's top reaches five SRAM clock pins before its earliest flip-flop, by up to 0.8 ps at SS and 3.2 ps at FF, against release 2.1's target, and 9 of its registers lie 25.2 to 28.2 um from the nearest spare cluster, against 25 um. Both stand in the project's pending list (run 19).
+* Global placement runs timing-driven before the flow's list of barred cells is set, so 1,300 to 1,400 of the weakest cells (``xp33``) enter each channel and 2,800 to 3,000 the top, as they did in every release. Sign-off judges their slew and load, and one on the ``scan_en`` tree failed it until the post-route repair saw that tree (run 19).

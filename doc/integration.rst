@@ -373,3 +373,25 @@ SLVT share of the top's cells       7.1%                 7.0%
 =================================== ==================== ====================
 
 The hand-off views of release 2.1 are built by ``make clocks-handoff-views`` into ``build/views_1200_clocks/``, with the grade's own constraints and the channel of release 2.0. Power rests on the SRAMs' typical-only views, so those figures are estimates.
+
+Releases 1.5 and 2.2: four RTL faults repaired
+----------------------------------------------
+
+Release 1.5 (1.0625 GHz) and release 2.2 (1.2 GHz) carry the same repaired RTL and are new layouts of it, in the outlines, pins, pin order, supply pins and floorplan of releases 1.4 and 2.1, whose places on the base die they take. **Take release 1.5 for a 1.0625 GHz stack and release 2.2 for a 1.2 GHz one.** The channel's and the top's abstracts of release 2.2 compare equal to release 1.5's, pin for pin. The figures come from the layouts of commit b9722a9 (run 19).
+
+What the host, the stack and software see:
+
+* A strobe that stops no longer makes the channel deliver entries that it never wrote. The beat read from the first entry that a stopped strobe did not write is dropped, ``host_rd_valid`` is 0 from the edge before the slip event, and the slip event reports a fill of 15. In releases 1.4 and 2.1 two stale beats were delivered as valid and error-free first, and a corrected error in them was counted twice. A strobe that gives a few edges after a core reset and stops now starts the stream and slips without delivering a beat.
+* An event just after an ``RX_MAP`` write names the lane that its beat used. Before, the last beats decoded with the old map were counted against the new map's lane.
+* ``TX_STOPPED`` stays 0 through and after a core reset while ``TX_ENABLE`` is 1. Before, it read 1 for one cycle after the reset.
+* An hclk reset creates no access and never leaves the bridge busy. Before, a second hclk reset while the core side finished an access abandoned by a first could capture a mix of the master's address and zeros, which could hang every later AHB transfer until a core reset or turn a ``THRESHOLD`` write into a ``CONTROL`` write.
+* Read and write latencies, the register map and every other behaviour are unchanged.
+
+================================== ============ ============ ============ ============
+figure (TT on the workload)        release 1.4  release 1.5  release 2.1  release 2.2
+================================== ============ ============ ============ ============
+power, channel                     6.787 mW     6.406 mW     7.886 mW     7.154 mW
+power, block                       59.92 mW     58.38 mW     68.534 mW    65.595 mW
+================================== ============ ============ ============ ============
+
+Each channel has 202 fewer registers, whose clocks toggled every cycle, so both parts draw less. Release 2.2's SRAM clock pins arrive up to 3.2 ps before the top's earliest flip-flop at FF, where release 2.1's lay inside the flip-flops' arrivals. Sign-off's setup and hold on the SRAM pins pass. Power rests on the SRAMs' typical-only views, so these figures are estimates. The hand-off views of release 1.5 are built by ``make views`` into ``build/views/`` and those of release 2.2 by ``make grade-handoff-views`` into ``build/views_1200/``. Releases 1.1 to 2.1 are built by ``make signoff`` at commit 2c39d5f.
