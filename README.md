@@ -62,7 +62,7 @@ Release 2.2 is the repaired RTL laid out at 0.833 ns on every clock of the 1.2 G
 
 ## Status
 
-Release 1.5 is **signed off**. Release 2.2 ends SIGNOFF PASS at both levels with its power goals, but misses two of the targets that the project set it, so it is **not signed off**: its top reaches five SRAM clock pins up to 3.2 ps before its earliest flip-flop (release 2.1's target), and 9 of its registers lie up to 28.2 um from a spare cluster (release 1.3's 25 um). Both stand in `signoff/pending` with their figures. `make signoff THREADS=10` from a clean clone of commit 822ec99 inside the workplace, with an empty build folder, built both parts from the RTL to GDS in 1 hour 16 minutes 43 seconds, ended SIGNOFF PASS at all four configurations, passed every own check, spare map and hand-off view check of release 1.5, and ended `sign-off failed: checks-22` on those two misses (run 19). Later commits change only documents, records and `signoff/pending`. `signoff run --release` was not run on releases 1.5 and 2.2.
+Release 1.5 is **signed off**. Release 2.2 ends SIGNOFF PASS at both levels with its power goals, but misses two of the targets that the project set it, so it is **not signed off**: its top reaches five SRAM clock pins up to 3.2 ps before its earliest flip-flop (release 2.1's target), and 9 of its registers lie up to 28.2 um from a spare cluster (release 1.3's 25 um). Both stand in `signoff/pending` with their figures. `make signoff THREADS=10` from a clean clone of commit 822ec99 inside the workplace, with an empty build folder, built both parts from the RTL to GDS in 1 hour 16 minutes 43 seconds, ended SIGNOFF PASS at all four configurations, passed every own check, spare map and hand-off view check of release 1.5, and ended `sign-off failed: checks-22` on those two misses (run 19). Later commits change only documents, records and `signoff/pending`. On the same layouts in the working tree, `signoff run --release` ended SIGNOFF PASS at `channel` (30 checks) and `whirligig` (32 checks), each in a folder of its own; it was not run on release 2.2's configurations when these figures were written.
 
 * Closed: the four RTL faults of run 19, each with a test that fails on release 1.4's RTL and a `[[fault]]` that sign-off sees caught; every check of the sign-off command at both levels of both parts, `frozen`, `goals`, `faults` and `record` included.
 * Open: release 2.2's SRAM clock pins against the top's flip-flops, and its spare reach at the top (`signoff/pending`).
@@ -70,7 +70,7 @@ Release 1.5 is **signed off**. Release 2.2 ends SIGNOFF PASS at both levels with
 * Weaknesses: two or three extra strobe edges in a row raise the fill without a slip, and the read latency can then pass 7 cycles with no event (the bench saw 7.14 cycles); the transmit window inside release 1.5's channel is thin (+2.6 ps setup and +0.7 ps hold at SS); `TX_STOPPED` is observed through `STATUS` from the fourth cycle after a core reset, and the capture of an unmapped address after an hclk reset is forced in a run apart from the sign-off bench (`make bridge-capture`), so the control registers' answer to it is the only RTL that the sign-off bench does not reach (3 lines); global placement leaves 1,300 to 1,400 of the weakest cells in each channel; one mutant at the top and three in the channel that no port or register tells from the design (run 05); the timing views' delay arcs, written without the 5% derate (run 11); the grade's receive lanes, held from hold repair by name; the handed-off SDC without comments; DRC on sampled windows. The full list is in the review table.
 * Power figures rest on the SRAMs' typical-only views and the specification's fixed SRAM figures, and are estimates.
 * RTL: `rtl/` holds release 1.4's RTL with the repairs of run 19. The patches of releases 1.2 and 1.4 (`eco/`) are applied in it, and stay for the earlier releases.
-* CI (`.ci/run`) from a fresh clone of commit 822ec99 with an empty HOME, beside `make signoff`, took 10 minutes 55 seconds and ended `10 passed, 0 failed`.
+* CI (`.ci/run`) from a fresh clone of commit 822ec99 with an empty HOME, beside `make signoff`, took 10 minutes 55 seconds and ended `10 passed, 0 failed`; from a fresh clone of commit e853291, which adds only documents, records and `signoff/pending`, 10 minutes 17 seconds with the same result.
 
 ## Earlier releases
 
