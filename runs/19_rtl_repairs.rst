@@ -96,7 +96,7 @@ What failed or went unchecked
 -----------------------------
 
 * ``make signoff`` ended ``sign-off failed: checks-22`` on the two misses above.
-* ``signoff run --release`` on the working tree's layouts, the same as the clean build's, ended SIGNOFF PASS at ``channel`` (30 checks) and ``whirligig`` (32 checks). It had not run on release 2.2's configurations when this record was written.
+* ``signoff run --release`` on the working tree's layouts, the same as the clean build's, ended SIGNOFF PASS at ``channel`` (30 checks), ``whirligig`` (32 checks) and ``channel_1200`` (30 checks). It has not been run on ``whirligig_1200``.
 
 * The first top sign-off of release 1.5 ran before the bridge tests were in the bench, and its ``faults`` check found two faults uncaught. The forced capture was then moved to ``make bridge-capture`` and named by the fault's ``command``.
 * ``TX_STOPPED`` is read through ``STATUS``, which is first served four cycles after the release. The channel's output in the first three cycles is not observed, because the bench may not name the design's inside.

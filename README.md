@@ -62,7 +62,7 @@ Release 2.2 is the repaired RTL laid out at 0.833 ns on every clock of the 1.2 G
 
 ## Status
 
-Release 1.5 is **signed off**. Release 2.2 ends SIGNOFF PASS at both levels with its power goals, but misses two of the targets that the project set it, so it is **not signed off**: its top reaches five SRAM clock pins up to 3.2 ps before its earliest flip-flop (release 2.1's target), and 9 of its registers lie up to 28.2 um from a spare cluster (release 1.3's 25 um). Both stand in `signoff/pending` with their figures. `make signoff THREADS=10` from a clean clone of commit 822ec99 inside the workplace, with an empty build folder, built both parts from the RTL to GDS in 1 hour 16 minutes 43 seconds, ended SIGNOFF PASS at all four configurations, passed every own check, spare map and hand-off view check of release 1.5, and ended `sign-off failed: checks-22` on those two misses (run 19). Later commits change only documents, records and `signoff/pending`. On the same layouts in the working tree, `signoff run --release` ended SIGNOFF PASS at `channel` (30 checks) and `whirligig` (32 checks), each in a folder of its own; it was not run on release 2.2's configurations when these figures were written.
+Release 1.5 is **signed off**. Release 2.2 ends SIGNOFF PASS at both levels with its power goals, but misses two of the targets that the project set it, so it is **not signed off**: its top reaches five SRAM clock pins up to 3.2 ps before its earliest flip-flop (release 2.1's target), and 9 of its registers lie up to 28.2 um from a spare cluster (release 1.3's 25 um). Both stand in `signoff/pending` with their figures. `make signoff THREADS=10` from a clean clone of commit 822ec99 inside the workplace, with an empty build folder, built both parts from the RTL to GDS in 1 hour 16 minutes 43 seconds, ended SIGNOFF PASS at all four configurations, passed every own check, spare map and hand-off view check of release 1.5, and ended `sign-off failed: checks-22` on those two misses (run 19). Later commits change only documents, records and `signoff/pending`. On the same layouts in the working tree, `signoff run --release` ended SIGNOFF PASS at `channel` (30 checks), `whirligig` (32 checks) and `channel_1200` (30 checks), each in a folder of its own; it has not been run on `whirligig_1200`.
 
 * Closed: the four RTL faults of run 19, each with a test that fails on release 1.4's RTL and a `[[fault]]` that sign-off sees caught; every check of the sign-off command at both levels of both parts, `frozen`, `goals`, `faults` and `record` included.
 * Open: release 2.2's SRAM clock pins against the top's flip-flops, and its spare reach at the top (`signoff/pending`).
