@@ -420,7 +420,7 @@ Weaknesses that remain open, with no fix planned:
 * The grade holds its receive lanes from hold repair by the ports' names, so the flow would not pad a lane that needed hold. The own flat check and sign-off read their hold, +126.5 ps at SS (run 17).
 * The grade's handed-off ``func`` SDC is written by the timer, so it keeps no comments, and the written reasons of the exceptions stay in the source constraints. The writer drops the top's 1.0 derates on the channel instances, and the script appends them (run 17).
 * Sign-off's DRC reads a sample of windows (36 of 50 in a channel, 68 of 340 at the top), and the grade's first channel route broke a rule in one of them (run 17).
-* Two or three extra strobe edges in a row raise the fill without a slip, so the group's later beats are read that many cycles later, and the read latency can pass 7 cycles with no event (run 19).
+* Up to three extra strobe edges (two with offset 1) raise the fill without a slip. Each adds one cycle to the group's later beats, so the read latency can reach 8.4 cycles with no event.
 * ``TX_STOPPED`` is observed through ``STATUS``, first served four cycles after a core reset ends, because the testbench may not name the design's inside. For the same reason the capture of an address that selects nothing is forced in a run of its own (``make bridge-capture``), outside the sign-off bench (run 19).
 * Release 2.2's top reaches five SRAM clock pins before its earliest flip-flop, by up to 0.8 ps at SS and 3.2 ps at FF, against release 2.1's target, and 9 of its registers lie 25.2 to 28.2 um from the nearest spare cluster, against 25 um. Both stand in the project's pending list (run 19).
 * Global placement runs timing-driven before the flow's list of barred cells is set, so 1,300 to 1,400 of the weakest cells (``xp33``) enter each channel and 2,800 to 3,000 the top, as they did in every release. Sign-off judges their slew and load, and one on the ``scan_en`` tree failed it until the post-route repair saw that tree (run 19).

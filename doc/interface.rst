@@ -60,13 +60,13 @@ Host read port
 
 ``host_rd_valid[C]`` is 1 in every cycle in which the channel's read stream runs. Each such cycle delivers one beat on ``host_rd_data``, corrected, with ``host_rd_error[N]`` set when that half was uncorrectable. A half that was uncorrectable carries the received data bits unchanged. While ``host_rd_valid[C]`` is 0, ``host_rd_data`` and ``host_rd_error`` of the channel are 0.
 
-The stream starts when all of these hold: the channel's receive is enabled, neither strobe domain is in reset, and each group's synchronized write pointer has been seen to advance twice since its domain was released. At the start each group reads the newest entry that its synchronized write pointer shows. Once started, both groups read one entry every cycle. The stream stops when receive is disabled, on a FIFO slip, on a training error or on a core reset. ``host_rd_valid`` is 0 from the second core_clk edge after the channel registers ``cfg_rx_enable`` low, from the edge after the one that raises a training-error event, and from the edge before the one that raises a slip event. After a slip or a training error the stream starts again only after receive is disabled and enabled again. ``RX_RUNNING``, as the channel drives it on ``event_rx_running``, rises two cycles before the first beat on ``host_rd_valid``. It falls one cycle before ``host_rd_valid`` does when receive is disabled or a training error stops the stream, and in the same cycle as ``host_rd_valid`` after a slip.
+The stream starts when all of these hold: the channel's receive is enabled, neither strobe domain is in reset, and each group's synchronized write pointer has been seen to advance twice since its domain was released. At the start each group's read pointer is loaded with its synchronized write pointer, so the next edge reads the newest entry when the strobe runs. If the strobe did not write that entry, as after it has stopped, the start delivers no beat, ``RX_RUNNING`` is 1 for two cycles, and the group raises a slip. Once started, both groups read one entry every cycle. The stream stops when receive is disabled, on a FIFO slip, on a training error or on a core reset. ``host_rd_valid`` is 0 from the second core_clk edge after the channel registers ``cfg_rx_enable`` low, from the edge after the one that raises a training-error event, and from the edge before the one that raises a slip event. After a slip or a training error the stream starts again only after receive is disabled and enabled again. ``RX_RUNNING``, as the channel drives it on ``event_rx_running``, rises two cycles before the first beat on ``host_rd_valid``. It falls one cycle before ``host_rd_valid`` does when receive is disabled or a training error stops the stream, and in the same cycle as ``host_rd_valid`` after a slip.
 
-First beats. A channel leaves a core reset at the fourth core_clk rising edge after ``core_rst_n`` rises. Each group's strobe rising edges are numbered from then on: E1 is the first edge of ``tsv_rx_strb[N]`` after that core_clk edge, or the first edge of a strobe that starts later. The strobe domain leaves reset at E2. The FIFO's first entry holds the beat captured at E2, and each later edge adds the next beat. At any start, each group's first beat is its newest entry that the core side can see, which gives the group its shortest latency. In a simulation without delays, a group's first beat, delivered at core_clk edge D, is the one it captured between core_clk edges D - 5 and D - 4. After a core reset, with receive enabled, the stream starts on its own. Its first beat appears at the sixth core_clk edge after E4 of the group whose E4 comes later, and that group's first beat is the one it captured at E5.
+First beats. A channel leaves a core reset at the fourth core_clk rising edge after ``core_rst_n`` rises. Each group's strobe rising edges are numbered from then on: E1 is the first edge of ``tsv_rx_strb[N]`` after that core_clk edge, or the first edge of a strobe that starts later. The strobe domain leaves reset at E2. The FIFO's first entry holds the beat captured at E2, and each later edge adds the next beat. At a start with its strobe running, each group's first beat is its newest entry that the core side can see, which gives the group its shortest latency. In a simulation without delays, a group's first beat, delivered at core_clk edge D, is the one it captured between core_clk edges D - 5 and D - 4. After a core reset, with receive enabled, the stream starts on its own. Its first beat appears at the sixth core_clk edge after E4 of the group whose E4 comes later, and that group's first beat is the one it captured at E5.
 
 These edge counts are exact in a simulation without delays, for strobe edges that do not fall on a core_clk edge, and the testbench checks them there. A two-state simulation applies the asynchronous reset of a strobe domain's synchronizer only when the reset falls, so from a random power-up state they hold only for a strobe that runs during the first reset. On silicon two things may vary. The release can reach a strobe domain up to one core_clk period after its core_clk edge, so E1 can be the second strobe edge after it. Where a group's strobe edges fall close to core_clk edges, its pointer synchronizer can also see any one write a core_clk edge late, which delays the start by a cycle or lets that group start one beat later. In every case the first entry holds the beat captured at E2, and no beat reaches the host from an entry that the core side has not seen written.
 
-Read latency, from a strobe edge at the pins to the edge that puts the beat on ``host_rd_data``, is at most 5.4 cycles for a group with offset 0 and at most 6.4 with offset 1 for a strobe of steady phase, and at most 7 in all cases, phase noise included.
+Read latency, from a strobe edge at the pins to the edge that puts the beat on ``host_rd_data``, is at most 5.4 cycles for a group with offset 0 and at most 6.4 with offset 1 for a strobe of steady phase, and at most 7 in all cases, phase noise included, unless extra strobe edges have raised the fill (*Whirligig-ECC specification*, section "Read path").
 
 FIFO fill. For each group, fill is the synchronized write pointer less the read pointer, modulo 16, where the read pointer names the entry read at the next edge. It is judged in every cycle of a running stream, and at the start it is 1. A fill outside 0 to 4 is a slip: the channel raises a slip event for that group and stops the stream. A fill of 0 is not a slip, because strobe phase noise gives it with entries that were written in time. The write pointer can be up to three entries ahead of its synchronized copy, so a fill of 4 keeps the entry being read at least one write away from being overwritten.
 

@@ -113,7 +113,7 @@ C3     core_clk  event register, codeword position mapped to the physical receiv
 
 Start rule. The channel starts its stream in the first core_clk cycle in which the conditions listed in the *Whirligig-ECC interface* note, section "Host read port", hold for both groups. At the start each group's read pointer is loaded with its own synchronized write pointer, so the next edge reads the entry that the start edge makes visible when the strobe runs, the newest one by then. An entry that the strobe did not write is dropped by the slip check below. The stream thus starts correctly whichever strobe began first or whichever domain was released first. The two halves of a beat can still sit one entry apart, because the two strobes reach the synchronizers at different phases. Receive training removes that offset. Once started, both groups read one entry every cycle, so the latency stays fixed while the link runs.
 
-FIFO fill. The strobes are mesochronous, so the fill does not drift. It rests at 1 after the start (2 for a group with offset 1) and moves by one where a pointer change falls near a core_clk sampling edge. A slip is therefore a real fault, such as a stopped or glitched strobe. It is detected before the entry being read is overwritten when the strobe stops, or runs at twice its rate for up to eight extra edges in consecutive cycles, as the testbench checks. A strobe that runs faster or longer can overwrite that entry first. Two or three extra edges raise the fill without a slip, and the group's later beats are then read that many cycles later.
+FIFO fill. The strobes are mesochronous, so the fill does not drift. It rests at 1 after the start (2 for a group with offset 1) and moves by one where a pointer change falls near a core_clk sampling edge. A slip is therefore a real fault, such as a stopped or glitched strobe. It is detected before the entry being read is overwritten when the strobe stops, or runs at twice its rate for up to eight extra edges in consecutive cycles, as the testbench checks. A strobe that runs faster or longer can overwrite that entry first. Up to three extra edges (two with offset 1) raise the fill without a slip. Each adds one cycle to the group's later beats, so the read latency can reach 8.4 cycles.
 
 The slip is judged on the live fill, taken from the synchronized write pointer and the read pointer without a register, so the beat read from the first entry that a stopped strobe did not write is still in C1 when its slip is seen. At the next edge C2 loads zero data, no error flag and a zero syndrome for both halves of that beat, and the slip event takes its place in C3. The check adds no stage and no cycle of latency.
 

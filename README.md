@@ -25,7 +25,7 @@ Figures come from release 1.5 (run 19), the part to take at 1.0625 GHz, built fr
 | transmit skew, per lane group | 45 ps at SS and FF | data -14.4 to -3.3 ps from its clock at SS, -14.1 to -4.7 ps at FF | own lane-group table |
 | core_clk skew and insertion | 100 ps and 595 ps | 44.4 ps and 250.0 ps at SS, 21.3 ps and 157.6 ps at FF, over 10,863 registers of all levels and the SRAM pins | own flat clock report |
 | power | goals 6.80 mW channel, 60.0 mW block | 6.406 mW and 58.38 mW (release 1.4: 6.787 and 59.92 mW); estimates, with the SRAMs by typical views and fixed figures | sign-off `power` and `goals` |
-| read latency | 7 cycles | 4.77 (offset 0) and 5.95 (offset 1) in RTL simulation, bench bound 6.0 to leave 0.4 for the trees; after two or three extra strobe edges, which raise no slip, up to 7.14 (a listed weakness) | bench, every run |
+| read latency | 7 cycles | 4.77 (offset 0) and 5.95 (offset 1) in RTL simulation, bench bound 6.0 to leave 0.4 for the trees; up to 8.4 after extra strobe edges that raise no slip (a listed weakness) | bench, every run |
 | write latency | 6 cycles | 3 | bench, every run |
 | throughput | 136 Gb/s each way | 136.03 Gb/s (`link_gbps`) | bench, workload run |
 | utilization | 50% channel, 54% top | 48.8% and 52.1% with the spares (top over the core less the channels) | own design figures |
@@ -67,7 +67,7 @@ Release 1.5 is **signed off**. Release 2.2 ends SIGNOFF PASS at both levels with
 * Closed: the four RTL faults of run 19, each with a test that fails on release 1.4's RTL and a `[[fault]]` that sign-off sees caught; every check of the sign-off command at both levels of both parts, `frozen`, `goals`, `faults` and `record` included.
 * Open: release 2.2's SRAM clock pins against the top's flip-flops, and its spare reach at the top (`signoff/pending`).
 * Own checks: six pass on release 1.5, and eight of nine on release 2.2, with the read latency, the sessions' period and release 2.1's skew and hold-cell limits. Clock-path slew is not applicable in both, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit.
-* Weaknesses: two or three extra strobe edges in a row raise the fill without a slip, and the read latency can then pass 7 cycles with no event (the bench saw 7.14 cycles); the transmit window inside release 1.5's channel is thin (+2.6 ps setup and +0.7 ps hold at SS); `TX_STOPPED` is observed through `STATUS` from the fourth cycle after a core reset, and the capture of an unmapped address after an hclk reset is forced in a run apart from the sign-off bench (`make bridge-capture`), so the control registers' answer to it is the only RTL that the sign-off bench does not reach (3 lines); global placement leaves 1,300 to 1,400 of the weakest cells in each channel; one mutant at the top and three in the channel that no port or register tells from the design (run 05); the timing views' delay arcs, written without the 5% derate (run 11); the grade's receive lanes, held from hold repair by name; the handed-off SDC without comments; DRC on sampled windows. The full list is in the review table.
+* Weaknesses: up to three extra strobe edges (two with offset 1) raise the fill without a slip, each adds one cycle to the group's later beats, and the read latency can then reach 8.4 cycles with no event; the transmit window inside release 1.5's channel is thin (+2.6 ps setup and +0.7 ps hold at SS); `TX_STOPPED` is observed through `STATUS` from the fourth cycle after a core reset, and the capture of an unmapped address after an hclk reset is forced in a run apart from the sign-off bench (`make bridge-capture`), so the control registers' answer to it is the only RTL that the sign-off bench does not reach (3 lines); global placement leaves 1,300 to 1,400 of the weakest cells in each channel; one mutant at the top and three in the channel that no port or register tells from the design (run 05); the timing views' delay arcs, written without the 5% derate (run 11); the grade's receive lanes, held from hold repair by name; the handed-off SDC without comments; DRC on sampled windows. The full list is in the review table.
 * Power figures rest on the SRAMs' typical-only views and the specification's fixed SRAM figures, and are estimates.
 * RTL: `rtl/` holds release 1.4's RTL with the repairs of run 19. The patches of releases 1.2 and 1.4 (`eco/`) are applied in it, and stay for the earlier releases.
 * CI (`.ci/run`) from a fresh clone of commit 822ec99 with an empty HOME, beside `make signoff`, took 10 minutes 55 seconds and ended `10 passed, 0 failed`; from a fresh clone of commit e853291, which adds only documents, records and `signoff/pending`, 10 minutes 17 seconds with the same result.
