@@ -1,5 +1,5 @@
 # RECEIVE STROBES TO CORE_CLK
-# Bound every path from a strobe domain to one core_clk period and drop its hold check. These are the Gray write pointer and the domain's reset state, each into a two-flop synchronizer, and FIFO words that are read only after the synchronized pointer shows them written.
+# Bound every path from a strobe domain to one core_clk period and drop its hold check. These are the Gray write pointer and the domain's reset state, each into a two-flop synchronizer, and FIFO words, read no earlier than the edge at which the synchronized write pointer shows them written, or else forced to zero in C2 by the slip check.
 for {set group 0} {$group < $lane_groups} {incr group} {
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_strb_$group] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks rx_strb_$group] -to [get_clocks core_clk]

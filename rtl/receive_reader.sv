@@ -119,7 +119,7 @@ module receive_reader
   end
 
   // C1 FIFO READ AND UNSHIFT
-  // The entry is selected by the core-side pointer alone. It was written at least two core edges before its pointer became visible, so it is stable here.
+  // The entry is selected by the core-side pointer alone. It is read no earlier than the edge at which the synchronized write pointer shows it written, or else the slip check forces the beat to zero in C2.
   always_comb begin
     fifo_word = '0;
     for (int i = 0; i < 8; i++) begin

@@ -85,7 +85,7 @@ reason = "reset state of each strobe domain, which keeps the read side idle unti
 [[crossing]]
 scheme = "qualified"
 from = ["g_receive*.u_receive_fifo.g_entry*"]
-reason = "FIFO words, read only after the synchronized write pointer shows them written"
+reason = "FIFO words, read no earlier than the edge at which the synchronized write pointer shows them written, or else forced to zero in C2 by the slip check"
 
 [[crossing]]
 scheme = "reset"
