@@ -155,6 +155,16 @@ $(call layout_targets,11_route.odb,$(LAYOUT_BUILDS)): $(BUILD)/%/11_route.odb: $
 	$(call hashed,$< $(call flow_files,$(call level_of,$*),detail_route.tcl),\
 		$(call flow_env,$*) DETAIL_INPUT=$(call detail_input,$*) $(call layout,$(@D)/route.log,$(LAYOUT_FLOW)/detail_route.tcl))
 
+# OWN SRAM CLOCK BUFFERS
+# Release 2.2's top keeps every SRAM clock pin inside its flip-flops' range at SS and FF, release
+# 2.1's target: on the extracted routes, an SRAM pin near or outside that range takes the size of
+# its own clock buffer that brings it inside, before the post-route repair judges hold on it.
+SRAM_CLOCK_BUILDS = whirligig_1200
+
+$(call layout_targets,12_clocks.odb,$(SRAM_CLOCK_BUILDS)): $(BUILD)/%/12_clocks.odb: $(BUILD)/%/11_route.odb FORCE
+	$(call hashed,$< $($*_blocks) $($*_sdc) $(call flow_files,whirligig,sram_clocks.tcl eco_common.tcl sram_clock_check.tcl),\
+		$(call flow_env,$*) $($*_corners) $(call layout,$(@D)/sram_clocks.log,$(LAYOUT_FLOW)/sram_clocks.tcl))
+
 # POST-ROUTE REPAIR
 # On the open extractor's parasitics at both corners, hold to each level's margin with the kit's
 # delay cells, on the branches that need it. In the channel it comes before the matched delay, so
@@ -162,11 +172,13 @@ $(call layout_targets,11_route.odb,$(LAYOUT_BUILDS)): $(BUILD)/%/11_route.odb: $
 repair_output_channel = 12_repair.odb
 repair_output_whirligig = 13_eco.odb
 repair_targets = $(foreach build,$(LAYOUT_BUILDS),$(BUILD)/$(build)/$(repair_output_$(call level_of,$(build))))
+repair_input = $(if $(filter $(1),$(SRAM_CLOCK_BUILDS)),12_clocks.odb,11_route.odb)
 
-$(repair_targets): $(BUILD)/%: $$(dir $$@)11_route.odb FORCE
-	$(call hashed,$(@D)/11_route.odb $($(notdir $(@D))_blocks) $($(notdir $(@D))_sdc) \
+$(repair_targets): $(BUILD)/%: $$(dir $$@)$$(call repair_input,$$(notdir $$(@D))) FORCE
+	$(call hashed,$(@D)/$(call repair_input,$(notdir $(@D))) $($(notdir $(@D))_blocks) $($(notdir $(@D))_sdc) \
 		$(call flow_files,$(call level_of,$(notdir $(@D))),route_repair.tcl eco_common.tcl),\
-		$(call flow_env,$(notdir $(@D))) $($(notdir $(@D))_corners) HOLD_DELAY_CELLS=1 REPAIR_INPUT=11_route.odb \
+		$(call flow_env,$(notdir $(@D))) $($(notdir $(@D))_corners) HOLD_DELAY_CELLS=1 \
+		REPAIR_INPUT=$(call repair_input,$(notdir $(@D))) \
 		REPAIR_OUTPUT=$(notdir $@) $(call layout,$(@D)/route_repair.log,$(LAYOUT_FLOW)/route_repair.tcl))
 
 # MATCHED DELAY ON THE ROUTED CHANNEL

@@ -37,3 +37,15 @@ proc route_changed {states output_drc} {
     -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
   return [dict size $touched]
 }
+
+# Extracts the routed wires with the open extractor, writes them and reads them into each corner of
+# the session: read once, they left the fast corner's hold some ps off. The caller defines the
+# process corner first.
+proc read_extracted {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}

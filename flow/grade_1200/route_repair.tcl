@@ -10,17 +10,9 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_dont_use $dont_use
 
 # EXTRACTED PARASITICS
-# The open extractor's parasitics, which sign-off reads, go to each corner of the session: read once,
-# they left the fast corner's hold some ps off.
+# The open extractor's parasitics, which sign-off reads, on each corner of the session
+# (eco_common.tcl).
 set stem [file rootname $::env(REPAIR_OUTPUT)]
-proc read_extracted {spef} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
 define_process_corner -ext_model_index 0 X
 read_extracted $build/${stem}_before.spef
 puts "BEFORE REPAIR"
