@@ -60,35 +60,35 @@ channel_spares,synth_cells,9864
 channel_spares,timed_endpoints,14142
 channel_spares,wire_length_um,68683.3
 whirligig,bench_link_gbps,136.03
-whirligig,cell_area_um2,2739.45
+whirligig,cell_area_um2,2755.01
 whirligig,core_area_um2,31092.5
 whirligig,die_area_um2,31778.3
 whirligig,excepted_endpoints,1532
 whirligig,exceptions,9
-whirligig,hold_slack_ns,0.005953
+whirligig,hold_slack_ns,0.005955
 whirligig,max_delays_ns,10.941
 whirligig,multicycles,-1
 whirligig,period_ns,0.941
-whirligig,power_mw,58.3789
-whirligig,setup_slack_ns,0.004727
+whirligig,power_mw,58.393
+whirligig,setup_slack_ns,0.004719
 whirligig,synth_cells,14003
 whirligig,timed_endpoints,21058
-whirligig,wire_length_um,137600
+whirligig,wire_length_um,137765
 whirligig_1200,bench_link_gbps,153.66
-whirligig_1200,cell_area_um2,2752.84
+whirligig_1200,cell_area_um2,2761.83
 whirligig_1200,core_area_um2,31092.5
 whirligig_1200,die_area_um2,31778.3
 whirligig_1200,excepted_endpoints,1532
 whirligig_1200,exceptions,9
-whirligig_1200,hold_slack_ns,0.004186
+whirligig_1200,hold_slack_ns,0.004182
 whirligig_1200,max_delays_ns,10.833
 whirligig_1200,multicycles,-1
 whirligig_1200,period_ns,0.833
-whirligig_1200,power_mw,65.5953
-whirligig_1200,setup_slack_ns,0.011136
+whirligig_1200,power_mw,65.5538
+whirligig_1200,setup_slack_ns,0.011132
 whirligig_1200,synth_cells,14234
 whirligig_1200,timed_endpoints,21058
-whirligig_1200,wire_length_um,131728
+whirligig_1200,wire_length_um,131858
 whirligig_1200_clocks,bench_link_gbps,153.66
 whirligig_1200_clocks,cell_area_um2,2760.43
 whirligig_1200_clocks,core_area_um2,31092.5
