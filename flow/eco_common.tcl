@@ -38,8 +38,8 @@ proc route_changed {states output_drc} {
   return [dict size $touched]
 }
 
-# Extracts the routed wires with the open extractor, writes them and reads them into each corner of
-# the session: read once, they left the fast corner's hold some ps off. The caller defines the
+# Extracts the routed wires in the session, writes them and reads them into each corner of the
+# session: read once, they left the fast corner's hold some ps off. The caller defines the
 # process corner first.
 proc read_extracted {spef} {
   global platform

@@ -13,14 +13,15 @@ set block [ord::get_db_block]
 
 # OWN SRAM CLOCK BUFFERS
 # Every SRAM clock pin of the grade's top must arrive inside the range of the top's flip-flops at
-# SS and at FF (release 2.1's target, which the own checks judge on sign-off's parasitics). On the
-# open extractor's parasitics of the routed top, a pin less than sram_clock_margin inside that range
-# at either corner takes the size and threshold of its own buffer that keeps it the margin inside at
-# both corners with the least change of its SS arrival, or, where none does, the one that gives it the
-# most room. No other cell changes. The post-route repair comes next, so that hold at the SRAM pins
-# is judged on the new clocks. The margin covers the repair's and the fill's changes: the own check
-# reads the same extractor's parasitics, and on the first layout placed each pin within 0.5 ps of
-# where this stage placed it against the range.
+# SS and at FF (release 2.1's target, which the own checks judge on the final layout). On this
+# session's extraction of the routed top, a pin less than sram_clock_margin inside that range at
+# either corner takes the size and threshold of its own buffer that keeps it the margin inside at
+# both corners with the least change of its SS arrival, or, where none does, the one that gives it
+# the most room. No other cell changes. The post-route repair comes next, so that hold at the SRAM
+# pins is judged on the new clocks. The margin covers the repair's and the fill's changes and the
+# two extractions: the own check reads the final layout's extraction (flow/extract.tcl), which
+# puts every arrival some ps later than this session's, but on the first layout each pin lay within
+# 0.7 ps of where this stage placed it against the range.
 set sram_clock_margin 1.0
 set sram_clock_slew_limit 60.0
 set own_buffer_sizes {}
