@@ -1,7 +1,7 @@
 Whirligig-ECC design review
 ===========================
 
-The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as were the plans of release 1.2 (R13 and R14), release 1.3 (R15 to R17), release 1.4 (R18 to R22), release 2.0 (R23 to R26), the grade's closure and sign-off (R27 to R30) and release 2.1 (R31 to R35). R41 to R44 are faults of the RTL found after release 2.1. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
+The plan was reviewed against the requirements before design work started (R1 to R12). The changes that followed were reviewed again in the same way (S1 to S6), as were the plans of release 1.2 (R13 and R14), release 1.3 (R15 to R17), release 1.4 (R18 to R22), release 2.0 (R23 to R26), the grade's closure and sign-off (R27 to R30) and release 2.1 (R31 to R35). R41 to R44 are faults of the RTL found after release 2.1, and R45 and R46 targets that the first layout of release 2.2 missed. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or check that covers it. Testbench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +390,31 @@ Four faults were found in the RTL of release 1.4, which the 1.2 GHz grade also b
      - The held address, direction and write data are left out of the hclk reset, because only the request qualifies them. The control registers answer every access that reaches them, one that selects no register with zero and no write.
      - ``+test=ahb`` (hclk resets in the RAM clear), ``make bridge-capture`` (the captured address forced to a word that selects nothing), sign-off of the new layouts
 
+Release 2.2's layout
+--------------------
+
+The first layout of release 2.2 (run 19) missed two of the targets that the project set it. Both were mended in the flow, which both parts share, and both parts were laid out again (run 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R45
+     - With each SRAM's gate on the input of the buffer that drives its leaf, as in release 2.1, the SRAM clock pins of a new layout fall a few ps either side of the top's flip-flops' range. Release 2.1 sized the own buffers by ECO, a step that the new flow lacked: five pins came before the earliest flip-flop, by up to 0.8 ps at SS and 3.2 ps at FF.
+     - low
+     - A stage on release 2.2's routed top, ahead of the post-route repair, gives each SRAM pin that is less than 1 ps inside the range at SS or FF the own-buffer size and threshold that keeps it 1 ps inside with the least change at SS, or else the most room (specification, section "Clock trees").
+     - the own clock report with ``SRAM_RANGE=1`` in ``make grade-checks`` (``make cases-clocks-checks`` shows it failing on an own buffer made 100 ps slower), sign-off's setup and hold on every SRAM pin
+   * - R46
+     - The spare clusters keep release 1.3's sites, chosen for release 1.3's placement. A new placement put 9 registers of the control registers' channel maps 25.2 to 28.2 um from every cluster's centre, against 25 um, and release 1.5's top came within 0.2 um of the limit.
+     - low
+     - The spare stage moves any register placed more than 23 um from every cluster's centre straight toward its nearest cluster, to 23 um, before legalization (specification, section "Spare cells").
+     - ``make spare-map`` and ``make spare-map SPARE_PART=_1200`` on the final layouts (``make cases-spare-map`` shows the map failing on registers out of reach when a cluster is taken out)
+
 Open weaknesses
 ---------------
 
@@ -422,5 +447,7 @@ Weaknesses that remain open, with no fix planned:
 * Sign-off's DRC reads a sample of windows (36 of 50 in a channel, 68 of 340 at the top), and the grade's first channel route broke a rule in one of them (run 17).
 * Up to three extra strobe edges (two with offset 1) raise the fill without a slip. Each adds one cycle to the group's later beats, so the read latency can reach 8.4 cycles with no event.
 * ``TX_STOPPED`` is observed through ``STATUS``, first served four cycles after a core reset ends, because the testbench may not name the design's inside. For the same reason the capture of an address that selects nothing is forced in a run of its own (``make bridge-capture``), outside the sign-off bench (run 19).
-* Release 2.2's top reaches five SRAM clock pins before its earliest flip-flop, by up to 0.8 ps at SS and 3.2 ps at FF, against release 2.1's target, and 9 of its registers lie 25.2 to 28.2 um from the nearest spare cluster, against 25 um. Both stand in the project's pending list (run 19).
+* The spare stage moved 13 registers of release 1.5's top, and the tree built on that placement makes every register of the top 8 to 28 ps later at SS than in run 19 (mean +19 ps), which raises core_clk skew at SS from 44.4 to 58.7 ps against 100 ps. The cause inside the tree builder was not traced (run 20).
+* Release 2.2's top holds 880 hold cells against the 1,000 allowed, 218 more than in run 19. 118 of them sit on SRAM pins, where the SRAM clock stage made three log RAMs' clocks 6.5 to 7.5 ps later at SS (run 20).
+* Release 2.2's SRAM clock pins lie inside the top's flip-flops' range by as little as 0.2 ps: the counter RAM of event unit 3 arrives at 239.6 ps at SS against the latest flip-flop's 239.8 ps, and no size or threshold of its own buffer gives it the stage's 1 ps margin (run 20).
 * Global placement runs timing-driven before the flow's list of barred cells is set, so 1,300 to 1,400 of the weakest cells (``xp33``) enter each channel and 2,800 to 3,000 the top, as they did in every release. Sign-off judges their slew and load, and one on the ``scan_en`` tree failed it until the post-route repair saw that tree (run 19).

@@ -377,7 +377,7 @@ The hand-off views of release 2.1 are built by ``make clocks-handoff-views`` int
 Releases 1.5 and 2.2: four RTL faults repaired
 ----------------------------------------------
 
-Release 1.5 (1.0625 GHz) and release 2.2 (1.2 GHz) carry the same repaired RTL and are new layouts of it, in the outlines, pins, pin order, supply pins and floorplan of releases 1.4 and 2.1, whose places on the base die they take. **Take release 1.5 for a 1.0625 GHz stack and release 2.2 for a 1.2 GHz one.** The channel's and the top's abstracts of release 2.2 compare equal to release 1.5's, pin for pin. The figures come from the layouts of commit b9722a9 (run 19).
+Release 1.5 (1.0625 GHz) and release 2.2 (1.2 GHz) carry the same repaired RTL and are new layouts of it, in the outlines, pins, pin order, supply pins and floorplan of releases 1.4 and 2.1, whose places on the base die they take. **Take release 1.5 for a 1.0625 GHz stack and release 2.2 for a 1.2 GHz one.** The channel's and the top's abstracts of release 2.2 compare equal to release 1.5's, pin for pin. The figures come from the layouts of commit 99c33f7 (run 20).
 
 What the host, the stack and software see:
 
@@ -391,7 +391,7 @@ What the host, the stack and software see:
 figure (TT on the workload)        release 1.4  release 1.5  release 2.1  release 2.2
 ================================== ============ ============ ============ ============
 power, channel                     6.787 mW     6.406 mW     7.886 mW     7.154 mW
-power, block                       59.92 mW     58.38 mW     68.534 mW    65.595 mW
+power, block                       59.92 mW     58.39 mW     68.534 mW    65.554 mW
 ================================== ============ ============ ============ ============
 
-Each channel has 202 fewer registers, whose clocks toggled every cycle, so both parts draw less. Release 2.2's SRAM clock pins arrive up to 3.2 ps before the top's earliest flip-flop at FF, where release 2.1's lay inside the flip-flops' arrivals. Sign-off's setup and hold on the SRAM pins pass. Power rests on the SRAMs' typical-only views, so these figures are estimates. The hand-off views of release 1.5 are built by ``make views`` into ``build/views/`` and those of release 2.2 by ``make grade-handoff-views`` into ``build/views_1200/``. Releases 1.1 to 2.1 are built by ``make signoff`` at commit 2c39d5f.
+Each channel has 202 fewer registers, whose clocks toggled every cycle, so both parts draw less. Release 2.2's SRAM clock pins lie inside the range of the top's flip-flops at SS and FF, as release 2.1's do, the counter RAM of event unit 3 by 0.2 ps at SS. Power rests on the SRAMs' typical-only views, so these figures are estimates. The hand-off views of release 1.5 are built by ``make views`` into ``build/views/`` and those of release 2.2 by ``make grade-handoff-views`` into ``build/views_1200/``. Releases 1.1 to 2.1 are built by ``make signoff`` at commit 2c39d5f.

@@ -255,6 +255,8 @@ cluster x (um)   y (um)   placed beside
 
 The farthest register of the top, in the log writer of event unit 2, is 19.30 um from the centre of cluster 9.
 
+Releases 1.5 and 2.2 keep these sites under new placements. Their spare stage moves any register placed more than 23 um from every cluster's centre straight toward its nearest cluster, to 23 um, before legalization. On their final layouts the farthest register is 20.3 and 20.2 um from a cluster's centre in the channels and 23.30 and 23.84 um at the tops (run 20).
+
 The spares raise utilization as follows, with fill excluded, over the core in a channel and over the core less the channels at the top.
 
 ========= =========== =========== =====
@@ -268,7 +270,7 @@ Clock trees
 -----------
 
 * core_clk enters at mid-height on the east edge. The top's tree reaches each channel's ``core_clk`` pin at the middle of the channel's east edge, the top's registers and the SRAMs' clock pins. The SRAMs hang on the register tree rather than on a separate macro tree. Each SRAM has a clock buffer of its own, a copy of the leaf buffer nearest to it, which drives its 25 fF clock pin. In release 1.2 the SRAM's clock gate stands beside that buffer and drives its input, and takes its clock one level higher in the tree, from the input of the leaf buffer that fed the SRAM's buffer. That gives back the gate's delay, so the buffer still drives the pin and the SRAM pins stay within the registers' arrivals.
-* In the 1.2 GHz grade the same gate and buffer stand at the leaf. Release 2.0 took the gate's clock from the leaf's own input, so the gate and the buffer stood in for the leaf alone, one stage deeper than the registers, and the SRAM pins arrived 40 to 50 ps after the top's latest flip-flop at SS. Release 2.1 takes it from the input of the buffer that drives the leaf, as release 1.2 does. Every SRAM clock pin must then lie between the earliest and latest core_clk flip-flop of the top at SS and at FF, the range taken over flip-flops alone, and an own buffer is resized where a pin falls outside it. Each of the two tree nets that feed the gates carries four of them, which makes every flip-flop below them about 7 ps later at SS. The gate never drives the macro pin, and the gate's enable meets setup at the gate's own clock pin.
+* In the 1.2 GHz grade the same gate and buffer stand at the leaf. Release 2.0 took the gate's clock from the leaf's own input, so the gate and the buffer stood in for the leaf alone, one stage deeper than the registers, and the SRAM pins arrived 40 to 50 ps after the top's latest flip-flop at SS. Release 2.1 takes it from the input of the buffer that drives the leaf, as release 1.2 does. Every SRAM clock pin must then lie between the earliest and latest core_clk flip-flop of the top at SS and at FF, the range taken over flip-flops alone, and an own buffer is resized where a pin falls outside it. Release 2.2 does so on its routed top, ahead of the post-route repair: an SRAM pin less than 1 ps inside the range at SS or FF takes the own-buffer size and threshold that keeps it 1 ps inside with the least change at SS, or else the one that gives it the most room. Each of the two tree nets that feed the gates carries four of them, which makes every flip-flop below them about 7 ps later at SS. The gate never drives the macro pin, and the gate's enable meets setup at the gate's own clock pin.
 * Insertion and skew are held to their limits (see Budgets) over the core_clk registers of the four channels and the top together, measured by flat timing. The plan budgeted 250 ps inside a channel and 300 ps from the top's pin to a channel pin. Both trees came out far shorter. The top balances its own registers and SRAMs to the channels' registers, not to their pins. This matters beyond skew, because port budgets count from the mean clock arrival at the registers, and at the top that mean covers only the top's registers.
 
   Flat timing of the run 09 layouts with extracted parasitics gives these late arrivals of the core_clk edge, with the 5% derate, in ps from the top's pin:

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is the worst at SS in ``func`` unless noted, with propagated clocks from the tree stage on. Area is the placed standard-cell area, SRAMs aside. Rows of the 1.2 GHz grade (ch. 1200, top 1200) are at 0.833 ns. Run 16's are at global route, the channel's setup after its matched delay and its hold before it, where "tx" marks hold misses on the transmit lanes that the matched delay sizes; run 17's and 18's are sign-off's, run 18's on release 2.1's top (``whirligig_1200_clocks``). Run 19's are sign-off's on the new layouts of releases 1.5 (channel, whirligig) and 2.2 (ch. 1200, top 1200).
+One row per run that decided something. Slack is the worst at SS in ``func`` unless noted, with propagated clocks from the tree stage on. Area is the placed standard-cell area, SRAMs aside. Rows of the 1.2 GHz grade (ch. 1200, top 1200) are at 0.833 ns. Run 16's are at global route, the channel's setup after its matched delay and its hold before it, where "tx" marks hold misses on the transmit lanes that the matched delay sizes; run 17's and 18's are sign-off's, run 18's on release 2.1's top (``whirligig_1200_clocks``). Run 19's and 20's are sign-off's on the new layouts of releases 1.5 (channel, whirligig) and 2.2 (ch. 1200, top 1200).
 
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 run   commit   level      stage reached      WNS         TNS        hold WNS        overflow DRC   cell area
@@ -38,6 +38,10 @@ run   commit   level      stage reached      WNS         TNS        hold WNS    
 19    822ec99  whirligig  sign-off, PASS     +4.7 ps     0          +6.0 ps         0        0     2,739.5 um2
 19    822ec99  ch. 1200   sign-off, PASS     +3.7 ps     0          +4.2 ps         0        0     2,059.7 um2
 19    822ec99  top 1200   sign-off, PASS     +11.1 ps    0          +4.2 ps         0        0     2,752.8 um2
+20    99c33f7  channel    sign-off, PASS     +2.6 ps     0          +0.7 ps         0        0     2,074.0 um2
+20    99c33f7  whirligig  sign-off, PASS     +4.7 ps     0          +6.0 ps         0        0     2,755.0 um2
+20    99c33f7  ch. 1200   sign-off, PASS     +3.7 ps     0          +4.2 ps         0        0     2,059.7 um2
+20    99c33f7  top 1200   sign-off, PASS     +11.1 ps    0          +4.2 ps         0        0     2,761.8 um2
 ===== ======== ========== ================== =========== ========== =============== ======== ===== =============
 
 Records:
@@ -61,3 +65,4 @@ Records:
 * `Run 17 <17_grade_signoff.rst>`_: the 1.2 GHz grade routed, signed off and released as release 2.0
 * `Run 18 <18_clock_eco.rst>`_: the grade's SRAM clocks balanced by ECO, as release 2.1
 * `Run 19 <19_rtl_repairs.rst>`_: four RTL faults repaired, and both parts laid out anew as releases 1.5 and 2.2
+* `Run 20 <20_release_22_targets.rst>`_: release 2.2's SRAM clock pins and spare reach mended in the flow, and both parts signed off

@@ -10,67 +10,67 @@ Releases 1.5 and 2.2 carry the repaired RTL of run 19: a stopped strobe no longe
 
 ## Targets and results
 
-Figures come from release 1.5 (run 19), the part to take at 1.0625 GHz, built from an empty folder and signed off by `make signoff` from a clean clone of commit 822ec99 (release 2.2 has its own table below). Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Power is at TT on the sign-off workload.
+Figures come from release 1.5 (run 20), the part to take at 1.0625 GHz, built from an empty folder and signed off by `make signoff` from a clean clone of commit 99c33f7 (release 2.2 has its own table below). Slack is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Power is at TT on the sign-off workload.
 
 | target | required | measured | checked by |
 |---|---|---|---|
 | clock | 0.941 ns (1.0625 GHz) | channel setup +2.6 ps, hold +0.7 ps; top setup +4.7 ps, hold +6.0 ps in `func`, all on the transmit window | sign-off |
-| scan shift | 10 ns, hold at SS and FF | channel hold +27.7 ps at SS and +9.3 ps at FF; top +31.9 ps and +12.9 ps | sign-off |
+| scan shift | 10 ns, hold at SS and FF | channel hold +27.7 ps at SS and +9.3 ps at FF; top +35.8 ps and +12.4 ps | sign-off |
 | uncertainty | setup 28 ps, hold 8 ps | in every clock and mode | sign-off `sdc` |
-| host ports | 420 ps in and out | flat setup +193.5 ps, hold +31.2 ps | own flat timing |
-| AHB and `irq` | 1.8 ns each way | flat setup +1736.3 ps, hold +13.6 ps | own flat timing |
+| host ports | 420 ps in and out | flat setup +194.8 ps, hold +33.6 ps | own flat timing |
+| AHB and `irq` | 1.8 ns each way | flat setup +1736.4 ps, hold +13.3 ps | own flat timing |
 | TSV receive window | ±230 ps around the strobe at the pins, `func` and `shift` | `func`: flat setup +193.5 ps, hold +128.1 ps; `shift`: +194.5 ps and +128.1 ps | sign-off and own flat timing |
 | receive spread, per lane group | 50 ps at SS and FF | at most 38.3 ps at SS and 17.2 ps at FF | own lane-group table |
 | strobe insertion | 200 ps | at most 143.5 ps at SS and 85.8 ps at FF | own lane-group table |
 | transmit skew, per lane group | 45 ps at SS and FF | data -14.4 to -3.3 ps from its clock at SS, -14.1 to -4.7 ps at FF | own lane-group table |
-| core_clk skew and insertion | 100 ps and 595 ps | 44.4 ps and 250.0 ps at SS, 21.3 ps and 157.6 ps at FF, over 10,863 registers of all levels and the SRAM pins | own flat clock report |
-| power | goals 6.80 mW channel, 60.0 mW block | 6.406 mW and 58.38 mW (release 1.4: 6.787 and 59.92 mW); estimates, with the SRAMs by typical views and fixed figures | sign-off `power` and `goals` |
+| core_clk skew and insertion | 100 ps and 595 ps | 58.7 ps and 262.7 ps at SS, 31.6 ps and 165.7 ps at FF, over 10,863 registers of all levels and the SRAM pins (run 19: 44.4 ps and 250.0 ps at SS) | own flat clock report |
+| power | goals 6.80 mW channel, 60.0 mW block | 6.406 mW and 58.39 mW (release 1.4: 6.787 and 59.92 mW); estimates, with the SRAMs by typical views and fixed figures | sign-off `power` and `goals` |
 | read latency | 7 cycles | 4.77 (offset 0) and 5.95 (offset 1) in RTL simulation, bench bound 6.0 to leave 0.4 for the trees; up to 8.4 after extra strobe edges that raise no slip (a listed weakness) | bench, every run |
 | write latency | 6 cycles | 3 | bench, every run |
 | throughput | 136 Gb/s each way | 136.03 Gb/s (`link_gbps`) | bench, workload run |
-| utilization | 50% channel, 54% top | 48.8% and 52.1% with the spares (top over the core less the channels) | own design figures |
+| utilization | 50% channel, 54% top | 48.8% and 52.2% with the spares (top over the core less the channels) | own design figures |
 | channel spacing | 12 um | 2.06 um | own design figures |
-| SLVT share | 35% of cells | 4.3% and 4.3% | own design figures |
+| SLVT share | 35% of cells | 4.3% and 4.1% | own design figures |
 | static IR | 3% per rail, 1% channel and 2% top | 0.55% and 0.67% (estimate: SRAMs at their stated power) | sign-off `ir` |
 | routing | M6 channel, M7 top | within both | sign-off `routing` |
 | outline | frozen at RTL freeze | channel 96.768 x 45.36 um (4,389 um2), top 167.184 x 190.08 um (31,778 um2), with release 1.1's pins and pin order | sign-off `goals`, `frozen` |
 | size | 21,000 and 14,000 planned | 10,799 per channel and 14,003 at the top synthesized | sign-off `size` |
 | mutants | 85% of all, 70% of control | channel 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | sign-off `mutants` |
 | faults | each repair taken out is caught | 3 of 3 at the channel and 3 of 3 at the top, one of them by `make bridge-capture` | sign-off `faults` |
-| spare cells | a cluster within 25 um of every register | 10 clusters of 18 in a channel, 16 of 15 at the top; farthest register 20.3 um and 24.9 um | own spare map |
+| spare cells | a cluster within 25 um of every register | 10 clusters of 18 in a channel, 16 of 15 at the top; farthest register 20.3 um and 23.3 um | own spare map |
 | AHB counter writes | final, with a bounded wait | held at most 18 core cycles for the slot (22 to the answer), 47.3 ns at the port | bench, `ahb` run with `+write_sweep` |
 
 ## Release 2.2 at 1.2 GHz
 
-Release 2.2 is the repaired RTL laid out at 0.833 ns on every clock of the 1.2 GHz grade, by the same flow as release 1.5, in the same outlines and pins (the abstracts of both levels compare equal to release 1.5's), as configurations `channel_1200` and `whirligig_1200` on the grade's locked limits. **Release 2.2 is the part to take at 1.2 GHz.** Its own checks take on release 2.1's targets too. Figures come from the same `make signoff` run as release 1.5's (run 19).
+Release 2.2 is the repaired RTL laid out at 0.833 ns on every clock of the 1.2 GHz grade, by the same flow as release 1.5, in the same outlines and pins (the abstracts of both levels compare equal to release 1.5's), as configurations `channel_1200` and `whirligig_1200` on the grade's locked limits. **Release 2.2 is the part to take at 1.2 GHz.** Its own checks take on release 2.1's targets too. Figures come from the same `make signoff` run as release 1.5's (run 20).
 
 | target | required | measured | checked by |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | `channel_1200` 30 checks, `whirligig_1200` 32 | sign-off |
 | clock | 0.833 ns | channel setup +3.7 ps, hold +4.2 ps; top setup +11.1 ps, hold +4.2 ps in `func`, all on the transmit window | sign-off |
-| scan shift | 10 ns, hold at SS and FF | channel hold +28.1 ps at SS and +10.3 ps at FF; top +26.1 ps and +12.2 ps | sign-off |
-| power | goals 8.0 mW channel, 70.0 mW block | 7.154 mW and 65.60 mW (release 2.1: 7.886 and 68.53 mW); estimates | sign-off `power` and `goals` |
+| scan shift | 10 ns, hold at SS and FF | channel hold +28.1 ps at SS and +10.3 ps at FF; top +31.8 ps and +12.2 ps | sign-off |
+| power | goals 8.0 mW channel, 70.0 mW block | 7.154 mW and 65.55 mW (release 2.1: 7.886 and 68.53 mW); estimates | sign-off `power` and `goals` |
 | static IR | 1% channel, 2% top | 0.56% and 0.75% | sign-off `ir` |
-| core_clk skew and insertion | 45 ps at SS (release 2.1), 595 ps | 34.1 ps and 237.0 ps at SS, 21.9 ps and 155.7 ps at FF | own flat clock report |
-| SRAM clock pins | inside the top's flip-flops at SS and FF (release 2.1) | **missed**: five pins up to 0.8 ps before the earliest flip-flop at SS and up to 3.2 ps at FF (`signoff/pending`) | own flat clock report |
-| hold cells at the top | 1,000 (release 2.1) | 662, 75 of them on SRAM pins | own hold-cell count |
+| core_clk skew and insertion | 45 ps at SS (release 2.1), 595 ps | 34.5 ps and 239.8 ps at SS, 20.4 ps and 155.3 ps at FF | own flat clock report |
+| SRAM clock pins | inside the top's flip-flops at SS and FF (release 2.1) | all eight inside: 232.5 to 239.6 ps within 230.1 to 239.8 ps at SS, 145.6 to 152.5 ps within 144.1 to 155.3 ps at FF; the closest, event unit 3's counter RAM, by 0.2 ps at SS | own flat clock report |
+| hold cells at the top | 1,000 (release 2.1) | 880, 118 of them on SRAM pins (run 19: 662 and 75) | own hold-cell count |
 | read latency | 7 cycles | 6.48 cycles at SS (worst group) | own read-latency table |
-| flat timing, lane groups, scan shift, reset, period | as release 2.1 | all pass at 0.833 ns | own checks (8 passed, 1 failed, 1 not applicable) |
-| utilization, SLVT share | 50% channel, 54% top, 35% | 48.4% and 52.1%; 6.3% and 5.8% | own design figures |
-| spare cells | a cluster within 25 um of every register | **missed** at the top: 9 registers of the control registers' maps at 25.2 to 28.2 um (`signoff/pending`); channel 20.2 um | own spare map |
+| flat timing, lane groups, scan shift, reset, period | as release 2.1 | all pass at 0.833 ns | own checks (9 passed, 0 failed, 1 not applicable) |
+| utilization, SLVT share | 50% channel, 54% top, 35% | 48.4% and 52.2%; 6.3% and 6.5% | own design figures |
+| spare cells | a cluster within 25 um of every register | farthest register 20.2 um in the channel and 23.8 um at the top | own spare map |
 | hand-off views | the grade's period, abstracts equal to release 1.5's | passed, 700 and 2,406 pins | `make grade-handoff-views` |
 
 ## Status
 
-Release 1.5 is **signed off**. Release 2.2 ends SIGNOFF PASS at both levels with its power goals, but misses two of the targets that the project set it, so it is **not signed off**: its top reaches five SRAM clock pins up to 3.2 ps before its earliest flip-flop (release 2.1's target), and 9 of its registers lie up to 28.2 um from a spare cluster (release 1.3's 25 um). Both stand in `signoff/pending` with their figures. `make signoff THREADS=10` from a clean clone of commit 822ec99 inside the workplace, with an empty build folder, built both parts from the RTL to GDS in 1 hour 16 minutes 43 seconds, ended SIGNOFF PASS at all four configurations, passed every own check, spare map and hand-off view check of release 1.5, and ended `sign-off failed: checks-22` on those two misses (run 19). Later commits change only documents, records and `signoff/pending`. On the same layouts in the working tree, `signoff run --release` ended SIGNOFF PASS at `channel` (30 checks), `whirligig` (32 checks) and `channel_1200` (30 checks), each in a folder of its own; it has not been run on `whirligig_1200`.
+Releases 1.5 and 2.2 are **signed off**. `make signoff THREADS=10` from a clean clone of commit 99c33f7 inside the workplace, with an empty build folder, built both parts from the RTL to GDS and ran to its end in 1 hour 20 minutes 16 seconds: SIGNOFF PASS at `channel` (30 checks), `whirligig` (32), `channel_1200` (30) and `whirligig_1200` (32); own checks 6 passed and 1 not applicable on release 1.5, 9 passed and 1 not applicable on release 2.2; every spare map and hand-off view check passed (run 20). `make release THREADS=10` in the same clone then ran `signoff run --release` on each of the four configurations, each in a folder of its own: SIGNOFF PASS at all four (30, 32, 30 and 32 checks), 1 hour 8 minutes 35 seconds. Later commits change only documents and records.
 
-* Closed: the four RTL faults of run 19, each with a test that fails on release 1.4's RTL and a `[[fault]]` that sign-off sees caught; every check of the sign-off command at both levels of both parts, `frozen`, `goals`, `faults` and `record` included.
-* Open: release 2.2's SRAM clock pins against the top's flip-flops, and its spare reach at the top (`signoff/pending`).
-* Own checks: six pass on release 1.5, and eight of nine on release 2.2, with the read latency, the sessions' period and release 2.1's skew and hold-cell limits. Clock-path slew is not applicable in both, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit.
-* Weaknesses: up to three extra strobe edges (two with offset 1) raise the fill without a slip, each adds one cycle to the group's later beats, and the read latency can then reach 8.4 cycles with no event; the transmit window inside release 1.5's channel is thin (+2.6 ps setup and +0.7 ps hold at SS); `TX_STOPPED` is observed through `STATUS` from the fourth cycle after a core reset, and the capture of an unmapped address after an hclk reset is forced in a run apart from the sign-off bench (`make bridge-capture`), so the control registers' answer to it is the only RTL that the sign-off bench does not reach (3 lines); global placement leaves 1,300 to 1,400 of the weakest cells in each channel; one mutant at the top and three in the channel that no port or register tells from the design (run 05); the timing views' delay arcs, written without the 5% derate (run 11); the grade's receive lanes, held from hold repair by name; the handed-off SDC without comments; DRC on sampled windows. The full list is in the review table.
+* Closed: release 2.2's two misses of run 19. Its SRAM clock pins lie inside the top's flip-flops at SS and FF, since a stage of the flow sizes each SRAM's own clock buffer on the routed top, and every register lies within 25 um of a spare cluster, since the spare stage moves any register placed beyond 23 um toward its nearest cluster. The four RTL faults of run 19, each with a test that fails on release 1.4's RTL and a `[[fault]]` that sign-off sees caught. Every check of the sign-off command at both levels of both parts, `frozen`, `goals`, `faults` and `record` included.
+* Open: nothing; `signoff/pending` is empty.
+* Own checks: six pass on release 1.5, and nine on release 2.2, with the read latency, the sessions' period, the SRAM clock pins and release 2.1's skew and hold-cell limits. Clock-path slew is not applicable in both, because no constraint limits the slew on clock paths, so it measures nothing. It fails as soon as a constraint sets such a limit.
+* Weaknesses: release 2.2's counter RAM of event unit 3 lies only 0.2 ps inside the flip-flops' range at SS, and no size or threshold of its own buffer gives it the stage's 1 ps; release 2.2's top holds 880 hold cells against 1,000, 218 more than in run 19; the spare stage moved 13 registers of release 1.5's top, and the tree rebuilt on that placement makes every register of the top 8 to 28 ps later at SS, so core_clk skew at SS rose from 44.4 to 58.7 ps (limit 100); up to three extra strobe edges (two with offset 1) raise the fill without a slip, each adds one cycle to the group's later beats, and the read latency can then reach 8.4 cycles with no event; the transmit window inside release 1.5's channel is thin (+2.6 ps setup and +0.7 ps hold at SS); `TX_STOPPED` is observed through `STATUS` from the fourth cycle after a core reset, and the capture of an unmapped address after an hclk reset is forced in a run apart from the sign-off bench (`make bridge-capture`), so the control registers' answer to it is the only RTL that the sign-off bench does not reach (3 lines); global placement leaves 1,300 to 1,400 of the weakest cells in each channel; one mutant at the top and three in the channel that no port or register tells from the design (run 05); the timing views' delay arcs, written without the 5% derate (run 11); the grade's receive lanes, held from hold repair by name; the handed-off SDC without comments; DRC on sampled windows. The full list is in the review table.
 * Power figures rest on the SRAMs' typical-only views and the specification's fixed SRAM figures, and are estimates.
 * RTL: `rtl/` holds release 1.4's RTL with the repairs of run 19. The patches of releases 1.2 and 1.4 (`eco/`) are applied in it, and stay for the earlier releases.
-* CI (`.ci/run`) from a fresh clone of commit 822ec99 with an empty HOME, beside `make signoff`, took 10 minutes 55 seconds and ended `10 passed, 0 failed`; from a fresh clone of commit e853291, which adds only documents, records and `signoff/pending`, 10 minutes 17 seconds with the same result.
+* CI (`.ci/run`) from a fresh clone of commit 3fb7937 with an empty HOME, beside `make signoff`, took 11 minutes 5 seconds and ended `10 passed, 0 failed`; from a fresh clone of commit 432bf0b, which adds comments in two layout scripts and the tools' notes, beside `make release`, 14 minutes 53 seconds with the same result.
 
 ## Earlier releases
 
